@@ -1,0 +1,455 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour seen at the pins
+.. ===========================================================================
+
+=====================================
+GOETHITE-A2A interface specification
+=====================================
+
+1. Overview
+===========
+
+GOETHITE-A2A takes 172-bit beats from four credit-based ingress lanes,
+stores dispatch chunks in per-destination rings, accumulates returned expert
+outputs into combine slots, and sends packets on four credit-based egress
+lanes. One core clock ``clk`` (640 ps) runs the datapath. The AXI4-Lite
+handshake runs on ``axi_clk`` (1280 ps), which is divided from ``clk``
+outside the block and has its rising edges on rising edges of ``clk``.
+Every figure in this document is in core cycles unless it says otherwise.
+A cycle number n names the cycle that follows rising edge n of ``clk``.
+
+2. Ports
+========
+
+2.1 Ingress lanes
+-----------------
+
+The block has four ingress lanes, n = 0 to 3. The engine is the receiver.
+All signals are sampled on the rising edge of ``clk``.
+
+============== ===== ======= ==============================================
+Port           Dir   Width   Meaning
+============== ===== ======= ==============================================
+ig<n>_up       in    1       sender is out of reset and counts credits
+ig<n>_valid    in    1       a beat is present this cycle
+ig<n>_data     in    128     eight BF16 elements, element k in [16k+15:16k]
+ig<n>_tag      in    44      beat tag (section 3)
+ig<n>_ready    out   1       receiver is out of reset
+ig<n>_credit   out   1       one credit, a pulse of one cycle
+============== ===== ======= ==============================================
+
+2.2 Egress lanes
+----------------
+
+The block has four egress lanes, n = 0 to 3. The engine is the sender.
+
+============== ===== ======= ==============================================
+Port           Dir   Width   Meaning
+============== ===== ======= ==============================================
+eg<n>_up       out   1       sender is out of reset
+eg<n>_valid    out   1       a beat is present this cycle
+eg<n>_sop      out   1       first beat of a packet
+eg<n>_eop      out   1       last beat of a packet
+eg<n>_dest     out   6       destination of the packet
+eg<n>_src      out   2       slice that sent the packet
+eg<n>_kind     out   1       0 for a dispatch packet, 1 for a result packet
+eg<n>_slot     out   10      slot of this beat (result packets), else 0
+eg<n>_data     out   128     chunk data or rounded BF16 result
+eg<n>_ready    in    1       receiver is out of reset
+eg<n>_credit   in    1       one credit, a pulse of one cycle
+============== ===== ======= ==============================================
+
+``eg<n>_sop``, ``eg<n>_eop``, ``eg<n>_dest``, ``eg<n>_src``,
+``eg<n>_kind``, ``eg<n>_slot`` and ``eg<n>_data`` are meaningful only while
+``eg<n>_valid`` is high. ``eg<n>_dest``, ``eg<n>_src`` and ``eg<n>_kind``
+are the same on every beat of a packet.
+
+2.3 Pass-through bus
+--------------------
+
+The neighbouring port group's bus crosses the block from the west edge to
+the east edge.
+
+============== ===== ======= ==============================================
+Port           Dir   Width   Meaning
+============== ===== ======= ==============================================
+pt_in_data     in    512     data from the west neighbour
+pt_in_ctrl     in    16      control from the west neighbour
+pt_out_data    out   512     ``pt_in_data`` delayed by exactly two cycles
+pt_out_ctrl    out   16      ``pt_in_ctrl`` delayed by exactly two cycles
+============== ===== ======= ==============================================
+
+The bus is registered twice, its registers have no reset and are never
+gated, and neither reset changes what it carries.
+
+2.4 AXI4-Lite
+-------------
+
+The register interface is AXI4-Lite with 12-bit addresses and 32-bit data,
+on ``axi_clk``. Protection signals are not implemented.
+
+=============== ===== ===== ===========================================
+Port            Dir   Width Meaning
+=============== ===== ===== ===========================================
+s_axi_awaddr    in    12    write address
+s_axi_awvalid   in    1     write address valid
+s_axi_awready   out   1     write address accepted
+s_axi_wdata     in    32    write data
+s_axi_wstrb     in    4     write byte strobes
+s_axi_wvalid    in    1     write data valid
+s_axi_wready    out   1     write data accepted
+s_axi_bresp     out   2     write response, OKAY (00) or SLVERR (10)
+s_axi_bvalid    out   1     write response valid
+s_axi_bready    in    1     write response accepted
+s_axi_araddr    in    12    read address
+s_axi_arvalid   in    1     read address valid
+s_axi_arready   out   1     read address accepted
+s_axi_rdata     out   32    read data
+s_axi_rresp     out   2     read response, OKAY (00) or SLVERR (10)
+s_axi_rvalid    out   1     read data valid
+s_axi_rready    in    1     read data accepted
+=============== ===== ===== ===========================================
+
+2.5 Clocks, resets and scan
+---------------------------
+
+The clock, reset and scan ports are listed below.
+
+============== ===== ===== ==================================================
+Port           Dir   Width Meaning
+============== ===== ===== ==================================================
+clk            in    1     core clock, 640 ps
+axi_clk        in    1     AXI clock, 1280 ps, rising edges on ``clk`` edges
+rst_n          in    1     core reset, active low
+axi_rst_n      in    1     AXI reset, active low
+scan_en        in    1     scan shift enable, low in functional mode
+scan_in        in    40    scan chain inputs
+scan_out       out   40    scan chain outputs
+============== ===== ===== ==================================================
+
+Both resets may be asserted and released at any time, on any ``clk`` edge,
+independently of each other. A reset must be held low for at least 16 core
+cycles, with both clocks running. Chains 0 to 6 hold the spine's ``clk``
+registers, chain 7 its ``axi_clk`` registers, and chains 8s to 8s+7 the
+registers of slice s. In functional mode ``scan_en`` is low and
+``scan_out`` carries no information.
+
+3. Beats and tags
+=================
+
+A beat is 128 bits of data and a 44-bit tag. The tag fields are listed
+below. The expert field is carried by the switch and ignored here.
+
+======== ======== ============================================================
+Bits     Field    Meaning
+======== ======== ============================================================
+[43:42]  type     00 dispatch, 01 return of generation 0, 11 return of
+                  generation 1, 10 dropped at ingress and counted
+[41:36]  dest     destination, 0 to 63
+[35:26]  expert   ignored
+[25:16]  slot     combine slot; [25:24] select the slice that owns it
+[15:0]   weight   BF16 gate weight of a return
+======== ======== ============================================================
+
+4. Credit protocol
+==================
+
+Both lane directions use the same protocol. The sender drives ``up``,
+``valid`` and the beat, and the receiver drives ``ready`` and ``credit``.
+
+1. A receiver holds ``ready`` low while its logic is in reset, and high
+   otherwise. A sender holds ``up`` low while its logic is in reset.
+2. While ``up`` and ``ready`` are both high, the receiver issues one
+   ``credit`` pulse for each free buffer entry that it has not yet credited,
+   at most one a cycle, and later one for each entry that it frees.
+3. The sender starts from zero credits whenever ``ready`` or its own ``up``
+   is low, counts each ``credit`` pulse seen while ``ready`` is high, and
+   spends one credit for each beat.
+4. When ``up`` falls, the receiver forgets every credit that it has issued
+   and not seen spent. Beats already in its buffer are kept.
+5. When ``ready`` falls, the sender forgets its credits. An egress packet
+   that is open at that moment is cut (section 6.4).
+
+The engine's ingress buffer holds 8 beats, so an ingress sender holds at
+most 8 credits. A beat that arrives on an ingress lane while the engine has
+no credit outstanding on that lane is discarded and counted in
+``OVERRUN_BEATS``.
+
+The first credit pulse on an ingress lane comes at most 4 cycles after the
+first cycle in which ``up`` and ``ready`` are both high. A sender that
+returns each beat within one cycle of its credit sees every lane sustain one
+beat per cycle.
+
+5. Ingress and dispatch
+=======================
+
+5.1 Classification
+------------------
+
+Each beat accepted on ingress lane n is handled by its type:
+
+* Dispatch (00): appended to the ring of ``dest`` in slice n.
+* Return (01 or 11): sent to the slice given by ``slot[9:8]``, which
+  accumulates it into slot ``slot[7:0]`` (section 7).
+* Dropped (10): discarded and counted in ``DROPPED_BEATS``. Up to four
+  beats can be counted in one cycle.
+
+Every stream of dispatch chunks from one ingress lane to one destination
+leaves the block in the order in which it came in. Returns from one lane to
+one slice reach that slice in the order in which they came in. The order
+between lanes is decided by the allocator and is free.
+
+5.2 Rings
+---------
+
+Each slice keeps one ring of 16 chunks for each of the 64 destinations.
+A dispatch chunk for a full ring waits at the slice's dispatch port, so
+that ingress lane n stops taking dispatch chunks once its buffer fills; no
+chunk is lost. The other traffic of that lane (returns) can still pass the
+waiting chunk, because it is held in a queue of its own.
+
+5.3 Closing and packets
+-----------------------
+
+A chunk counts towards its ring's threshold only once its bank write has
+been performed. A ring's written chunks that are not yet closed become
+closed when either:
+
+* their number reaches ``THRESHOLD``, or
+* the ring's flush timer expires: the oldest of them was written at least
+  ``FLUSH_TIMER`` cycles ago. The timer is checked at least once every 64
+  cycles, so closing happens between ``FLUSH_TIMER`` and
+  ``FLUSH_TIMER + 64`` cycles after that write. A ``FLUSH_TIMER`` of 0
+  turns the timer off.
+
+A packet is a run of closed chunks of one ring, taken from its head. Its
+length is the number of closed chunks, capped at ``THRESHOLD``. The packet
+is fixed when it is offered to the egress scheduler; a later change of
+``THRESHOLD``, ``FLUSH_TIMER`` or ``DEST_MAP`` applies from the next offer.
+
+5.4 Fixed latency
+-----------------
+
+The write and read paths have the same depth for every bank of every slice,
+and these figures hold whenever the path is not contended:
+
+=========================================================== ==============
+Event                                                       Cycle
+=========================================================== ==============
+dispatch beat on the ingress pins                           0
+bank write performed (write latency)                        7
+chunk closed, with ``THRESHOLD`` = 1                        8
+egress grant registered at the spine                        11
+first beat on the egress pins (read latency 8 after grant)  19
+=========================================================== ==============
+
+An egress credit pulse in cycle c allows a grant at edge c + 2 at the
+earliest, so a packet that waits only for credits appears on the egress
+pins in cycle c + 10. The block meets the specification's bounds of 7
+write cycles and 9 read cycles.
+
+6. Egress
+=========
+
+6.1 Destination map
+-------------------
+
+``DEST_MAP`` gives the egress lane of each destination. A result packet
+goes to the lane of its destination too.
+
+6.2 Scheduling
+--------------
+
+Each slice offers at most one packet for each egress lane: a closed run of
+one of its rings, or a run of results (section 7.4), chosen round robin.
+Each egress lane carries one packet at a time, reserves credits for the
+whole packet at the grant, and never interleaves packets. A slice sends one
+packet at a time. A packet is granted only when its lane holds at least as
+many credits as the packet has beats, so ``THRESHOLD`` must not exceed the
+depth of the smallest egress receiver.
+
+The scheduler grants in frames. At a frame's start it matches free lanes to
+slices that offer them a packet, in a rotating order, and the frame lasts
+as long as its longest packet. The next frame's grants are registered as
+the current frame's last beats leave the slices, so frames follow each
+other without a gap. When every slice offers a packet of the same length
+to every lane (a backlog of uniform traffic), every egress lane carries a
+beat in every cycle. The order between slices and between rings is free.
+
+6.3 Packet format
+-----------------
+
+A packet is one or more beats with ``valid`` high in consecutive cycles,
+``sop`` on the first and ``eop`` on the last. Dispatch packets have
+``kind`` 0, ``slot`` 0, ``src`` equal to the slice (and ingress lane) that
+received the chunks, and the chunks' data. Result packets have ``kind`` 1
+and give each beat's slot as ``{slice, slot index}`` in ``slot``.
+
+6.4 Resets on an egress lane
+----------------------------
+
+If ``eg<n>_ready`` falls while a packet is being sent or is granted and not
+yet started, the rest of that packet is discarded, the packet is counted in
+``EGRESS_ABORTS``, and no further beat of it appears after ``ready`` rises
+again. A receiver must discard a packet that is open when ``eg<n>_up``
+falls, which happens when the core is reset.
+
+7. Combine
+==========
+
+7.1 Slots
+---------
+
+Each slice owns 256 slots. A slot holds eight FP32 sums, a 4-bit count and
+a generation bit. After a core reset every sum is undefined, every count is
+0 and every generation bit is 0, and ``COMBINE_ENABLE`` is 0.
+
+7.2 Accepting a return
+----------------------
+
+A return is accumulated only when ``COMBINE_ENABLE`` is 1 and its type's
+generation (0 for type 01, 1 for type 11) equals the slot's generation
+bit. Otherwise it is dropped and counted in ``STALE_RETURNS``. While
+``COMBINE_ENABLE`` is 0, every return is dropped and counted; software sets
+it once the returns issued before a core reset have drained.
+
+An accepted return adds, for each element k, the exact product of data
+element k and the weight to sum k. The first return of a use adds to +0,
+whatever the macro held. The count then increases by one. When the count
+reaches ``EXPECTED_COUNT`` the slot completes: the sums are rounded to BF16
+and queued as a result, the count clears, and the generation bit flips. A
+return that arrives after completion with the old generation is therefore
+dropped and counted.
+
+Returns to one slot are added in the order in which the slice receives
+them. A return to the same slot as the return before it in that slice is
+accepted one cycle later than otherwise; every other pattern, including two
+slots in alternation, is accepted at one return per cycle for each slice
+(with ``COMBINE_LANES`` of 8; at fewer lanes a return takes
+8 / ``COMBINE_LANES`` cycles).
+
+7.3 Arithmetic
+--------------
+
+The arithmetic flushes subnormals and is otherwise IEEE 754 with round to
+nearest even:
+
+* A BF16 input whose exponent is 0 is taken as zero of its sign.
+* The product of two BF16 values is exact in FP32. A product whose exponent
+  is above the FP32 range is an infinity of its sign; one below the normal
+  range is zero of its sign.
+* A NaN input, infinity times zero, or the sum of opposite infinities gives
+  the NaN 0x7FC00000. An infinity plus a finite value is that infinity.
+* The FP32 sum is rounded to nearest even. A result below the normal range
+  is zero of its sign; an exact cancellation is +0; -0 plus -0 is -0; a
+  result above the range is an infinity of its sign.
+* At completion each sum is rounded to BF16, to nearest even on its lower
+  16 bits. A NaN becomes 0x7FC0. A rounding that overflows gives an
+  infinity.
+
+7.4 Results
+-----------
+
+A completed slot's result enters the slice's result queue (8 entries) with
+its slot and the destination of the return that completed it. Results leave
+like dispatch chunks: the queue offers its oldest results that share one
+destination as a packet, capped at ``THRESHOLD`` beats, to the lane of that
+destination. A result is offered as soon as it is queued. While the result
+queue cannot take every result that the returns in flight could complete,
+the slice stops taking returns.
+
+8. Registers
+============
+
+8.1 Map
+-------
+
+All registers are 32 bits wide and lie in the core domain, where ``rst_n``
+resets them. ``axi_rst_n`` resets only the AXI handshake. The map is listed
+below, with byte addresses.
+
+======= =============== ==== ============ =====================================
+Address Name            Type Reset        Fields
+======= =============== ==== ============ =====================================
+0x000   ID              RO   0xA2A00001   block identity
+0x004   CONTROL         RW   0x00000000   [0] COMBINE_ENABLE
+0x008   THRESHOLD       RW   0x00000008   [4:0] chunks that close a run, 1 to 16
+0x00C   FLUSH_TIMER     RW   0x00000100   [15:0] cycles, 0 turns the timer off
+0x010   EXPECTED_COUNT  RW   0x00000002   [3:0] returns that complete a slot,
+                                          1 to 8
+0x014   STATUS          RO   0x00000001   [0] SLOTS_IDLE: no slot is open
+0x020   DEST_MAP0       RW   0xE4E4E4E4   lanes of destinations 0 to 15
+0x024   DEST_MAP1       RW   0xE4E4E4E4   lanes of destinations 16 to 31
+0x028   DEST_MAP2       RW   0xE4E4E4E4   lanes of destinations 32 to 47
+0x02C   DEST_MAP3       RW   0xE4E4E4E4   lanes of destinations 48 to 63
+0x040   DROPPED_BEATS   RC   0x00000000   ingress beats of type 10
+0x044   OVERRUN_BEATS   RC   0x00000000   ingress beats without a credit
+0x048   STALE_RETURNS   RC   0x00000000   returns dropped by the combine unit
+0x04C   RESULTS         RC   0x00000000   slots completed
+0x050   EGRESS_ABORTS   RC   0x00000000   egress packets cut by ``ready``
+======= =============== ==== ============ =====================================
+
+Destination d has bits [2(d mod 16)+1 : 2(d mod 16)] of ``DEST_MAP`` d/16,
+so the reset map sends destination d to lane d mod 4. Unused bits read as
+0 and ignore writes.
+
+8.2 Access rules
+----------------
+
+* Byte strobes apply to RW registers. A ``THRESHOLD`` field written as 0
+  is stored as 1, and one above 16 as 16. An ``EXPECTED_COUNT`` of 0 is
+  stored as 1, and one above 8 as 8.
+* ``EXPECTED_COUNT`` can change only while ``SLOTS_IDLE`` is 1. A write at
+  any other time is ignored and answered with SLVERR.
+* A write of any value to an RC counter clears it. Counters wrap at 2^32.
+  Events of the cycle in which the clear is performed are counted after
+  the clear.
+* ID and STATUS ignore writes, with OKAY. An address outside the map
+  answers SLVERR, and a read there returns 0.
+* A read returns the register's value in the core cycle in which it is
+  performed.
+
+8.3 Handshake
+-------------
+
+The block accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are
+both high, raising ``s_axi_awready`` and ``s_axi_wready`` together for one
+``axi_clk`` cycle. It accepts a read when ``s_axi_arvalid`` is high and no
+write is accepted in that cycle, so a write wins when both arrive together.
+It has one transaction in flight: it accepts nothing more until the
+response has been taken. The response follows within 4 ``axi_clk`` cycles
+of acceptance and is held until ``s_axi_bready`` or ``s_axi_rready``.
+
+9. Resets
+=========
+
+9.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low and for up to 16 cycles after it rises:
+
+* every ``ig<n>_ready`` and ``eg<n>_up`` is low, and ``eg<n>_valid`` is
+  low;
+* the AXI ready signals are low, and a transaction accepted before the
+  core reset took effect completes with OKAY or SLVERR (read data is then
+  the register's value or 0; the write's effect is cleared by the reset);
+* every ring, the result queues, every slot, every counter and every
+  register return to their reset values, and beats in the ingress buffers
+  are lost.
+
+The pass-through bus and the AXI handshake registers are not affected.
+
+9.2 AXI reset alone
+-------------------
+
+While ``axi_rst_n`` is low and for up to 8 ``axi_clk`` cycles after it
+rises, the AXI ready and valid outputs are low. A transaction accepted
+before that is performed exactly once, and its response is lost. Nothing
+else changes: data streams, results, registers and counters carry on.
+
+9.3 After a reset
+-----------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+first transfer offered after a reset ends (an AXI access, or beats once
+``ready`` and credits allow) completes correctly.

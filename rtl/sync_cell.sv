@@ -1,0 +1,18 @@
+// ============================================================================
+// sync_cell.sv : two-flop synchronizer for an asynchronous input
+// ============================================================================
+
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule
