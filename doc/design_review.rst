@@ -1,0 +1,212 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering runs
+.. ===========================================================================
+
+==========================
+GOETHITE-A2A design review
+==========================
+
+The architecture plan was reviewed by reviewers who had only the
+requirements and the plan, and who worked concrete failing cases through it
+step by step. The plan was then fixed, and each case is kept in the table
+below, with the DR rows from the first review and the SR rows from a second
+review of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-01
+     - Each packet had a header row, and a packet closed at every break of a
+       slot run. With uniform destinations every chunk was its own run, so a
+       slice needed two writes and two reads a cycle, the whole capacity of
+       its four single-port banks, and any collision dropped dispatch below
+       four beats a cycle. A 16-row ring also held only one packet.
+     - high
+     - No header rows. Rings hold chunk data only, a closed run of up to 16
+       chunks is one packet, and dispatch packets carry only the destination
+       and the source slice.
+     - test=workload
+     - bench run
+   * - DR-02
+     - The packet length was known only in the SRAM, so the scheduler could
+       neither reserve credits for a packet nor grant the next one before
+       the current one ended. One-beat packets left at one per six cycles.
+     - high
+     - Closed counts are kept in flops and offers carry the length. Credits
+       are reserved per packet at the grant, and grants are pipelined so that
+       packets leave back to back.
+     - test=onebeat, test=backpressure
+     - bench run
+   * - DR-03
+     - Writes and reads at fixed cycles met on one bank in one cycle of four
+       with uniform destinations, which held a slice to about 0.7 beat a
+       cycle.
+     - high
+     - A short write queue per bank, reads first, and back-pressure through
+       the write-port credits. The latency bounds are stated for the
+       uncontended case.
+     - test=workload, test=bankconflict
+     - bench run
+   * - DR-04
+     - With one FIFO per lane, a return waiting for a busy slice blocked the
+       whole lane, and a 4x4 FIFO switch saturates near 655 milli-beats a
+       cycle per slice.
+     - medium
+     - Five virtual output queues per lane in the shared 8-entry buffer, and
+       a two-iteration separable allocator.
+     - test=combine
+     - bench run
+   * - DR-05
+     - Event counters in the AXI domain missed a one-cycle core event sampled
+       on the wrong core edge, and four lanes dropping in one cycle counted
+       once.
+     - medium
+     - Every register and counter lives in the core domain, and only the
+       AXI handshake runs on ``axi_clk``. A counter takes up to four events a
+       cycle.
+     - test=malformed
+     - bench run
+   * - DR-06
+     - During reset every clock-gate enable was 0, so gated pointer registers
+       kept stale values through a mid-traffic reset and stayed unknown after
+       power-up.
+     - high
+     - Every functional gate enable includes the synchronized reset, the
+       reset pipeline is never gated, and a minimum reset length is stated.
+     - test=core_reset, four-state reset simulation of a2a_top
+     - bench run, four-state run planned
+   * - DR-07
+     - With the configuration in the AXI domain, an AXI reset alone cleared
+       the expected count under open slots and sent every packet to lane 0.
+     - high
+     - The configuration lives in the core domain and ``axi_rst_n`` resets
+       only the AXI handshake. ``EXPECTED_COUNT`` changes only while
+       ``SLOTS_IDLE`` is 1.
+     - test=axi_reset, test=registers
+     - bench run
+   * - DR-08
+     - A surplus return after a slot completed started a new count, so every
+       later result of that slot was one return off. Returns in flight
+       across a core reset did the same.
+     - high
+     - A generation bit per slot, carried in the return type. A return of
+       the other generation is dropped and counted.
+     - test=combine, test=core_reset
+     - bench run
+   * - DR-09
+     - After a core reset alone, the egress credit counter either stayed at
+       zero with no credits coming, or was reloaded while the neighbour still
+       returned old credits. A half-sent packet was never ended.
+     - high
+     - Each lane has the sender's ``up`` and the receiver's ``ready``. The
+       receiver reissues its credits when ``up`` rises, the sender counts
+       from zero, and no packet stays open across a reset.
+     - test=lane_resets, test=core_reset
+     - bench run
+   * - DR-10
+     - With a three-cycle dependent add, two slots in alternation reached
+       only 667 milli-beats a cycle. A completed slot's sum was also
+       forwarded into its next use.
+     - high
+     - A two-cycle dependent-add loop, closed at the slow corner in trial
+       synthesis before the rest of the slice. A completing update forwards
+       zero.
+     - test=combine, trial synthesis of the combine loop at the slow corner
+     - bench run, synthesis planned
+   * - DR-11
+     - With the stations and repeaters in cell rows in the channel, M2 went to
+       pin access, and the 528 bits then needed 129% of the channel's M4 and
+       M6 tracks.
+     - high
+     - Both stations sit in the spine and the channel has no cells. About
+       400 bits run in the channel and the rest in the north and south
+       margins, which are sized for them.
+     - global route of a2a_top, sign-off timing of a2a_top
+     - planned
+   * - DR-12
+     - With the macros abutted, ten of twelve pin edges faced the back of
+       another macro. About 424 nets had to cross one slot macro on M6, which
+       has about 394 usable tracks there, and no room was left for the
+       registers and hold buffers at the pins.
+     - high
+     - Each pin edge faces a channel of at least 8 um, macros in a column
+       stand at least 10 um apart, and the slice outline counts the
+       channels.
+     - global route of a2a_slice, sign-off timing of a2a_slice (hold at FF at
+       every macro input)
+     - planned
+   * - DR-13
+     - With one source point per bump on the thin M9, the top's static drop
+       read 2.7% at about 1.5 to 2 W/mm², above the top's 1.5% share.
+     - medium
+     - The split is 0.3% in the slice and 1.7% at the top. Bumps of each
+       rail stand at most 50 um apart and are modelled over their pad
+       footprint.
+     - sign-off power and ir of each level
+     - planned
+   * - SR-1
+     - With ``THRESHOLD`` 1 and one lane sending to destinations 0, 1, 2 in
+       turn right after reset, a chunk could count as closed and be read from
+       its bank while its write still waited in the bank's write queue, and
+       old data left the block.
+     - high
+     - A chunk counts toward closing only after its bank write is performed.
+     - test=inorder (destinations 0, 1, 2 and onward at ``THRESHOLD`` 1 right
+       after reset, data checked)
+     - bench run
+   * - SR-2
+     - A return issued before a core reset could carry the generation that
+       its slot restarts with after the reset, and was then added into the
+       slot's next use.
+     - high
+     - ``CONTROL.COMBINE_ENABLE`` is cleared by the core reset, and while it
+       is 0 every return is dropped and counted. Software sets it once the
+       old returns have drained.
+     - test=core_reset
+     - bench run
+   * - SR-3
+     - An egress receiver with fewer entries than a packet has beats never
+       issues the credits that whole-packet reservation waits for, and the
+       lane hangs.
+     - high
+     - Packets are capped at ``THRESHOLD``, and ``THRESHOLD`` must not exceed
+       the depth of the smallest egress receiver (GOETHITE-A2A interface
+       specification, section 6.2).
+     - test=backpressure (an 8-entry receiver at ``THRESHOLD`` 8)
+     - bench run
+   * - SR-4
+     - Matching whole packets one at a time left a lane idle whenever its
+       packet ended before the others, so egress lost cycles and dispatch fell
+       short of four beats a cycle.
+     - high
+     - Grants come in frames. All matches of a frame start together, frames
+       follow back to back, and packets are capped at ``THRESHOLD``, so that
+       under a backlog every lane carries a beat in every cycle.
+     - test=workload, test=onebeat
+     - bench run
+   * - SR-5
+     - With bank e mod 4, a lane that visits destinations in order wrote
+       entry 0 of every ring, 64 writes in a row, into one bank.
+     - medium
+     - Entry e of the ring of destination d goes to bank (e + d) mod 4 at
+       address 4d + e/4.
+     - test=inorder (throughput)
+     - bench run
+   * - SR-6
+     - The clock tree's insertion delay was taken to add to the output paths
+       and to use up the egress and pass-through output budgets.
+     - none
+     - Not a fault of this block. Port budgets count from the mean clock
+       arrival at the block's registers, so the insertion delay cancels. What
+       remains is the skew of the port registers against that mean, held
+       within 30 ps by the sign-off clocks check. The pass-through hops and
+       the egress output paths are timed at sign-off with the tree built.
+     - sign-off timing and clocks of a2a_top
+     - planned
