@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile : synthesis and layout stages of every level
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+
+LEVELS      := a2a_slice a2a_top
+STAGES      := floorplan pdn scan gplace stitch repair place grt cts route final gds
+ABSTRACT_FROM ?= place
+
+include tools/tools.mk
+include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/config.mk))
+
+.PHONY: all synth place grt abstract clean FORCE
+all: place
+
+# ============================================================================
+# Stage order and inputs
+# ============================================================================
+
+previous.floorplan := synth
+previous.pdn       := floorplan
+previous.scan      := pdn
+previous.gplace    := scan
+previous.stitch    := gplace
+previous.repair    := stitch
+previous.place     := repair
+previous.grt       := place
+previous.cts       := place
+previous.route     := cts
+previous.final     := route
+previous.gds       := final
+
+# Level files that a stage reads besides its own script
+level_files.floorplan := floorplan.tcl pins.tcl
+level_files.pdn       := pdn.tcl
+
+common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
+                $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)
+
+# Rewrites a sum file only when the content of its inputs changed
+# $(1) sum file, $(2) input files
+define write_sum
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) /dev/null > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# checkpoint file of a stage
+checkpoint = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(2).odb)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+define synth_rules
+$(BUILD)/$(1)/stamps/synth.sum: FORCE $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/stamps/abstract.sum)
+	$$(call write_sum,$$@,tools/synth.tcl tools/tools.mk $(wildcard flow/$(1)/config.mk constraints/$(1)/func.sdc) \
+	  $(wildcard $($(1).RTL)) \
+	  $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/stamps/abstract.sum))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sum \
+    $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
+	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "synthesis: $(1)"
+	$$(call run_synth,$(1))
+
+.PHONY: $(1).synth
+$(1).synth: $(BUILD)/$(1)/synth/netlist.v
+endef
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/stamps/$(previous.$(2)).sum
+	$$(call write_sum,$$@,$(call common_inputs,$(1)) $(wildcard flow/common/$(2).tcl) \
+	  $(wildcard $(addprefix flow/$(1)/,$(level_files.$(2)))) $(BUILD)/$(1)/stamps/$(previous.$(2)).sum)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum $(call checkpoint,$(1),$(previous.$(2)))
+	@test -f flow/common/$(2).tcl || { echo "stage $(2) has no script yet (flow/common/$(2).tcl)"; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "stage: $(1).$(2)"
+	$$(call run_stage,$(1),$(2),$(previous.$(2)),$(2))
+
+.PHONY: $(1).$(2)
+$(1).$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+# ============================================================================
+# Pictures and abstract
+# ============================================================================
+
+define view_rules
+$(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/place.odb
+	$$(call run_image,$(1),place,$$@)
+
+$(BUILD)/$(1)/reports/grt.png: $(BUILD)/$(1)/grt.odb
+	$$(call run_image,$(1),grt,$$@)
+
+$(1).place: $(BUILD)/$(1)/reports/place.png
+$(1).grt: $(BUILD)/$(1)/reports/grt.png
+
+$(BUILD)/$(1)/stamps/abstract.sum: FORCE $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum
+	$$(call write_sum,$$@,$(call common_inputs,$(1)) flow/common/abstract.tcl \
+	  $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum)
+
+# One session for each corner, because a session with several corners
+# loaded writes the slow clock-to-output into every view.
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/stamps/abstract.sum $(BUILD)/$(1)/$(ABSTRACT_FROM).odb
+	@mkdir -p $(BUILD)/$(1)/abstract $(BUILD)/$(1)/logs
+	@echo "abstract: $(1) from $(ABSTRACT_FROM)"
+	$$(call run_stage,$(1),abstract,$(ABSTRACT_FROM),abstract_ss,CORNER=ss WRITE_LEF=0)
+	$$(call run_stage,$(1),abstract,$(ABSTRACT_FROM),abstract_tt,CORNER=tt WRITE_LEF=0)
+	$$(call run_stage,$(1),abstract,$(ABSTRACT_FROM),abstract_ff,CORNER=ff WRITE_LEF=1)
+
+.PHONY: $(1).abstract
+$(1).abstract: $(BUILD)/$(1)/abstract/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# ============================================================================
+# Both levels
+# ============================================================================
+
+synth:    $(addsuffix .synth,$(LEVELS))
+place:    $(addsuffix .place,$(LEVELS))
+grt:      $(addsuffix .grt,$(LEVELS))
+abstract: a2a_slice.abstract
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

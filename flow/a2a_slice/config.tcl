@@ -1,0 +1,55 @@
+# ============================================================================
+# config.tcl : a2a_slice layout settings
+# ============================================================================
+
+set top_module      a2a_slice
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set start_utilization 0.62
+set aspect_ratio      1.5
+set width_step        1.728
+set height_step       8.64
+
+set bank_master     fakeram_256x128
+set slot_master     fakeregfile_128x64
+set bank_channel    10.0
+set slot_channel    10.0
+set macro_gap_least 10.0
+set logic_band_least 40.0
+set macro_halo      {1.08 0.54}
+set macro_x_grid    0.432
+set macro_y_grid    2.16
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# South to north along the east edge
+set pin_groups      {cfg wr0 wr1 clk rst_n rd sts scan}
+set pin_pair_pitch  0.192
+set pin_group_gap   1.92
+set pin_length      0.192
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width      0.018
+set m5_width        0.12
+set m5_pitch        5.4
+set m6_width        0.288
+set m6_pitch        5.4
+
+# ============================================================================
+# Placement, scan and routing
+# ============================================================================
+
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set place_density   0.60
+set scan_enable     scan_en
+set scan_chains     {clk 8}
+set grt_adjustment  {M2 0.50 M3 0.30 M4 0.30 M5 0.25 M6 0.25}

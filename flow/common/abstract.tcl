@@ -1,0 +1,30 @@
+# ============================================================================
+# abstract.tcl : abstract LEF and one corner's timing view
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set corner    $::env(CORNER)
+set view_dir  $build_dir/abstract
+file mkdir $view_dir
+
+# The view is written from the constraints without their input drivers,
+# because the model would count the driver of the clock port into every
+# arc.
+set channel [open constraints/$level/func.sdc]
+set text [read $channel]
+close $channel
+set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
+set sdc_file $view_dir/func_no_driver.sdc
+set channel [open $sdc_file w]
+puts $channel [join $kept \n]
+close $channel
+
+source flow/common/setup.tcl
+
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+
+if {$::env(WRITE_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}

@@ -1,0 +1,133 @@
+# ============================================================================
+# setup.tcl : libraries, level settings and design of a stage
+# ============================================================================
+
+set level      $::env(LEVEL)
+set stage      $::env(STAGE)
+set previous   $::env(PREVIOUS)
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/common/platform.tcl
+source flow/$level/config.tcl
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ============================================================================
+# Corners and libraries
+# ============================================================================
+
+# A stage that writes a timing view loads its one corner alone.
+if {[info exists ::env(CORNER)]} {
+    set corners [list $::env(CORNER)]
+} else {
+    set corners {ss tt ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set files [dict get $cell_libs $corner]
+    if {[dict exists $macro_libs $corner]} {
+        lappend files {*}[dict get $macro_libs $corner]
+    }
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+}
+set setup_corner [lindex $corners 0]
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {$previous eq "synth"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $build_dir/synth/netlist.v
+    link_design $top_module
+} else {
+    read_db $build_dir/$previous.odb
+}
+
+if {![info exists sdc_file]} {
+    set sdc_file constraints/$level/func.sdc
+}
+read_sdc $sdc_file
+
+# ============================================================================
+# Parasitics, cells and layers
+# ============================================================================
+
+source $platform_dir/setRC.tcl
+
+# Clock nets are estimated as M5, which the tree routes on, in place of the
+# platform's average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+set_dont_use $dont_use
+
+# Tracks exist from the floorplan stage on.
+if {$previous ne "synth"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# ============================================================================
+# Checkpoint and stage report
+# ============================================================================
+
+proc save_checkpoint {} {
+    global build_dir stage
+    write_def $build_dir/$stage.def
+    write_verilog $build_dir/$stage.v
+    write_db $build_dir/$stage.odb
+}
+
+proc report_stage {{timed 1}} {
+    global report_dir stage setup_corner
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master isEndCap] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set channel [open $report_dir/$stage.rpt w]
+    puts $channel [format "%-22s %s" stage $stage]
+    puts $channel [format "%-22s %d" cells $cells]
+    puts $channel [format "%-22s %.1f" cell_area_um2 $cell_area]
+    puts $channel [format "%-22s %.1f" macro_area_um2 $macro_area]
+    if {$core_area > 0} {
+        puts $channel [format "%-22s %.1f x %.1f" core_um [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+        puts $channel [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    }
+    puts $channel [format "%-22s %.1f" slvt_share_pct [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+    if {$timed} {
+        puts $channel [format "%-22s %.1f" wns_ps [sta::worst_slack -max]]
+        puts $channel [format "%-22s %.1f" tns_ps [sta::total_negative_slack -max]]
+    }
+    close $channel
+
+    set channel [open $report_dir/$stage.rpt]
+    puts [read $channel]
+    close $channel
+}
