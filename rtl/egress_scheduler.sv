@@ -1,0 +1,259 @@
+// ============================================================================
+// egress_scheduler.sv : frame scheduler of slice packets onto egress lanes
+// ============================================================================
+
+module egress_scheduler
+  import a2a_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // Slice offers
+  input  logic [SLICES-1:0][LANES-1:0]       rd_offer_valid,
+  input  logic [SLICES-1:0][LANES-1:0]       rd_offer_tag,
+  input  logic [SLICES-1:0][LANES-1:0][3:0]  rd_offer_len,
+
+  // Slice grants
+  output logic [SLICES-1:0]                  rd_grant_valid,
+  output logic [SLICES-1:0][1:0]             rd_grant_lane,
+
+  // Egress lanes
+  input  logic [LANES-1:0]                   receiver_ready,
+  input  logic [LANES-1:0]                   credit_pulse,
+  output logic [LANES-1:0]                   packet_granted,
+  output logic [LANES-1:0][SLICES-1:0]       source_select
+);
+
+  localparam int CREDIT_W = 8;
+
+  // ---------------------------------------------------------------------------
+  // Offer registers
+  // ---------------------------------------------------------------------------
+
+  logic [SLICES-1:0][LANES-1:0]      offer_valid;
+  logic [SLICES-1:0][LANES-1:0]      offer_tag;
+  logic [SLICES-1:0][LANES-1:0][3:0] offer_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid  <= '0;
+      offer_tag    <= '0;
+      offer_length <= '0;
+    end else begin
+      offer_valid  <= rd_offer_valid;
+      offer_tag    <= rd_offer_tag;
+      offer_length <= rd_offer_len;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane credits
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0][CREDIT_W-1:0]             lane_credits;
+  logic [LANES-1:0][CREDIT_W-1:0]             arriving_credits;
+  logic [SLICES-1:0][LANES-1:0][CREDIT_W:0]   credits_after;
+  logic [SLICES-1:0][LANES-1:0]               credits_enough;
+
+  // The lane needs more credits than the offer's length minus one. A credit
+  // arriving in this cycle only decides the case of exactly that many, so it
+  // enters the request late and the count after the reservation is formed in
+  // parallel with the matching.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arriving_credits[l] = lane_credits[l] + CREDIT_W'(credit_pulse[l]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        credits_after[s][l]  = {1'b0, arriving_credits[l]} - (CREDIT_W + 1)'(offer_length[s][l]) - 1'b1;
+        credits_enough[s][l] = (lane_credits[l] > CREDIT_W'(offer_length[s][l])) | (credit_pulse[l] & (lane_credits[l] == CREDIT_W'(offer_length[s][l])));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Requests
+  // ---------------------------------------------------------------------------
+
+  logic [SLICES-1:0][LANES-1:0] granted_tag;
+  logic [LANES-1:0][3:0]        lane_remaining;
+  logic [LANES-1:0]             rotation;
+  logic                         frame_start;
+  logic [SLICES-1:0][LANES-1:0] request;
+
+  always_comb begin
+    frame_start = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      frame_start = frame_start & (lane_remaining[l] == 4'd0);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        request[s][l] = frame_start & receiver_ready[l] & offer_valid[s][l] & (offer_tag[s][l] != granted_tag[s][l]) & credits_enough[s][l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Matching
+  // ---------------------------------------------------------------------------
+
+  // Pass k offers slice s the lane (s + f + k) mod 4, where f is the one-hot
+  // rotation. In these coordinates the lane that slice s wants in pass k was
+  // taken in an earlier pass j by slice (s + k - j) mod 4, whatever f is.
+  logic [LANES-1:0][SLICES-1:0] diagonal;
+  logic [LANES-1:0][SLICES-1:0] pass_grant;
+  logic [SLICES-1:0][LANES-1:0] match;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        diagonal[k][s] = 1'b0;
+        for (int f = 0; f < LANES; f++) begin
+          diagonal[k][s] = diagonal[k][s] | (rotation[f] & request[s][(s + f + k) % LANES]);
+        end
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        pass_grant[k][s] = diagonal[k][s];
+        for (int j = 0; j < k; j++) begin
+          pass_grant[k][s] = pass_grant[k][s] & ~pass_grant[j][s] & ~pass_grant[j][(s + k - j) % SLICES];
+        end
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        match[s][l] = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          match[s][l] = match[s][l] | (pass_grant[k][s] & rotation[(l + 2 * LANES - s - k) % LANES]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame state
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0]                 lane_match;
+  logic [LANES-1:0][3:0]            matched_length;
+  logic [LANES-1:0][CREDIT_W-1:0]   matched_credits;
+  logic [SLICES-1:0]                slice_match;
+  logic [SLICES-1:0][1:0]           matched_lane;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_match[l]      = 1'b0;
+      matched_length[l]  = '0;
+      matched_credits[l] = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        lane_match[l]      = lane_match[l] | match[s][l];
+        matched_length[l]  = matched_length[l] | (offer_length[s][l] & {4{match[s][l]}});
+        matched_credits[l] = matched_credits[l] | (credits_after[s][l][CREDIT_W-1:0] & {CREDIT_W{match[s][l]}});
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      slice_match[s]  = |match[s];
+      matched_lane[s] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        matched_lane[s] = matched_lane[s] | (2'(l) & {2{match[s][l]}});
+      end
+    end
+  end
+
+  // Credits are counted only while the receiver is ready, from zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_credits   <= '0;
+      lane_remaining <= '0;
+      rotation       <= LANES'(1);
+      granted_tag    <= '1;
+      packet_granted <= '0;
+      rd_grant_valid <= '0;
+      rd_grant_lane  <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!receiver_ready[l]) begin
+          lane_credits[l] <= '0;
+        end else if (lane_match[l]) begin
+          lane_credits[l] <= matched_credits[l];
+        end else begin
+          lane_credits[l] <= arriving_credits[l];
+        end
+        if (lane_match[l]) begin
+          lane_remaining[l] <= matched_length[l];
+        end else if (lane_remaining[l] != 4'd0) begin
+          lane_remaining[l] <= lane_remaining[l] - 4'd1;
+        end
+      end
+      if (|lane_match) begin
+        rotation <= {rotation[LANES-2:0], rotation[LANES-1]};
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (match[s][l]) begin
+            granted_tag[s][l] <= offer_tag[s][l];
+          end
+        end
+      end
+      packet_granted <= lane_match;
+      rd_grant_valid <= slice_match;
+      rd_grant_lane  <= matched_lane;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat routing
+  // ---------------------------------------------------------------------------
+
+  // A granted packet's first beat leaves the slice five edges after the grant
+  // register, so the grant is delayed by four stages and then held as the
+  // slice's route until its next packet. A lane whose receiver drops ready
+  // marks every packet in flight toward it, and their beats are discarded.
+  localparam int ROUTE_STAGES = 4;
+
+  logic [LANES-1:0]                               lane_cut;
+  logic [ROUTE_STAGES-1:0][SLICES-1:0]            stage_valid;
+  logic [ROUTE_STAGES-1:0][SLICES-1:0][1:0]       stage_lane;
+  logic [ROUTE_STAGES-1:0][SLICES-1:0]            stage_drop;
+  logic [SLICES-1:0][1:0]                         route_lane;
+  logic [SLICES-1:0]                              route_drop;
+
+  assign lane_cut = ~receiver_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_lane  <= '0;
+      stage_drop  <= '0;
+      route_lane  <= '0;
+      route_drop  <= '1;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        stage_valid[0][s] <= rd_grant_valid[s];
+        stage_lane[0][s]  <= rd_grant_lane[s];
+        stage_drop[0][s]  <= lane_cut[rd_grant_lane[s]];
+        for (int i = 1; i < ROUTE_STAGES; i++) begin
+          stage_valid[i][s] <= stage_valid[i-1][s];
+          stage_lane[i][s]  <= stage_lane[i-1][s];
+          stage_drop[i][s]  <= stage_drop[i-1][s] | lane_cut[stage_lane[i-1][s]];
+        end
+        if (stage_valid[ROUTE_STAGES-1][s]) begin
+          route_lane[s] <= stage_lane[ROUTE_STAGES-1][s];
+          route_drop[s] <= stage_drop[ROUTE_STAGES-1][s] | lane_cut[stage_lane[ROUTE_STAGES-1][s]];
+        end else begin
+          route_drop[s] <= route_drop[s] | lane_cut[route_lane[s]];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        source_select[l][s] = (route_lane[s] == 2'(l)) & ~route_drop[s];
+      end
+    end
+  end
+
+endmodule
