@@ -39,3 +39,14 @@ define run_image
 	  > $(BUILD)/$(1)/logs/image_$(2).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/image_$(2).log; exit 1; }
 endef
+
+# Layout targets check
+# $(1) level, $(2) stage whose DEF is checked
+define run_check
+	LEVEL=$(1) CHECK_STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
+	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" \
+	$(VIEWER) -exit -no_splash scripts/check_layout.tcl \
+	  > $(BUILD)/$(1)/logs/check_$(2).log 2>&1 \
+	  || { grep -E "FAIL|passed|rror" $(BUILD)/$(1)/logs/check_$(2).log; exit 1; }
+	@grep -E "passed" $(BUILD)/$(1)/logs/check_$(2).log
+endef
