@@ -35,7 +35,7 @@ previous.gds       := final
 
 # Level files that a stage reads besides its own script
 level_files.floorplan := floorplan.tcl pins.tcl
-level_files.pdn       := pdn.tcl
+level_files.pdn       := pdn.tcl bumps.tcl
 
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)
@@ -138,3 +138,31 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-test signoff-bench $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS))
+
+ci:
+	bash scripts/ci.sh
+
+model-test:
+	python3 -m pytest -q tests
+
+signoff-bench:
+	signoff run signoff/a2a_top.toml --only $(BENCH_CHECKS)
+
+define check_rules
+$(1).check: $(BUILD)/$(1)/place.odb
+	$$(call run_check,$(1),floorplan)
+	$$(call run_check,$(1),place)
+
+$(1).early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

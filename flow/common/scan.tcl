@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set dont_touch [$inst isDoNotTouch]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
     set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
@@ -60,6 +61,11 @@ foreach inst [$block getInsts] {
     }
     [$scan_inst findITerm SE] connect $enable_net
     $scan_inst setDoNotTouch $dont_touch
+
+    # A flop inside a fence keeps its group, or the fence is left empty.
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     incr swapped
 }
 

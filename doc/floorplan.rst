@@ -1,0 +1,345 @@
+.. ===========================================================================
+.. floorplan.rst : top-level floorplan, pins, power grid and bumps
+.. ===========================================================================
+
+==================================
+GOETHITE-A2A top-level floorplan
+==================================
+
+1. Die
+======
+
+The top level ``a2a_top`` places the spine down the centre of the die, with
+two slices on each side and a horizontal channel between the slice rows.
+``flow/a2a_top/floorplan.tcl`` reads the slice outline from the slice's
+abstract LEF, sizes the spine from the synthesized netlist, and builds the
+die from the settings in ``flow/a2a_top/config.tcl``. Every figure below is
+the one of the run on the RTL and slice abstract of this writing, and moves
+with them.
+
+Positions are kept on a grid of 1.728 um in x (32 sites, and a whole number
+of M1, M3, M5 and M7 pitches) and 0.192 um in y (four M4 and three M6
+pitches). A slice origin on that grid puts every slice pin, which lies on
+M4 or M6, on the top's tracks in R0 and in MY. The coarser 8.64 um row grid
+would force the channel to 8.64 or 17.28 um, so the slices sit on the track
+grid only, and the top's rows stand in the spine alone. The pin stage checks
+that every slice pin lies on a top track and fails otherwise.
+
+The die is built up from west to east and from south to north as listed
+below.
+
+==================== ============ ============ ==============================
+Item                 x (um)       y (um)       Derivation
+==================== ============ ============ ==============================
+West, east margin    6.912        --           section 4.3
+South, north margin  --           13.440       section 4.2
+Slice outline        138.240      207.360      slice abstract LEF
+Spine                60.480       --           section 3
+Channel              --           14.976       section 4.1
+Die                  350.784      456.576      sum of the above
+==================== ============ ============ ==============================
+
+The core is the die less 1.728 um on the west and east and 1.08 um on the
+south and north, so that the power straps stop short of the edge pins.
+
+2. Slices
+=========
+
+The slices are placed as listed below. The west slices are R0 and the east
+slices MY, so that every slice's pin edge (east in the LEF) faces the spine.
+North and south slices of a side share one orientation, so their pin
+groups stand at the same height on both sides of the spine. The floorplan
+stage fails if any signal pin of the slice is off its east edge.
+
+========== =========== =========== =========== ==============
+Instance   Place       x (um)      y (um)      Orientation
+========== =========== =========== =========== ==============
+u_slice0   south-west  6.912       13.440      R0
+u_slice1   north-west  6.912       235.776     R0
+u_slice2   south-east  205.632     13.440      MY
+u_slice3   north-east  205.632     235.776     MY
+========== =========== =========== =========== ==============
+
+The slices are placed with a halo of 0.864 um (x) and 0.54 um (y), which
+keeps rows and tap cells clear of their edges.
+
+3. Spine
+========
+
+The spine runs the full height of the core between the slice columns,
+from x = 145.152 um to 205.632 um. Its width is the larger of two figures.
+
+* Cells. The synthesized top has 30,513 cells in 5,321 um2. At a starting
+  utilization of 40% over the 443.7 um of the core's height, they need a
+  spine of 30 um.
+* Routing. The worst horizontal cut lies between the south slices' write
+  ports and the die centre. The bits that cross it are listed in the table
+  below.
+
+The bits crossing the cut are counted from the data flow.
+
+================================================== ========
+Nets                                               Bits
+================================================== ========
+Ingress beats, south-edge registers to crossbar    688
+Crossbar outputs to the two south slices           692
+Read data, offers and status of the south slices   400
+Configuration to the south slices                  154
+Total                                              1,934
+================================================== ========
+
+The spine offers 27.8 M3, 20.8 M5 and 15.6 M7 tracks per um of width. After
+the router's reserve, the M5 and M7 power straps, and half of M3 for pin
+access in the cell rows, about 35 tracks per um remain, so the cut needs
+about 56 um. The spine is 35 grid steps (60.480 um) wide. Its cells fill
+19.4% of it after synthesis and 25.9% after placement, so routing, not
+area, sets its width.
+
+Cell rows (1,643 rows of 1,120 sites) exist in the spine only. Hard
+placement blockages cover everything outside it.
+
+4. Channel and margins
+======================
+
+4.1 Channel
+-----------
+
+The channel is 78 steps of the y grid (14.976 um), the widest that stays
+within 15 um. It has no rows. M2 is closed by a routing obstruction outside
+the spine, because M2 has twice the resistance of M4 and, left open, the
+router laid the pass-through hops mostly on M2 (section 6.3). The bus
+therefore crosses on M4 and M6. The track counts of the channel are listed
+below, with six tracks taken by each M6 power strap.
+
+========= ========== ========= ============= =============
+Layer     Pitch (um) Tracks    Power straps  After reserve
+========= ========== ========= ============= =============
+M4        0.048      312       --            234
+M6        0.064      234       5 (30 tracks) 153
+Total                546                     387
+========= ========== ========= ============= =============
+
+The channel carries 272 bits of the pass-through bus, 70% of its usable
+tracks.
+
+4.2 North and south margins
+---------------------------
+
+The margins carry the 256 bits that the channel does not, 128 in each. At
+the pin pitch of section 5.2, 128 bits need a window of 12.2 um on the west
+and east edges. With 0.6 um to the die edge and to the slice, the margin is
+70 steps of the y grid (13.440 um). It has 280 M4 and 210 M6 tracks, less 30
+for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
+
+4.3 West and east margins
+-------------------------
+
+These margins carry the vertical jogs from the pins into the corridors.
+The channel's pin window is 26.1 um tall, so 58 bits on each side of the
+channel jog by up to 5.6 um. The margins' own windows lie inside their
+corridors and need no jog. A margin of four x steps (6.912 um) has 192 M3,
+144 M5 and 108 M7 tracks and no power strap, or about 320 after the
+reserve, of which the jogs use 18%.
+
+5. Pins
+=======
+
+5.1 South and north edges
+-------------------------
+
+The south and north pins are placed by the pin placer on M5 and M7, at
+least two tracks apart. Each group is held to a span of the edge in
+proportion to its pin count. The spans cover the spine and 24 um beyond
+each side, so that the 895 south pins use about 45% of the slots. Lanes 0
+and 1 feed the west slices and lie west of the control group, lanes 2 and
+3 east of it. The groups are listed below, from west to east.
+
+========= ====== ======= ======================
+Group     Pins   Edge    x (um)
+========= ====== ======= ======================
+ig0       176    south   121.15 to 142.48
+ig1       176    south   142.48 to 163.82
+control   191    south   163.82 to 186.97
+ig2       176    south   186.97 to 208.30
+ig3       176    south   208.30 to 229.63
+eg0       153    north   121.15 to 148.27
+eg1       153    north   148.27 to 175.39
+eg2       153    north   175.39 to 202.51
+eg3       153    north   202.51 to 229.63
+========= ====== ======= ======================
+
+The control group holds ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+``scan_en``, ``scan_in``, ``scan_out`` and ``s_axi_*``.
+
+5.2 West and east edges
+-----------------------
+
+``pt_in_*`` pins lie on the west edge and ``pt_out_*`` on the east edge, on
+M4 at every other track (0.096 um apart) and 0.192 um long. Bit i of
+``pt_out_*`` leaves at exactly the height of bit i of ``pt_in_*``. Each
+corridor's bits are centred on the corridor, as listed below.
+
+========= ====================================== ====== ======================
+Corridor  Bits                                   Count  y (um)
+========= ====================================== ====== ======================
+South     ``data[127:0]``                        128    0.64 to 12.83
+Channel   ``data[383:128]``, ``ctrl[15:0]``      272    215.29 to 241.31
+North     ``data[511:384]``                      128    443.77 to 455.96
+========= ====================================== ====== ======================
+
+6. Pass-through stations
+========================
+
+6.1 Fences
+----------
+
+Station 1 (``u_passthrough_west``) is fenced against the spine's west edge
+and station 2 (``u_passthrough_east``) against its east edge, one box per
+corridor. Each box is as tall as its corridor's pin window but no taller
+than the corridor, and holds that corridor's flops (``SDFHx1``, 0.365 um2)
+at 50% density. The boxes of this
+run are listed below.
+
+========= ============= =========== ============ ============
+Corridor  Station       x (um)      y (um)       Size (um)
+========= ============= =========== ============ ============
+South     1             145.152     1.080        7.72 x 12.15
+Channel   1             145.152     220.860      13.39 x 14.85
+North     1             145.152     443.340      7.72 x 12.15
+South     2             197.910     1.080        7.72 x 12.15
+Channel   2             192.240     220.860      13.39 x 14.85
+North     2             197.910     443.340      7.72 x 12.15
+========= ============= =========== ============ ============
+
+6.2 Hops
+--------
+
+The input hop runs from the west edge across a west slice's width and
+margin to station 1 (about 145 um), the middle hop across the spine
+(about 53 um), and the output hop from station 2 across an east slice to
+the east edge (about 145 um). No cell stands in the channel or the
+margins, so each outer hop is one wire from the port buffer in the spine.
+
+6.3 Routing layer of the hops
+-----------------------------
+
+With M2 open, global routing laid one output hop (``pt_out_ctrl[5]``) on
+about 136 um of M2, 42 um of M3 and 90 um of M4 to M7. Its wire took 284 ps and
+the path missed by 154 ps. With M2 closed outside the spine, the output
+hops met at placement and missed by at most 1 ps at global route, which
+the flow's later repair can take up.
+
+7. Power grid
+=============
+
+``flow/a2a_top/pdn.tcl`` builds the grid as listed below. The rails and
+the M5 straps stand in the spine only. M6 straps cross the die wherever no
+slice is, M7 straps cross the whole core, and M8 and M9 form the mesh. VDD
+lies on the die's centre lines on M6, M7 and M8. The slice's M6 straps are
+its supply pins and run across its whole width, so the top's M7 straps
+meet them in R0 and MY alike, with a via array at every crossing.
+
+====== ====== ======= ================= ==================================
+Layer  Dir    Width   Pitch, each net   Extent
+====== ====== ======= ================= ==================================
+M1, M2 H      0.018   0.54              spine rows
+M5     V      0.120   5.40              spine, 11 straps a net
+M6     H      0.288   5.40              die less the slices
+M7     V      0.544   10.368            core, 33 straps a net
+M8     H      1.600   10.80             core, VDD and VSS 5.4 um apart
+M9     V      1.600   21.60             core, VDD and VSS 7.2 um apart
+====== ====== ======= ================= ==================================
+
+The via arrays from M6 to M7 use a cut pitch of 0.078 um and those from M8
+to M9 a cut pitch of 0.114 um, which keep the vias within the deck's
+spacing rules. M9 is the level's supply pin layer. The placement stage
+checks that every shape of VDD and VSS is connected.
+
+8. Bump map
+===========
+
+The static IR budget is 0.3% inside the slice and 1.7% at the top. The top
+is fed from a bump lattice of 21.6 um, centred on the die, whose sites
+alternate VDD and VSS like a chessboard. Each rail's bumps are 43.2 um apart
+along a row or column and 30.5 um apart on the diagonal. The lattice
+columns and rows of this die are listed below.
+
+======== ====== ======================================================
+Axis     Count  Centres (um)
+======== ====== ======================================================
+Columns  15     24.192 + 21.6 k, k = 0 to 14 (24.192 to 326.592)
+Rows     21     12.288 + 21.6 k, k = 0 to 20 (12.288 to 444.288)
+======== ====== ======================================================
+
+The bump at the die centre (175.392, 228.288) is VDD. A bump is VDD when its
+column and row lie an even number of steps, added together, from the
+centre, and VSS otherwise, which gives 157 VDD and 158 VSS bumps. Each pad
+(16 um) lies over one M9 strap of its own rail, 3.6 um west of the column
+for VDD and 3.6 um east for VSS. For the IR analysis each bump is modelled
+as five feed points on that strap, at 0, 3.5 and 7 um above and below the
+bump's centre, as listed below.
+
+====== ========================= ==========================================
+Rail   Feed point x              Feed point y
+====== ========================= ==========================================
+VDD    column - 3.6 um           row + {-7.0, -3.5, 0, 3.5, 7.0} um
+VSS    column + 3.6 um           row + {-7.0, -3.5, 0, 3.5, 7.0} um
+====== ========================= ==========================================
+
+``flow/a2a_top/bumps.tcl`` holds the lattice as a small table and, sourced
+in a session on the placed database, expands it into ``bump_sources`` (a
+dict of rail to ``{M9 x y}`` points, 1,575 in all) and writes
+``reports/bumps.tsv``. Once the grid exists it fails if any feed point
+misses an M9 strap of its rail. On the grid of this run all 1,575 points
+lie on their straps.
+
+9. Macros inside the slice
+==========================
+
+The slice's macro placement is given in GOETHITE-A2A layout flow, section
+3.2. The banks lie toward the slice's outer edge and the slot macros
+between them and the logic, in four columns of MY macros whose pins face
+the spine. The columns stand at x = 0, 26.784, 53.568 and 72.144 um of the
+slice, each with a channel of about 10 um on its pin side, and a band of
+47.5 um along the spine edge holds the logic. In the die, the banks of the
+west slices therefore lie along the west margin and those of the east
+slices along the east margin, farthest from the spine.
+
+10. Results
+===========
+
+The floorplan, power grid, placement and global route of this run gave
+the figures below. They rest on the slice's abstract and Liberty views, so
+they are estimates. Slack is at SS with 5% OCV, ideal clocks, and the
+slices' views derated by 10%.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Die                             350.784 x 456.576 um (0.160 mm2)
+Cells after placement           38,578 (6,938 um2)
+Spine utilization               19.4% synthesized, 25.9% placed
+Placed WNS, TNS                 +10.9 ps, 0 ps
+Global-route WNS, TNS           -0.5 ps, -0.5 ps (one endpoint)
+Global-route overflow           17 gcell edges, all in the spine: 10
+                                where the south corridor crosses it, 3
+                                at the channel's height, 4 beside the
+                                slices; none in the channel or margins
+=============================== ==========================================
+
+The worst placed path runs from an ingress buffer's entry count to the
+lane's credit state (+10.9 ps), and the next from the lane buffers' read
+pointers through the crossbar's return mux (+23.5 ps), whose select fans
+out to 172 bits. At global route the one failing endpoint is an output hop
+of the pass-through bus (``pt_out_data[369]``, -0.5 ps), on the resistance
+of its 145 um wire from the port buffer in the spine.
+
+The stations' fences were empty in this run, because the scan stage makes
+every scan flop anew and does not keep its group. The station flops were
+then placed by wire length alone, and 125 flops of station 1 lie east of
+the spine's centre line and 78 of station 2 west of it. With the group
+kept through the swap, every flop lay in its station's half and fence,
+placed slack was +15.9 ps, global-route slack -13.6 ps (TNS -49.7 ps) and
+the overflow 39 edges, most of them at the spine's north and south ends,
+where the margin fences meet the edge pins. Clock tree, detailed routing
+and the IR analysis were not run at this level.

@@ -1,0 +1,71 @@
+# ============================================================================
+# config.tcl : a2a_top layout settings
+# ============================================================================
+
+set top_module              a2a_top
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set slice_master            a2a_slice
+set slice_names             {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# x on the site and every vertical pitch, y on the M4 and M6 pitches, so
+# that the slices' pins land on the top's tracks in R0 and MY.
+set grid_x                  1.728
+set grid_y                  0.192
+
+set margin_west             6.912
+set margin_south            13.440
+set channel_height          14.976
+set spine_least             60.480
+set spine_start_utilization 0.40
+set core_inset              {1.728 1.08}
+set slice_halo              {0.864 0.54}
+
+set station_west            u_passthrough_west
+set station_east            u_passthrough_east
+set station_density         0.50
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# West to east along the south edge; lanes 0 and 1 feed the west slices.
+set south_groups            {ig0 ig1 control ig2 ig3}
+set north_groups            {eg0 eg1 eg2 eg3}
+set control_ports           {clk axi_clk rst_n axi_rst_n scan_en scan_in scan_out s_axi_*}
+set edge_pin_layers         {M5 M7}
+set edge_pin_spread         24.0
+
+# Pass-through bits by corridor, south to north
+set passthrough_south       {pt_in_data 0 127}
+set passthrough_channel     {pt_in_data 128 383 pt_in_ctrl 0 15}
+set passthrough_north       {pt_in_data 384 511}
+set passthrough_pitch       0.096
+set passthrough_length      0.192
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width              0.018
+set m5_width                0.12
+set m5_pitch                5.4
+set m6_width                0.288
+set m6_pitch                5.4
+set m7_width                0.544
+set m7_pitch                10.368
+set mesh_width              1.6
+
+# ============================================================================
+# Placement, scan and routing
+# ============================================================================
+
+set signal_layers           M2-M7
+set clock_layers            M4-M7
+set place_density           0.55
+set scan_enable             scan_en
+set scan_chains             {clk 7 axi_clk 1}
+set grt_adjustment          {M2 0.30 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -1,0 +1,81 @@
+# ============================================================================
+# pdn.tcl : a2a_top power grid, spine rails to M9 mesh
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [[$block getTech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core_x     [expr {[$core xMin] / double($dbu)}]
+set core_y     [expr {[$core yMin] / double($dbu)}]
+
+set west_box [[$block findInst [lindex $slice_names 0]] getBBox]
+set east_box [[$block findInst [lindex $slice_names 2]] getBBox]
+set spine_left  [expr {[$west_box xMax] / double($dbu)}]
+set spine_right [expr {[$east_box xMin] / double($dbu)}]
+
+# Offsets count from the core's lower-left corner to a strap's centre line.
+proc strap_offset {centre pitch origin} {
+    set offset [expr {fmod($centre - $origin, $pitch)}]
+    expr {$offset < 0 ? $offset + $pitch : $offset}
+}
+
+# ============================================================================
+# Spine rails and straps
+# ============================================================================
+
+# M5 straps stay inside the spine, the first half a pitch in from its west
+# edge.
+set m5_count  [expr {int(floor(($spine_right - $spine_left) / $m5_pitch))}]
+set m5_offset [expr {$spine_left + $m5_pitch / 2 - $core_x}]
+
+# M6 and M7 straps put VDD on the die's centre lines, as the slice does, so
+# the pattern is the same on both sides of the spine.
+set m6_offset [strap_offset [expr {$die_height / 2}] $m6_pitch $core_y]
+set m7_offset [strap_offset [expr {$die_width / 2}]  $m7_pitch $core_x]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
+    -number_of_straps $m5_count -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
+
+# ============================================================================
+# M8 and M9 mesh
+# ============================================================================
+
+# M9 follows the bump lattice. Each lattice column has a VDD strap west of
+# its centre line and a VSS strap east of it, so every pad lies over a strap
+# of its own rail. M8 alternates VDD and VSS at a quarter of the lattice
+# pitch, with VDD on the die's centre line.
+source flow/a2a_top/bumps.tcl
+
+set mesh_spacing [expr {2 * $bump_strap_offset - $mesh_width}]
+set m9_offset [strap_offset [expr {$die_width / 2 - $bump_strap_offset}]  $bump_lattice $core_x]
+set m8_offset [strap_offset [expr {$die_height / 2}] [expr {$bump_lattice / 2}] $core_y]
+
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_lattice / 4 - $mesh_width}] \
+    -pitch [expr {$bump_lattice / 2}] -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $bump_lattice -offset $m9_offset -starts_with POWER
+
+# ============================================================================
+# Connections
+# ============================================================================
+
+# Cut pitches above M6 keep the via arrays inside the deck's spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices' supply pins are M6 straps across their width. The top's M7
+# straps pass over them and drop a via array at every crossing.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
