@@ -1,0 +1,121 @@
+# ============================================================================
+# a2a_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/a2a_top.limits.toml"
+design  = "designs/a2a_top.json"
+patience = 4
+
+# One synchronous family: axi_clk is divided from clk and edge-aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/a2a_top/synth/netlist.v"
+def   = "build/a2a_top/final.def"
+gds   = "build/a2a_top/final.gds"
+
+# ============================================================================
+# Macros and the hardened slice
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "a2a_slice"
+lef  = "build/a2a_slice/abstract/a2a_slice.lef"
+gds  = "build/a2a_slice/final.gds"
+lib  = { slow = "build/a2a_slice/abstract/a2a_slice_ss.lib", typical = "build/a2a_slice/abstract/a2a_slice_tt.lib", fast = "build/a2a_slice/abstract/a2a_slice_ff.lib" }
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Functional interfaces keep their budgets in shift mode, where the tester
+# drives them at the functional delays.
+[[timing.port]]
+name      = "ig*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.256]
+output_ns = [0.0, 0.256]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "eg*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.288]
+output_ns = [0.0, 0.288]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Scan ports carry no functional data, so functional mode gives their
+# paths the whole cycle.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Clocks, resets and scan enable
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/a2a_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/a2a_top/shift.sdc"]
+
+# ============================================================================
+# Clocks, resets and scan
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "both resets are asynchronous pins, each taken through a two-flop synchronizer in the spine"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizers are scan flops on the chains, and the resets are held inactive by the tester"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow after the floorplan"
