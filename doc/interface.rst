@@ -261,20 +261,27 @@ goes to the lane of its destination too.
 --------------
 
 Each slice offers at most one packet for each egress lane: a closed run of
-one of its rings, or a run of results (section 7.4), chosen round robin.
-Each egress lane carries one packet at a time, reserves credits for the
-whole packet at the grant, and never interleaves packets. A slice sends one
-packet at a time. A packet is granted only when its lane holds at least as
-many credits as the packet has beats, so ``THRESHOLD`` must not exceed the
-depth of the smallest egress receiver.
+one of its rings, or a run of results (section 7.4). A slice offers a run
+that has reached ``THRESHOLD``, round robin among such runs and its result
+run, and offers a shorter run only when no ring of that lane holds a full
+one. Each egress lane carries one packet at a time, reserves credits for
+the whole packet at the grant, and never interleaves packets. A slice sends
+one packet at a time. A packet is granted only when its lane holds at least
+as many credits as the packet has beats, so ``THRESHOLD`` must not exceed
+the depth of the smallest egress receiver.
 
-The scheduler grants in frames. At a frame's start it matches free lanes to
-slices that offer them a packet, in a rotating order, and the frame lasts
-as long as its longest packet. The next frame's grants are registered as
-the current frame's last beats leave the slices, so frames follow each
-other without a gap. When every slice offers a packet of the same length
-to every lane (a backlog of uniform traffic), every egress lane carries a
-beat in every cycle. The order between slices and between rings is free.
+The scheduler grants in frames, which last as long as their longest packet
+and at least 32 cycles. At a frame's start it matches free lanes to slices
+that offer them a packet, in a rotating order. Within the frame, a lane and
+a slice whose packets have both ended are matched again with an offer that
+ends no later than the frame, so every lane's last packet of the frame ends
+at the same edge and no lane waits for a pair that ends later. The next
+frame's grants are registered as the current frame's last beats leave the
+slices, so frames follow each other without a gap. When no packet is in
+flight, a grant can be made at any edge. When every slice offers packets of
+one length to every lane (a backlog of uniform traffic), every egress lane
+carries a beat in every cycle. The order between slices and between rings
+is free.
 
 6.3 Packet format
 -----------------

@@ -4,6 +4,9 @@
 
 module egress_scheduler
   import a2a_pkg::*;
+#(
+  parameter int FRAME_MIN = 32
+)
 (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -25,6 +28,7 @@ module egress_scheduler
 );
 
   localparam int CREDIT_W = 8;
+  localparam int FRAME_W  = 31;
 
   // ---------------------------------------------------------------------------
   // Offer registers
@@ -75,20 +79,29 @@ module egress_scheduler
   // Requests
   // ---------------------------------------------------------------------------
 
+  // frame_left[i] is set while more than i cycles of the frame remain after
+  // this one. A lane and a slice that are both idle inside a frame take a
+  // packet that ends no later than the frame, so the frame still ends at one
+  // edge for every lane. A frame lasts at least FRAME_MIN cycles, so that the
+  // idle tail of its shorter packets is spread over several packets per lane.
   logic [SLICES-1:0][LANES-1:0] granted_tag;
-  logic [LANES-1:0][3:0]        lane_remaining;
   logic [LANES-1:0]             rotation;
+  logic [LANES-1:0]             lane_idle;
+  logic [SLICES-1:0]            slice_idle;
+  logic [FRAME_W-1:0]           frame_left;
   logic                         frame_start;
+  logic [15:0]                  fit_mask;
+  logic [SLICES-1:0][LANES-1:0] offer_fits;
   logic [SLICES-1:0][LANES-1:0] request;
 
+  assign frame_start = ~frame_left[0];
+  assign fit_mask    = frame_left[15:0] | {16{frame_start}};
+
   always_comb begin
-    frame_start = 1'b1;
-    for (int l = 0; l < LANES; l++) begin
-      frame_start = frame_start & (lane_remaining[l] == 4'd0);
-    end
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
-        request[s][l] = frame_start & receiver_ready[l] & offer_valid[s][l] & (offer_tag[s][l] != granted_tag[s][l]) & credits_enough[s][l];
+        offer_fits[s][l] = fit_mask[offer_length[s][l]];
+        request[s][l]    = lane_idle[l] & slice_idle[s] & offer_fits[s][l] & receiver_ready[l] & offer_valid[s][l] & (offer_tag[s][l] != granted_tag[s][l]) & credits_enough[s][l];
       end
     end
   end
@@ -135,42 +148,83 @@ module egress_scheduler
   // Frame state
   // ---------------------------------------------------------------------------
 
+  // Per-offer thermometer and one-beat flags are decoded from the offer
+  // registers beside the matching, so that only an AND-OR follows the match.
+  logic [SLICES-1:0][LANES-1:0][14:0] offer_therm;
+  logic [SLICES-1:0][LANES-1:0]       offer_single;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        offer_single[s][l] = (offer_length[s][l] == 4'd0);
+        for (int i = 0; i < 15; i++) begin
+          offer_therm[s][l][i] = (offer_length[s][l] > 4'(i));
+        end
+      end
+    end
+  end
+
   logic [LANES-1:0]                 lane_match;
   logic [LANES-1:0][3:0]            matched_length;
+  logic [LANES-1:0]                 matched_single;
   logic [LANES-1:0][CREDIT_W-1:0]   matched_credits;
   logic [SLICES-1:0]                slice_match;
   logic [SLICES-1:0][1:0]           matched_lane;
+  logic [SLICES-1:0][3:0]           slice_length;
+  logic [SLICES-1:0]                slice_single;
+  logic [FRAME_W-1:0]               matched_therm;
+  logic [FRAME_W-1:0]               minimum_therm;
 
   always_comb begin
+    for (int i = 0; i < FRAME_W; i++) begin
+      minimum_therm[i] = (FRAME_MIN - 1 > i);
+    end
+    matched_therm = '0;
     for (int l = 0; l < LANES; l++) begin
       lane_match[l]      = 1'b0;
       matched_length[l]  = '0;
+      matched_single[l]  = 1'b0;
       matched_credits[l] = '0;
       for (int s = 0; s < SLICES; s++) begin
         lane_match[l]      = lane_match[l] | match[s][l];
         matched_length[l]  = matched_length[l] | (offer_length[s][l] & {4{match[s][l]}});
+        matched_single[l]  = matched_single[l] | (offer_single[s][l] & match[s][l]);
         matched_credits[l] = matched_credits[l] | (credits_after[s][l][CREDIT_W-1:0] & {CREDIT_W{match[s][l]}});
+        matched_therm      = matched_therm | (FRAME_W'(offer_therm[s][l]) & {FRAME_W{match[s][l]}}) | (minimum_therm & {FRAME_W{match[s][l]}});
       end
     end
     for (int s = 0; s < SLICES; s++) begin
       slice_match[s]  = |match[s];
       matched_lane[s] = '0;
+      slice_length[s] = '0;
+      slice_single[s] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         matched_lane[s] = matched_lane[s] | (2'(l) & {2{match[s][l]}});
+        slice_length[s] = slice_length[s] | (offer_length[s][l] & {4{match[s][l]}});
+        slice_single[s] = slice_single[s] | (offer_single[s][l] & match[s][l]);
       end
     end
   end
 
+  // Cycles left of the packet on each lane and in each slice, with the idle
+  // flags formed a cycle ahead
+  logic [LANES-1:0][3:0]  lane_remaining;
+  logic [SLICES-1:0][3:0] slice_remaining;
+
   // Credits are counted only while the receiver is ready, from zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_credits   <= '0;
-      lane_remaining <= '0;
-      rotation       <= LANES'(1);
-      granted_tag    <= '1;
-      packet_granted <= '0;
-      rd_grant_valid <= '0;
-      rd_grant_lane  <= '0;
+      lane_credits    <= '0;
+      lane_remaining  <= '0;
+      lane_idle       <= '1;
+      slice_remaining <= '0;
+      slice_idle      <= '1;
+      frame_left      <= '0;
+      rotation        <= LANES'(1);
+      granted_tag     <= '1;
+      packet_granted  <= '0;
+      rd_grant_valid  <= '0;
+      rd_grant_lane   <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (!receiver_ready[l]) begin
@@ -182,9 +236,29 @@ module egress_scheduler
         end
         if (lane_match[l]) begin
           lane_remaining[l] <= matched_length[l];
-        end else if (lane_remaining[l] != 4'd0) begin
-          lane_remaining[l] <= lane_remaining[l] - 4'd1;
+          lane_idle[l]      <= matched_single[l];
+        end else begin
+          if (lane_remaining[l] != 4'd0) begin
+            lane_remaining[l] <= lane_remaining[l] - 4'd1;
+          end
+          lane_idle[l] <= (lane_remaining[l] <= 4'd1);
         end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_match[s]) begin
+          slice_remaining[s] <= slice_length[s];
+          slice_idle[s]      <= slice_single[s];
+        end else begin
+          if (slice_remaining[s] != 4'd0) begin
+            slice_remaining[s] <= slice_remaining[s] - 4'd1;
+          end
+          slice_idle[s] <= (slice_remaining[s] <= 4'd1);
+        end
+      end
+      if (frame_start) begin
+        frame_left <= matched_therm;
+      end else begin
+        frame_left <= {1'b0, frame_left[FRAME_W-1:1]};
       end
       if (|lane_match) begin
         rotation <= {rotation[LANES-2:0], rotation[LANES-1]};

@@ -83,6 +83,8 @@ module queue_manager (
   logic [1:0] offer_lane    [RINGS];
   logic       after_nonzero [RINGS];
   logic [3:0] after_length  [RINGS];
+  logic       after_full_run [RINGS];
+  logic       full_run      [RINGS];
   logic       full          [RINGS];
   logic       full_next     [RINGS];
 
@@ -94,6 +96,7 @@ module queue_manager (
   logic       offered_next       [RINGS];
   logic       eligible_next      [RINGS];
   logic [3:0] length_next        [RINGS];
+  logic       full_run_next      [RINGS];
   logic       close              [RINGS];
   logic       taken              [RINGS];
   logic [1:0] taken_lane         [RINGS];
@@ -204,8 +207,10 @@ module queue_manager (
       if (grant_hit) begin
         eligible_next[d] = !offered_next[d] && (close_threshold || after_nonzero[d]);
         length_next[d]   = close_threshold ? threshold_m1 : after_length[d];
+        full_run_next[d] = close_threshold || after_full_run[d];
       end else begin
         eligible_next[d] = !offered_next[d] && (close_threshold || (remaining != 5'd0));
+        full_run_next[d] = close_threshold || (remaining >= threshold);
         if (close_threshold || (remaining > threshold)) begin
           length_next[d] = threshold_m1;
         end else begin
@@ -215,6 +220,31 @@ module queue_manager (
 
       // A stamp loaded for a ring that closes at once is never read
       stamp_load[d] = (unclosed[d] == 5'd0) && (hit0 || hit1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Full runs first
+  // ---------------------------------------------------------------------------
+
+  // A lane offers a run shorter than THRESHOLD only while none of its rings
+  // holds a full one, so that offers under backlog are equal in length. The
+  // flag is a cycle old, which at worst delays a short offer by a cycle.
+  logic [3:0] lane_full_run;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      logic any;
+
+      any = 1'b0;
+      for (int d = 0; d < RINGS; d++) begin
+        any = any || (ring_eligible[l][d] && full_run[d]);
+      end
+      if (!rst_n) begin
+        lane_full_run[l] <= 1'b0;
+      end else begin
+        lane_full_run[l] <= any;
+      end
     end
   end
 
@@ -246,7 +276,7 @@ module queue_manager (
           offer_lane[d] <= taken_lane[d];
         end
         for (int l = 0; l < 4; l++) begin
-          ring_eligible[l][d] <= eligible_next[d] && (cfg_dest_map[2*d +: 2] == 2'(l));
+          ring_eligible[l][d] <= eligible_next[d] && (cfg_dest_map[2*d +: 2] == 2'(l)) && (full_run_next[d] || !lane_full_run[l]);
         end
       end
     end
@@ -258,8 +288,10 @@ module queue_manager (
       logic [4:0] closed_after;
 
       closed_after     = closed_total[d] - grant_head_after[offer_lane[d]];
-      ring_length[d]   <= length_next[d];
-      after_nonzero[d] <= (closed_after != 5'd0);
+      ring_length[d]    <= length_next[d];
+      full_run[d]       <= full_run_next[d];
+      after_nonzero[d]  <= (closed_after != 5'd0);
+      after_full_run[d] <= (closed_after >= threshold);
       if (closed_after > threshold) begin
         after_length[d] <= threshold_m1;
       end else begin
