@@ -4,7 +4,7 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-BUILD       := build
+BUILD       ?= build
 
 LEVELS      := a2a_slice a2a_top
 STAGES      := floorplan pdn scan gplace stitch repair place grt cts route final gds

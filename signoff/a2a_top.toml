@@ -70,13 +70,13 @@ output_ns = [0.0, 0.640]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# Scan ports carry no functional data, so functional mode gives their
-# paths the whole cycle.
+# Scan ports carry no functional data, so functional mode leaves them a
+# token budget outside the block.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.032]
+output_ns = [0.0, 0.032]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

@@ -22,6 +22,7 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz]
 }
 
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set macro_names $::env(LEVEL_MACROS)
 set block_names $::env(LEVEL_BLOCKS)
 foreach macro $macro_names {
@@ -29,8 +30,8 @@ foreach macro $macro_names {
     read_lef $platform/lef/$macro.lef
 }
 foreach block $block_names {
-    read_liberty build/$block/abstract/${block}_ss.lib
-    read_lef build/$block/abstract/$block.lef
+    read_liberty $build_root/$block/abstract/${block}_ss.lib
+    read_lef $build_root/$block/abstract/$block.lef
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

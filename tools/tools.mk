@@ -14,7 +14,7 @@ PNR_THREADS   ?= 4
 # Synthesis
 # $(1) level
 define run_synth
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(SYNTH_THREADS) \
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(SYNTH_THREADS) \
 	LEVEL_RTL="$($(1).RTL)" LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" \
 	$(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/synth.log; exit 1; }
@@ -23,7 +23,7 @@ endef
 # Layout stage
 # $(1) level, $(2) stage, $(3) previous stage, $(4) log name, $(5) extra environment
 define run_stage
-	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(PNR_THREADS) \
+	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(PNR_THREADS) \
 	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" $(5) \
 	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/common/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
@@ -33,7 +33,7 @@ endef
 # Layout image
 # $(1) level, $(2) stage, $(3) image file
 define run_image
-	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) STAGE=$(2) BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
 	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" \
 	$(VIEWER) -exit -no_splash -threads $(PNR_THREADS) flow/common/image.tcl \
 	  > $(BUILD)/$(1)/logs/image_$(2).log 2>&1 \
@@ -43,7 +43,7 @@ endef
 # Layout targets check
 # $(1) level, $(2) stage whose DEF is checked
 define run_check
-	LEVEL=$(1) CHECK_STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) \
+	LEVEL=$(1) CHECK_STAGE=$(2) BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) \
 	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" \
 	$(VIEWER) -exit -no_splash scripts/check_layout.tcl \
 	  > $(BUILD)/$(1)/logs/check_$(2).log 2>&1 \

@@ -122,9 +122,10 @@ set_false_path -hold -from [get_ports axi_rst_n]
 # ============================================================================
 
 # The scan ports carry no information while scan_en is low, and the shift
-# mode holds them to their budgets. Here they get the whole cycle of their
-# chain's clock, so that every endpoint is still timed without an
-# exception. Chain 7 holds the spine's axi_clk registers.
+# mode holds them to their budgets. Here they keep a token 32 ps outside the
+# block, so that every endpoint is still timed without an exception. Chain 7
+# holds the spine's axi_clk registers.
+set scan_outside 32
 set axi_chain_in   [get_ports {scan_in[7]}]
 set axi_chain_out  [get_ports {scan_out[7]}]
 set core_chain_in  {}
@@ -135,7 +136,11 @@ for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
     lappend core_chain_out [get_ports scan_out\[$chain\]]
 }
 
-set_input_delay  {*}$core_clock 0 $core_chain_in
-set_output_delay {*}$core_clock 0 $core_chain_out
-set_input_delay  {*}$axi_clock  0 $axi_chain_in
-set_output_delay {*}$axi_clock  0 $axi_chain_out
+set_input_delay  {*}$core_clock -max $scan_outside $core_chain_in
+set_input_delay  {*}$core_clock -min 0 $core_chain_in
+set_output_delay {*}$core_clock -max $scan_outside $core_chain_out
+set_output_delay {*}$core_clock -min 0 $core_chain_out
+set_input_delay  {*}$axi_clock  -max $scan_outside $axi_chain_in
+set_input_delay  {*}$axi_clock  -min 0 $axi_chain_in
+set_output_delay {*}$axi_clock  -max $scan_outside $axi_chain_out
+set_output_delay {*}$axi_clock  -min 0 $axi_chain_out

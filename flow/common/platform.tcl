@@ -38,10 +38,11 @@ foreach macro $::env(LEVEL_MACROS) {
 }
 
 # Hardened blocks, by their abstract
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 foreach block $::env(LEVEL_BLOCKS) {
-    lappend macro_lefs build/$block/abstract/$block.lef
+    lappend macro_lefs $build_root/$block/abstract/$block.lef
     foreach {corner tag} $corner_tags {
-        dict lappend macro_libs $corner build/$block/abstract/${block}_$corner.lib
+        dict lappend macro_libs $corner $build_root/$block/abstract/${block}_$corner.lib
     }
 }
 
