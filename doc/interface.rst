@@ -220,7 +220,9 @@ closed when either:
   ``FLUSH_TIMER`` cycles ago. The timer is checked at least once every 64
   cycles, so closing happens between ``FLUSH_TIMER`` and
   ``FLUSH_TIMER + 64`` cycles after that write. A ``FLUSH_TIMER`` of 0
-  turns the timer off.
+  turns the timer off. Under full load a ring receives a chunk only every
+  64 cycles, so a timer below 64 x ``THRESHOLD`` cycles closes short runs
+  and lowers the egress rate; the reset value suits ``THRESHOLD`` up to 16.
 
 A packet is a run of closed chunks of one ring, taken from its head. Its
 length is the number of closed chunks, capped at ``THRESHOLD``. The packet
@@ -357,7 +359,7 @@ nearest even:
 7.4 Results
 -----------
 
-A completed slot's result enters the slice's result queue (8 entries) with
+A completed slot's result enters the slice's result queue (16 entries) with
 its slot and the destination of the return that completed it. Results leave
 like dispatch chunks: the queue offers its oldest results that share one
 destination as a packet, capped at ``THRESHOLD`` beats, to the lane of that
@@ -381,7 +383,7 @@ Address Name            Type Reset        Fields
 0x000   ID              RO   0xA2A00001   block identity
 0x004   CONTROL         RW   0x00000000   [0] COMBINE_ENABLE
 0x008   THRESHOLD       RW   0x00000008   [4:0] chunks that close a run, 1 to 16
-0x00C   FLUSH_TIMER     RW   0x00000100   [15:0] cycles, 0 turns the timer off
+0x00C   FLUSH_TIMER     RW   0x00000400   [15:0] cycles, 0 turns the timer off
 0x010   EXPECTED_COUNT  RW   0x00000002   [3:0] returns that complete a slot,
                                           1 to 8
 0x014   STATUS          RO   0x00000001   [0] SLOTS_IDLE: no slot is open

@@ -52,7 +52,7 @@ package a2a_pkg;
   parameter int SLOT_ROWS     = 128;
   parameter int SLOT_ADDR_W   = 7;
   parameter int COUNT_W       = 4;
-  parameter int RESULT_DEPTH  = 8;
+  parameter int RESULT_DEPTH  = 16;
 
   // Slice write ports
   parameter int WR_FIFO_DEPTH = 8;

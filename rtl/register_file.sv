@@ -136,7 +136,7 @@ module register_file
     if (!rst_n) begin
       cfg_combine_enable <= 1'b0;
       cfg_threshold      <= LEN_W'(8);
-      cfg_flush_timer    <= TIMER_W'(16'h0100);
+      cfg_flush_timer    <= TIMER_W'(16'h0400);
       cfg_expected       <= COUNT_W'(2);
       dest_map           <= {4{32'hE4E4_E4E4}};
     end else if (write) begin
