@@ -174,7 +174,7 @@ Combine unit         A 4-bit count and a generation bit for each of 256 slots,
                      that closes the dependent-add loop in two cycles, and the
                      BF16 rounding.
 Slot macros          Eight ``sram_slot``.
-Result queue         8 entries, each a rounded result with its slot and
+Result queue         16 entries, each a rounded result with its slot and
                      destination.
 ==================== ==========================================================
 
