@@ -1,0 +1,1581 @@
+// =============================================================================
+// a2a_tb.sv : top-level self-checking testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module a2a_tb;
+
+  import a2a_tb_pkg::*;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+
+  localparam logic [11:0] ADDRESS_ID             = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL        = 12'h004;
+  localparam logic [11:0] ADDRESS_THRESHOLD      = 12'h008;
+  localparam logic [11:0] ADDRESS_FLUSH_TIMER    = 12'h00C;
+  localparam logic [11:0] ADDRESS_EXPECTED_COUNT = 12'h010;
+  localparam logic [11:0] ADDRESS_STATUS         = 12'h014;
+  localparam logic [11:0] ADDRESS_DEST_MAP       = 12'h020;
+  localparam logic [11:0] ADDRESS_DROPPED        = 12'h040;
+  localparam logic [11:0] ADDRESS_OVERRUN        = 12'h044;
+  localparam logic [11:0] ADDRESS_STALE          = 12'h048;
+  localparam logic [11:0] ADDRESS_RESULTS        = 12'h04C;
+  localparam logic [11:0] ADDRESS_ABORTS         = 12'h050;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ===========================================================================
+  // Pins
+  // ===========================================================================
+
+  logic         clk;
+  logic         axi_clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  logic         ig_up     [4];
+  logic         ig_valid  [4];
+  logic [127:0] ig_data   [4];
+  logic [43:0]  ig_tag    [4];
+  logic         ig_ready  [4];
+  logic         ig_credit [4];
+
+  logic         eg_up     [4];
+  logic         eg_valid  [4];
+  logic         eg_sop    [4];
+  logic         eg_eop    [4];
+  logic [5:0]   eg_dest   [4];
+  logic [1:0]   eg_src    [4];
+  logic         eg_kind   [4];
+  logic [9:0]   eg_slot   [4];
+  logic [127:0] eg_data   [4];
+  logic         eg_ready  [4];
+  logic         eg_credit [4];
+
+  logic [511:0] pt_in_data;
+  logic [15:0]  pt_in_ctrl;
+  logic [511:0] pt_out_data;
+  logic [15:0]  pt_out_ctrl;
+
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+
+  // ===========================================================================
+  // Clocks and watchdog
+  // ===========================================================================
+
+  real         period_ns;
+  int unsigned watchdog_cycles;
+
+  initial begin
+    period_ns = 0.64;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    watchdog_cycles = 60000;
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $finish;
+    end
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  a2a_top dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ig0_up        (ig_up[0]),
+    .ig0_valid     (ig_valid[0]),
+    .ig0_data      (ig_data[0]),
+    .ig0_tag       (ig_tag[0]),
+    .ig0_ready     (ig_ready[0]),
+    .ig0_credit    (ig_credit[0]),
+    .ig1_up        (ig_up[1]),
+    .ig1_valid     (ig_valid[1]),
+    .ig1_data      (ig_data[1]),
+    .ig1_tag       (ig_tag[1]),
+    .ig1_ready     (ig_ready[1]),
+    .ig1_credit    (ig_credit[1]),
+    .ig2_up        (ig_up[2]),
+    .ig2_valid     (ig_valid[2]),
+    .ig2_data      (ig_data[2]),
+    .ig2_tag       (ig_tag[2]),
+    .ig2_ready     (ig_ready[2]),
+    .ig2_credit    (ig_credit[2]),
+    .ig3_up        (ig_up[3]),
+    .ig3_valid     (ig_valid[3]),
+    .ig3_data      (ig_data[3]),
+    .ig3_tag       (ig_tag[3]),
+    .ig3_ready     (ig_ready[3]),
+    .ig3_credit    (ig_credit[3]),
+    .eg0_up        (eg_up[0]),
+    .eg0_valid     (eg_valid[0]),
+    .eg0_sop       (eg_sop[0]),
+    .eg0_eop       (eg_eop[0]),
+    .eg0_dest      (eg_dest[0]),
+    .eg0_src       (eg_src[0]),
+    .eg0_kind      (eg_kind[0]),
+    .eg0_slot      (eg_slot[0]),
+    .eg0_data      (eg_data[0]),
+    .eg0_ready     (eg_ready[0]),
+    .eg0_credit    (eg_credit[0]),
+    .eg1_up        (eg_up[1]),
+    .eg1_valid     (eg_valid[1]),
+    .eg1_sop       (eg_sop[1]),
+    .eg1_eop       (eg_eop[1]),
+    .eg1_dest      (eg_dest[1]),
+    .eg1_src       (eg_src[1]),
+    .eg1_kind      (eg_kind[1]),
+    .eg1_slot      (eg_slot[1]),
+    .eg1_data      (eg_data[1]),
+    .eg1_ready     (eg_ready[1]),
+    .eg1_credit    (eg_credit[1]),
+    .eg2_up        (eg_up[2]),
+    .eg2_valid     (eg_valid[2]),
+    .eg2_sop       (eg_sop[2]),
+    .eg2_eop       (eg_eop[2]),
+    .eg2_dest      (eg_dest[2]),
+    .eg2_src       (eg_src[2]),
+    .eg2_kind      (eg_kind[2]),
+    .eg2_slot      (eg_slot[2]),
+    .eg2_data      (eg_data[2]),
+    .eg2_ready     (eg_ready[2]),
+    .eg2_credit    (eg_credit[2]),
+    .eg3_up        (eg_up[3]),
+    .eg3_valid     (eg_valid[3]),
+    .eg3_sop       (eg_sop[3]),
+    .eg3_eop       (eg_eop[3]),
+    .eg3_dest      (eg_dest[3]),
+    .eg3_src       (eg_src[3]),
+    .eg3_kind      (eg_kind[3]),
+    .eg3_slot      (eg_slot[3]),
+    .eg3_data      (eg_data[3]),
+    .eg3_ready     (eg_ready[3]),
+    .eg3_credit    (eg_credit[3]),
+    .pt_in_data    (pt_in_data),
+    .pt_in_ctrl    (pt_in_ctrl),
+    .pt_out_data   (pt_out_data),
+    .pt_out_ctrl   (pt_out_ctrl),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // ===========================================================================
+  // Lane models, AXI master and pass-through checker
+  // ===========================================================================
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    a2a_ingress_sender #(.LANE(lane)) u_sender (
+      .clk    (clk),
+      .ready  (ig_ready[lane]),
+      .credit (ig_credit[lane]),
+      .up     (ig_up[lane]),
+      .valid  (ig_valid[lane]),
+      .data   (ig_data[lane]),
+      .tag    (ig_tag[lane])
+    );
+
+    a2a_egress_receiver #(.LANE(lane)) u_receiver (
+      .clk    (clk),
+      .up     (eg_up[lane]),
+      .valid  (eg_valid[lane]),
+      .sop    (eg_sop[lane]),
+      .eop    (eg_eop[lane]),
+      .dest   (eg_dest[lane]),
+      .src    (eg_src[lane]),
+      .kind   (eg_kind[lane]),
+      .slot   (eg_slot[lane]),
+      .data   (eg_data[lane]),
+      .ready  (eg_ready[lane]),
+      .credit (eg_credit[lane])
+    );
+  end
+
+  a2a_axi_master u_axi (
+    .clk       (clk),
+    .axi_clk   (axi_clk),
+    .axi_rst_n (axi_rst_n),
+    .awaddr    (s_axi_awaddr),
+    .awvalid   (s_axi_awvalid),
+    .awready   (s_axi_awready),
+    .wdata     (s_axi_wdata),
+    .wstrb     (s_axi_wstrb),
+    .wvalid    (s_axi_wvalid),
+    .wready    (s_axi_wready),
+    .bresp     (s_axi_bresp),
+    .bvalid    (s_axi_bvalid),
+    .bready    (s_axi_bready),
+    .araddr    (s_axi_araddr),
+    .arvalid   (s_axi_arvalid),
+    .arready   (s_axi_arready),
+    .rdata     (s_axi_rdata),
+    .rresp     (s_axi_rresp),
+    .rvalid    (s_axi_rvalid),
+    .rready    (s_axi_rready)
+  );
+
+  a2a_passthrough_checker u_passthrough (
+    .clk      (clk),
+    .in_data  (pt_in_data),
+    .in_ctrl  (pt_in_ctrl),
+    .out_data (pt_out_data),
+    .out_ctrl (pt_out_ctrl)
+  );
+
+  // ===========================================================================
+  // Control outputs must be known once the reset has acted
+  // ===========================================================================
+
+  always @(negedge clk) begin
+    if (checks_on && rst_n && axi_rst_n) begin
+      for (int lane = 0; lane < 4; lane++)
+        if ($isunknown({ig_ready[lane], ig_credit[lane], eg_up[lane], eg_valid[lane]}))
+          fail($sformatf("unknown lane control output on lane %0d", lane));
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown AXI control output");
+    end
+  end
+
+  // ===========================================================================
+  // AXI access
+  // ===========================================================================
+
+  task automatic axi_sync();
+    wait (axi_ops.size() == 0 && !axi_busy);
+  endtask
+
+  function automatic void axi_write_queued(logic [11:0] address, logic [31:0] data,
+                                           logic [1:0] expected = OKAY, logic [3:0] strobe = 4'hF);
+    axi_push(1'b1, 1'b0, address, 12'h0, data, strobe, expected, OKAY, 1'b0, 32'h0, "AXI write");
+  endfunction
+
+  function automatic void axi_expect_queued(logic [11:0] address, logic [31:0] expected,
+                                            string what);
+    axi_push(1'b0, 1'b1, address, 12'h0, 32'h0, 4'h0, OKAY, OKAY, 1'b1, expected, what);
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
+    axi_write_queued(address, data, expected, strobe);
+    axi_sync();
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value,
+                          input logic [1:0] expected = OKAY);
+    axi_push(1'b0, 1'b1, address, 12'h0, 32'h0, 4'h0, OKAY, expected, 1'b0, 32'h0, "AXI read");
+    axi_sync();
+    value = axi_last_read_data;
+  endtask
+
+  task automatic axi_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input string what);
+    axi_expect_queued(address, expected, what);
+    axi_sync();
+  endtask
+
+  // ===========================================================================
+  // Configuration helpers
+  // ===========================================================================
+
+  int flush_timer = 1024;
+
+  task automatic set_threshold(int value);
+    axi_write(ADDRESS_THRESHOLD, 32'(value));
+    threshold = value;
+    if (value > threshold_cap)
+      threshold_cap = value;
+  endtask
+
+  task automatic set_flush_timer(int value);
+    axi_write(ADDRESS_FLUSH_TIMER, 32'(value));
+    flush_timer = value;
+  endtask
+
+  task automatic set_control(bit enable);
+    axi_write(ADDRESS_CONTROL, {31'b0, enable});
+    combine_enable = enable;
+  endtask
+
+  task automatic set_expected_count(int value);
+    axi_write(ADDRESS_EXPECTED_COUNT, 32'(value));
+    expected_count = value;
+    plan_expected_count = value;
+  endtask
+
+  task automatic set_dest_map(int word, logic [31:0] value);
+    axi_write(ADDRESS_DEST_MAP + 12'(4 * word), value);
+    dest_map_word[word] = value;
+  endtask
+
+  // ===========================================================================
+  // Traffic generation
+  // ===========================================================================
+
+  localparam int KIND_UNIFORM      = 0;
+  localparam int KIND_INORDER      = 1;
+  localparam int KIND_RET_DISTINCT = 2;
+  localparam int KIND_RET_ALTERNATE = 3;
+  localparam int KIND_RET_SAME     = 4;
+  localparam int KIND_RET_SPREAD   = 5;
+  localparam int KIND_BANK_ZERO    = 6;
+
+  bit          traffic_on[4];
+  int          traffic_kind[4];
+  int          return_percent;
+  int          dropped_percent;
+  int          fill_level = 6;
+  int unsigned chunk_serial;
+  int unsigned traffic_step[4];
+  int          slot_owner[1024];
+  int          result_dest_lane[4] = '{0, 1, 2, 3};
+
+  function automatic logic [127:0] chunk_data(int lane, int dest);
+    chunk_serial++;
+    return {$urandom, $urandom, 8'(lane), 8'(dest), 16'($urandom), chunk_serial};
+  endfunction
+
+  function automatic void enqueue_dispatch(int lane, int dest);
+    ingress_beat_t beat;
+    beat.tag = make_tag(TYPE_DISPATCH, 6'(dest), 10'($urandom), 16'($urandom));
+    beat.data = chunk_data(lane, dest);
+    ring_entries[lane][dest] = (ring_entries[lane][dest] + 1) % 16;
+    send_queue[lane].push_back(beat);
+  endfunction
+
+  function automatic void enqueue_dropped(int lane);
+    ingress_beat_t beat;
+    beat.tag = make_tag(TYPE_DROPPED, 6'($urandom), 10'($urandom), 16'($urandom));
+    beat.data = {4{$urandom}};
+    send_queue[lane].push_back(beat);
+  endfunction
+
+  function automatic logic [15:0] random_weight();
+    /* verilator no_inline_task */
+    case ($urandom_range(2))
+      0: return 16'h3F80;
+      1: return 16'hBF80;
+      default: return 16'h4000;
+    endcase
+  endfunction
+
+  function automatic logic [127:0] random_elements();
+    /* verilator no_inline_task */
+    logic [127:0] data;
+    for (int k = 0; k < 8; k++)
+      data[16*k +: 16] = int_to_bf16($urandom_range(30) - 15);
+    return data;
+  endfunction
+
+  // Results of a slot go to a destination on the requested egress lane
+  function automatic int dest_for_lane(int lane);
+    int dest;
+    for (int attempt = 0; attempt < 4 * destination_count; attempt++) begin
+      dest = $urandom_range(63);
+      if (lane_of(6'(dest)) == lane)
+        return dest;
+    end
+    return lane;
+  endfunction
+
+  function automatic void enqueue_return(int lane, logic [9:0] slot, int dest);
+    ingress_beat_t beat;
+    bit generation;
+    generation = plan_return(slot);
+    slot_owner[slot] = lane;
+    beat.tag = make_tag(generation ? TYPE_GEN1 : TYPE_GEN0, 6'(dest), slot, random_weight());
+    beat.data = random_elements();
+    send_queue[lane].push_back(beat);
+  endfunction
+
+  // Every open slot gets the returns that complete it, from its own lane, one slot after another
+  function automatic void complete_open_slots();
+    bit open;
+    do begin
+      open = 1'b0;
+      for (int slot = 0; slot < slot_total; slot++)
+        if (plan_count[slot] != 0) begin
+          enqueue_return(slot_owner[slot], 10'(slot), dest_for_lane($urandom_range(3)));
+          open = 1'b1;
+        end
+    end while (open);
+  endfunction
+
+  function automatic void enqueue_traffic(int lane);
+    int step;
+    int dest;
+    logic [1:0] slice;
+    step = int'(traffic_step[lane]);
+    traffic_step[lane]++;
+    case (traffic_kind[lane])
+      KIND_INORDER:
+        enqueue_dispatch(lane, step % 64);
+      KIND_RET_DISTINCT:
+        enqueue_return(lane, {2'(lane), 8'(step % 8)}, dest_for_lane(result_dest_lane[lane]));
+      KIND_RET_ALTERNATE:
+        enqueue_return(lane, {2'(lane), 8'(64 + step % 2)}, dest_for_lane(result_dest_lane[lane]));
+      KIND_RET_SAME:
+        enqueue_return(lane, {2'(lane), 8'd96}, dest_for_lane(result_dest_lane[lane]));
+      KIND_RET_SPREAD: begin
+        slice = 2'($urandom_range(3));
+        enqueue_return(lane, {slice, 6'($urandom_range(63)), 2'(lane)},
+                       dest_for_lane($urandom_range(3)));
+      end
+      KIND_BANK_ZERO: begin
+        dest = $urandom_range(63);
+        for (int attempt = 0; attempt < destination_count; attempt++)
+          if ((ring_entries[lane][(dest + attempt) % 64] + (dest + attempt) % 64) % 4 == 0) begin
+            dest = (dest + attempt) % 64;
+            break;
+          end
+        enqueue_dispatch(lane, dest);
+      end
+      default: begin
+        if ($urandom_range(99) < return_percent) begin
+          slice = 2'($urandom_range(3));
+          enqueue_return(lane, {slice, 6'($urandom_range(63)), 2'(lane)},
+                         dest_for_lane($urandom_range(3)));
+        end else if ($urandom_range(99) < dropped_percent)
+          enqueue_dropped(lane);
+        else
+          enqueue_dispatch(lane, $urandom_range(63));
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      while (traffic_on[lane] && send_queue[lane].size() < fill_level)
+        enqueue_traffic(lane);
+  end
+
+  // Slot k of a rotating pool starts k returns ahead, so that completions come evenly
+  function automatic void stagger_slots(int lane, int kind);
+    if (kind == KIND_RET_DISTINCT)
+      for (int round = 1; round < 8; round++)
+        for (int slot = round; slot < 8; slot++)
+          enqueue_return(lane, {2'(lane), 8'(slot)}, dest_for_lane(result_dest_lane[lane]));
+    if (kind == KIND_RET_ALTERNATE)
+      for (int count = 0; count < 4; count++)
+        enqueue_return(lane, {2'(lane), 8'd64}, dest_for_lane(result_dest_lane[lane]));
+  endfunction
+
+  task automatic traffic_all(int kind);
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_kind[lane] = kind;
+      traffic_step[lane] = 0;
+      stagger_slots(lane, kind);
+      traffic_on[lane] = 1'b1;
+    end
+  endtask
+
+  task automatic traffic_stop();
+    for (int lane = 0; lane < 4; lane++)
+      traffic_on[lane] = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Waiting and draining
+  // ===========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_senders_idle(int timeout);
+    int waited;
+    waited = 0;
+    while (send_queue[0].size() + send_queue[1].size() + send_queue[2].size() +
+           send_queue[3].size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("senders still hold %0d beats after %0d cycles",
+                       send_queue[0].size() + send_queue[1].size() + send_queue[2].size() +
+                       send_queue[3].size(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Stops traffic, completes open slots and waits until every required beat has left
+  task automatic drain(int timeout, bit complete_slots = 1'b1);
+    int waited;
+    traffic_stop();
+    if (complete_slots)
+      complete_open_slots();
+    if (flush_timer == 0 || flush_timer > 64)
+      set_flush_timer(64);
+    wait_senders_idle(timeout);
+    waited = 0;
+    while (outstanding_required() != 0) begin
+      cycles(8);
+      waited += 8;
+      if (waited > timeout) begin
+        report_leftovers(8);
+        return;
+      end
+    end
+    cycles(40);
+    settle_leftovers();
+    threshold_cap = threshold;
+  endtask
+
+  task automatic check_counters(input string what, input int unsigned aborts = 0);
+    axi_expect_queued(ADDRESS_DROPPED, expect_dropped, {what, ": DROPPED_BEATS"});
+    axi_expect_queued(ADDRESS_OVERRUN, expect_overrun, {what, ": OVERRUN_BEATS"});
+    axi_expect_queued(ADDRESS_STALE, expect_stale, {what, ": STALE_RETURNS"});
+    axi_expect_queued(ADDRESS_RESULTS, expect_results, {what, ": RESULTS"});
+    axi_expect_queued(ADDRESS_ABORTS, aborts, {what, ": EGRESS_ABORTS"});
+    axi_expect_queued(ADDRESS_STATUS, open_slots == 0 ? 32'h1 : 32'h0, {what, ": STATUS"});
+    axi_sync();
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Ports must show the reset once it has had time to act
+  localparam int RESET_ACT_CYCLES = 14;
+
+  task automatic check_core_in_reset(int held);
+    if (held < RESET_ACT_CYCLES)
+      return;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ig_ready[lane] !== 1'b0)
+        fail($sformatf("ig%0d_ready not low during core reset", lane));
+      if (eg_up[lane] !== 1'b0)
+        fail($sformatf("eg%0d_up not low during core reset", lane));
+      if (eg_valid[lane] !== 1'b0)
+        fail($sformatf("eg%0d_valid not low during core reset", lane));
+    end
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+      fail("AXI ready high during core reset");
+  endtask
+
+  task automatic core_reset(int length, bit first_access);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    core_reset_begin();
+    for (int held = 1; held <= length; held++) begin
+      @(negedge clk);
+      check_core_in_reset(held);
+      if (held == RESET_ACT_CYCLES)
+        core_reset_purge();
+    end
+    rst_n <= 1'b1;
+    flush_timer = 1024;
+    if (first_access)
+      axi_expect(ADDRESS_CONTROL, 32'h0, "first access after core reset");
+  endtask
+
+  task automatic axi_reset(int length);
+    @(negedge clk);
+    axi_rst_n <= 1'b0;
+    repeat (length) @(negedge clk);
+    axi_rst_n <= 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Throughput windows
+  // ===========================================================================
+
+  int unsigned window_sent[4];
+  int unsigned window_slice[4];
+  int unsigned window_egress[4];
+
+  task automatic measure(int warmup, int window);
+    int unsigned sent_start[4];
+    int unsigned slice_start[4];
+    int unsigned egress_start[4];
+    cycles(warmup);
+    sent_start = sent_beats;
+    slice_start = sent_returns_to_slice;
+    egress_start = receiver_beats;
+    cycles(window);
+    for (int lane = 0; lane < 4; lane++) begin
+      window_sent[lane] = sent_beats[lane] - sent_start[lane];
+      window_slice[lane] = sent_returns_to_slice[lane] - slice_start[lane];
+      window_egress[lane] = receiver_beats[lane] - egress_start[lane];
+    end
+  endtask
+
+  function automatic int unsigned milli(int unsigned count, int window);
+    return (count * 1000) / window;
+  endfunction
+
+  // ===========================================================================
+  // test=workload
+  // ===========================================================================
+
+  task automatic test_workload();
+    int unsigned total;
+    int unsigned rate;
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, $urandom);
+
+    traffic_all(KIND_UNIFORM);
+    measure(1000, 3000);
+    total = window_sent[0] + window_sent[1] + window_sent[2] + window_sent[3];
+    rate = milli(total, 3000);
+    $display("workload: beats per lane %0d %0d %0d %0d in 3000 cycles", window_sent[0],
+             window_sent[1], window_sent[2], window_sent[3]);
+    $display("FIGURE dispatch_milli_beats_per_cycle %0d", rate);
+    if (rate < 4000)
+      fail($sformatf("dispatch sustains %0d milli-beats per cycle, below 4000", rate));
+    drain(3000);
+    check_counters("workload");
+  endtask
+
+  // ===========================================================================
+  // test=inorder
+  // ===========================================================================
+
+  task automatic test_inorder();
+    int unsigned rate;
+    set_flush_timer(0);
+    traffic_all(KIND_INORDER);
+    measure(1000, 2000);
+    rate = milli(window_sent[0] + window_sent[1] + window_sent[2] + window_sent[3], 2000);
+    $display("inorder: %0d milli-beats per cycle with destinations 0 to 63 in turn", rate);
+    if (rate < 4000)
+      fail($sformatf("in-order destinations reach only %0d milli-beats per cycle", rate));
+    drain(3000);
+    check_counters("inorder");
+
+    // Every chunk is read right after its write
+    core_reset(16, 1'b1);
+    set_threshold(1);
+    for (int dest = 0; dest < destination_count; dest++)
+      enqueue_dispatch(0, dest);
+    drain(2000);
+    for (int pass = 0; pass < 2; pass++)
+      for (int dest = 0; dest < destination_count; dest++)
+        for (int lane = 0; lane < 4; lane++)
+          enqueue_dispatch(lane, dest);
+    drain(2000);
+    check_counters("inorder threshold 1");
+  endtask
+
+  // ===========================================================================
+  // test=combine
+  // ===========================================================================
+
+  logic [191:0] combine_ops[0:1023];
+  logic [159:0] combine_results[0:1023];
+
+  task automatic barrier(string what);
+    int waited;
+    wait_senders_idle(2000);
+    waited = 0;
+    while (results_pending != 0 && waited < 2000) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (results_pending != 0)
+      report_leftovers(4);
+    cycles(30);
+    axi_expect(ADDRESS_STATUS, open_slots == 0 ? 32'h1 : 32'h0, {what, ": STATUS"});
+  endtask
+
+  task automatic run_combine_vectors();
+    logic [191:0] operation;
+    logic [159:0] result;
+    logic [11:0] argument;
+    int lane;
+    ingress_beat_t beat;
+    int index;
+    for (int slot = 0; slot < slot_total; slot++) begin
+      file_result_data[slot].delete();
+      file_result_dest[slot].delete();
+    end
+    for (int line = 0; line < slot_total; line++)
+      combine_results[line] = '0;
+    $readmemh("tests/cases/combine_results.hex", combine_results);
+    $readmemh("tests/cases/combine_ops.hex", combine_ops);
+    for (int line = 0; line < slot_total && combine_results[line][128] === 1'b1; line++) begin
+      result = combine_results[line];
+      file_result_data[result[159:150]].push_back(result[127:0]);
+      file_result_dest[result[159:150]].push_back(result[149:144]);
+    end
+    if (combine_ops[0][191:188] !== 4'h5)
+      fail("tests/cases/combine_ops.hex is missing or malformed");
+
+    file_mode = 1'b1;
+    index = 0;
+    forever begin
+      operation = combine_ops[index];
+      index++;
+      argument = operation[183:172];
+      lane = int'(operation[187:184]);
+      case (operation[191:188])
+        4'h1: set_expected_count(int'(argument));
+        4'h2: begin
+          beat.tag = operation[171:128];
+          beat.data = operation[127:0];
+          send_queue[lane].push_back(beat);
+          if (send_queue[lane].size() > 16)
+            wait_senders_idle(1000);
+        end
+        4'h3: barrier("combine vectors");
+        4'h4: begin
+          if (expect_stale != 32'(argument))
+            fail($sformatf("bench counts %0d stale returns, the model %0d", expect_stale, argument));
+          axi_expect(ADDRESS_STALE, 32'(argument), "combine vectors: STALE_RETURNS");
+          axi_write(ADDRESS_STALE, 32'h0);
+          expect_stale = 0;
+        end
+        4'h5: set_control(argument[0]);
+        4'hF: break;
+        default: begin
+          fail($sformatf("combine vectors: bad operation at line %0d", index - 1));
+          break;
+        end
+      endcase
+      if (index >= 1024)
+        break;
+    end
+    for (int slot = 0; slot < slot_total; slot++)
+      if (file_result_data[slot].size() != 0)
+        fail($sformatf("model result of slot %03h never completed in the bench", slot));
+    file_mode = 1'b0;
+    sync_plan();
+  endtask
+
+  task automatic test_combine();
+    int unsigned distinct[4];
+    int unsigned alternate[4];
+    int unsigned same[4];
+    int unsigned lowest;
+    int lanes;
+    int expected_same;
+    localparam int WINDOW = 1000;
+
+    run_combine_vectors();
+    check_counters("combine vectors");
+
+    // Rates at eight returns a slot, each lane feeding its own slice
+    set_expected_count(8);
+    set_control(1'b1);
+    traffic_all(KIND_RET_DISTINCT);
+    measure(300, WINDOW);
+    distinct = window_slice;
+    drain(3000);
+    traffic_all(KIND_RET_ALTERNATE);
+    measure(300, WINDOW);
+    alternate = window_slice;
+    drain(3000);
+    traffic_all(KIND_RET_SAME);
+    measure(300, WINDOW);
+    same = window_slice;
+    drain(3000);
+
+    lowest = 1000;
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("combine: slice %0d accepts %0d %0d %0d milli-returns per cycle (distinct, alternating, same slot)",
+               slice, milli(distinct[slice], WINDOW), milli(alternate[slice], WINDOW),
+               milli(same[slice], WINDOW));
+      if (milli(distinct[slice], WINDOW) < lowest)
+        lowest = milli(distinct[slice], WINDOW);
+      if (milli(alternate[slice], WINDOW) < lowest)
+        lowest = milli(alternate[slice], WINDOW);
+    end
+
+    // A return takes 8 / lanes cycles, so the lane count follows from the slowest slice
+    lanes = 8;
+    for (int slice = 0; slice < 4; slice++)
+      if ((16 * distinct[slice] + WINDOW) / (2 * WINDOW) < lanes)
+        lanes = (16 * distinct[slice] + WINDOW) / (2 * WINDOW);
+    $display("FIGURE combine_lanes %0d", lanes);
+    $display("FIGURE combine_milli_beats_per_cycle %0d", lowest);
+    if (lanes < 2)
+      fail("combine rate is below a quarter return per cycle");
+    if (lowest < 125 * lanes - 5)
+      fail($sformatf("combine accepts %0d milli-returns per cycle at %0d lanes", lowest, lanes));
+
+    // Back to back to one slot costs one more cycle than a return otherwise takes
+    if (lanes >= 1) begin
+      expected_same = 1000 * lanes / (8 + lanes);
+      for (int slice = 0; slice < 4; slice++)
+        if (milli(same[slice], WINDOW) + 10 < expected_same ||
+            milli(same[slice], WINDOW) > expected_same + 10)
+          fail($sformatf("slice %0d takes same-slot returns at %0d milli, expected %0d", slice,
+                         milli(same[slice], WINDOW), expected_same));
+    end
+
+    // Returns from every lane spread over every slice
+    traffic_all(KIND_RET_SPREAD);
+    measure(300, WINDOW);
+    $display("combine: spread returns accepted per slice %0d %0d %0d %0d milli-returns per cycle",
+             milli(window_slice[0], WINDOW), milli(window_slice[1], WINDOW),
+             milli(window_slice[2], WINDOW), milli(window_slice[3], WINDOW));
+    drain(6000);
+    check_counters("combine rates");
+  endtask
+
+  // ===========================================================================
+  // test=latency
+  // ===========================================================================
+
+  task automatic wait_received(int unsigned count_before, int timeout, output bit ok);
+    int waited;
+    waited = 0;
+    ok = 1'b1;
+    while (chunks_received == count_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        ok = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    int read_latency[4][4];
+    int write_latency[4][4];
+    int read_max;
+    int read_min;
+    int write_max;
+    int write_min;
+    int dest;
+    int lane;
+    int unsigned count_before;
+    int unsigned credit_cycle;
+    bit ok;
+
+    // Receivers hold their credits from the start, so every packet waits for one
+    set_threshold(1);
+    threshold_cap = 1;
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < 4; bank++) begin
+        dest = bank;
+        lane = lane_of(6'(dest));
+        if ((ring_entries[slice][dest] + dest) % 4 != bank)
+          fail("latency: ring entry does not map to the bank under test");
+        count_before = chunks_received;
+        enqueue_dispatch(slice, dest);
+        cycles(60);
+        if (chunks_received != count_before)
+          fail("latency: a packet left without a credit");
+        receiver_credit_release[lane] = 1;
+        credit_cycle = 0;
+        wait_received(count_before, 200, ok);
+        if (!ok) begin
+          fail($sformatf("latency: slice %0d bank %0d never left after its credit", slice, bank));
+          return;
+        end
+        credit_cycle = receiver_last_credit_cycle[lane];
+        read_latency[slice][bank] = int'(receiver_first_sop_cycle[lane] - credit_cycle) - 2;
+        cycles(5);
+      end
+
+    // Write latency from the end-to-end time of a fresh ring
+    for (int lane_index = 0; lane_index < 4; lane_index++)
+      receiver_credit_hold[lane_index] = 1'b0;
+    cycles(100);
+    for (int slice = 0; slice < 4; slice++)
+      for (int bank = 0; bank < 4; bank++) begin
+        dest = 4 + bank;
+        if ((ring_entries[slice][dest] + dest) % 4 != bank)
+          fail("latency: ring entry does not map to the bank under test");
+        count_before = chunks_received;
+        enqueue_dispatch(slice, dest);
+        wait_received(count_before, 200, ok);
+        if (!ok) begin
+          fail($sformatf("latency: slice %0d bank %0d chunk never left", slice, bank));
+          return;
+        end
+
+        // Closed one cycle after the write, granted three later, then the read path
+        write_latency[slice][bank] = int'(last_chunk_latency) - 4 - read_latency[slice][bank];
+        $display("latency: slice %0d bank %0d end-to-end %0d, read %0d, write %0d", slice, bank,
+                 last_chunk_latency, read_latency[slice][bank], write_latency[slice][bank]);
+        cycles(10);
+      end
+
+    read_max = 0;
+    read_min = 1000;
+    write_max = 0;
+    write_min = 1000;
+    foreach (read_latency[slice, bank]) begin
+      read_max = read_latency[slice][bank] > read_max ? read_latency[slice][bank] : read_max;
+      read_min = read_latency[slice][bank] < read_min ? read_latency[slice][bank] : read_min;
+      write_max = write_latency[slice][bank] > write_max ? write_latency[slice][bank] : write_max;
+      write_min = write_latency[slice][bank] < write_min ? write_latency[slice][bank] : write_min;
+    end
+    $display("FIGURE write_latency_cycles %0d", write_max);
+    $display("FIGURE write_latency_spread_cycles %0d", write_max - write_min);
+    $display("FIGURE read_latency_cycles %0d", read_max);
+    $display("FIGURE read_latency_spread_cycles %0d", read_max - read_min);
+    if (write_max > 7 || write_min < 1)
+      fail($sformatf("write latency %0d to %0d cycles, bound 7", write_min, write_max));
+    if (read_max > 9 || read_min < 1)
+      fail($sformatf("read latency %0d to %0d cycles, bound 9", read_min, read_max));
+    if (write_max != write_min || read_max != read_min)
+      fail("latency differs between banks");
+    drain(1000);
+    check_counters("latency");
+
+    // Pass-through across both resets
+    traffic_all(KIND_UNIFORM);
+    cycles(100);
+    core_reset(20, 1'b1);
+    cycles(100);
+    axi_reset(20);
+    axi_expect(ADDRESS_ID, 32'hA2A00001, "first access after AXI reset");
+    cycles(100);
+    drain(2000);
+    if (u_passthrough.checked < 500)
+      fail("pass-through checked on too few cycles");
+    $display("FIGURE passthrough_latency_cycles %0d", u_passthrough.latency);
+    check_counters("latency resets");
+  endtask
+
+  // ===========================================================================
+  // test=onebeat
+  // ===========================================================================
+
+  task automatic test_onebeat();
+    int unsigned first_beat;
+    int unsigned count_before;
+    int unsigned distinct_window[4];
+    localparam int WINDOW = 150;
+
+    // Uniform backlog of one-beat packets, 48 per slice and egress lane
+    set_threshold(1);
+    threshold_cap = 1;
+    for (int chunk = 0; chunk < 3 * destination_count; chunk++)
+      for (int lane = 0; lane < 4; lane++)
+        enqueue_dispatch(lane, (chunk % 4) + 4 * ((chunk / 4) % 16));
+    wait_senders_idle(2000);
+    cycles(80);
+
+    count_before = receiver_beats[0];
+    for (int lane = 0; lane < 4; lane++)
+      receiver_credit_hold[lane] = 1'b0;
+    while (receiver_beats[0] == count_before)
+      @(posedge clk);
+    measure(12, WINDOW);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("onebeat: egress %0d carries %0d beats in %0d cycles of backlog", lane,
+               window_egress[lane], WINDOW);
+      if (window_egress[lane] != WINDOW)
+        fail($sformatf("egress %0d idles under a backlog of one-beat packets", lane));
+    end
+    drain(2000);
+
+    // One-beat results, each slice to its own egress lane
+    set_control(1'b1);
+    set_expected_count(8);
+    traffic_all(KIND_RET_DISTINCT);
+    measure(200, 300);
+    distinct_window = window_slice;
+    drain(2000);
+    set_expected_count(1);
+    traffic_all(KIND_RET_DISTINCT);
+    measure(200, 300);
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("onebeat: lane %0d returns %0d at count 8, %0d at count 1, results out %0d in 300 cycles",
+               lane, distinct_window[lane], window_slice[lane], window_egress[lane]);
+      if (window_slice[lane] + 3 < distinct_window[lane])
+        fail($sformatf("slice %0d slows down when every return completes a slot", lane));
+      if (window_egress[lane] + 2 < window_slice[lane] || window_egress[lane] > window_slice[lane] + 2)
+        fail($sformatf("egress %0d carries %0d results for %0d returns", lane, window_egress[lane],
+                       window_slice[lane]));
+      if (distinct_window[lane] == 300 && window_egress[lane] != 300)
+        fail($sformatf("egress %0d idles with one-beat results", lane));
+    end
+    drain(2000);
+    check_counters("onebeat");
+  endtask
+
+  // ===========================================================================
+  // test=backpressure
+  // ===========================================================================
+
+  task automatic test_backpressure();
+    set_control(1'b1);
+    return_percent = 25;
+    for (int lane = 0; lane < 4; lane++)
+      sender_stall_percent[lane] = 20;
+    traffic_all(KIND_UNIFORM);
+    cycles(3000);
+    for (int lane = 0; lane < 4; lane++)
+      $display("backpressure: lane %0d sent %0d beats, egress %0d received %0d", lane,
+               sent_beats[lane], lane, receiver_beats[lane]);
+    drain(6000);
+    check_counters("backpressure");
+  endtask
+
+  // ===========================================================================
+  // test=core_reset
+  // ===========================================================================
+
+  task automatic wait_open_packet(int timeout);
+    for (int waited = 0; waited < timeout; waited++) begin
+      @(posedge clk);
+      if (receiver_open_length[0] + receiver_open_length[1] + receiver_open_length[2] +
+          receiver_open_length[3] != 0)
+        return;
+    end
+    fail("no packet open on any egress lane");
+  endtask
+
+  task automatic core_reset_case(int length);
+    int unsigned stale_before;
+    set_control(1'b1);
+    return_percent = 30;
+    traffic_all(KIND_UNIFORM);
+    cycles(600);
+
+    // Returns wait in every sender when the reset arrives
+    wait_open_packet(200);
+    traffic_stop();
+    for (int lane = 0; lane < 4; lane++)
+      for (int count = 0; count < 30; count++)
+        enqueue_return(lane, {2'(count % 4), 6'(count), 2'(lane)}, dest_for_lane(lane));
+    core_reset(length, 1'b1);
+
+    // Everything sent after the reset: returns are dropped until software enables combining
+    return_percent = 0;
+    traffic_all(KIND_UNIFORM);
+    cycles(300);
+    traffic_stop();
+    wait_senders_idle(1000);
+    cycles(60);
+    if (expect_stale == 0)
+      fail("core reset: no return was left in the senders");
+    axi_expect(ADDRESS_STALE, expect_stale, "core reset: STALE_RETURNS while disabled");
+    axi_expect(ADDRESS_CONTROL, 32'h0, "core reset: CONTROL");
+    stale_before = expect_stale;
+
+    set_control(1'b1);
+    return_percent = 30;
+    traffic_all(KIND_UNIFORM);
+    cycles(500);
+    drain(3000);
+    check_counters($sformatf("core reset of %0d cycles", length));
+  endtask
+
+  task automatic test_core_reset();
+    core_reset_case(16);
+    core_reset_case(200);
+  endtask
+
+  // ===========================================================================
+  // test=axi_reset
+  // ===========================================================================
+
+  task automatic test_axi_reset();
+    logic [31:0] saved[12];
+    logic [11:0] addresses[12];
+    addresses = '{ADDRESS_CONTROL, ADDRESS_THRESHOLD, ADDRESS_FLUSH_TIMER, ADDRESS_EXPECTED_COUNT,
+                  ADDRESS_DEST_MAP, ADDRESS_DEST_MAP + 12'h4, ADDRESS_DEST_MAP + 12'h8,
+                  ADDRESS_DEST_MAP + 12'hC, ADDRESS_ID, ADDRESS_ID, ADDRESS_ID, ADDRESS_ID};
+    set_control(1'b1);
+    set_threshold(6);
+    set_expected_count(3);
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, $urandom);
+    return_percent = 30;
+    dropped_percent = 5;
+    traffic_all(KIND_UNIFORM);
+    cycles(400);
+    for (int index = 0; index < 12; index++)
+      axi_read(addresses[index], saved[index]);
+
+    // A write accepted just before the reset is performed, and its response is lost
+    axi_push(1'b1, 1'b0, ADDRESS_FLUSH_TIMER, 12'h0, 32'h1FF, 4'hF, OKAY, OKAY, 1'b0, 32'h0,
+             "AXI reset: write in flight", 1'b1);
+    wait (u_axi.accepted && u_axi.state == 2);
+    axi_reset(24);
+    axi_sync();
+    flush_timer = 32'h1FF;
+    saved[2] = 32'h1FF;
+    axi_expect(ADDRESS_THRESHOLD, 32'h6, "first access after AXI reset");
+    cycles(400);
+    for (int index = 0; index < 12; index++)
+      axi_expect_queued(addresses[index], saved[index], "AXI reset: register changed");
+    axi_sync();
+    drain(3000);
+    check_counters("AXI reset");
+
+    // Reset while idle, then a write in the first cycle after it
+    axi_reset(20);
+    set_threshold(7);
+    axi_expect(ADDRESS_THRESHOLD, 32'h7, "AXI reset: write after reset");
+  endtask
+
+  // ===========================================================================
+  // test=lane_resets
+  // ===========================================================================
+
+  task automatic test_lane_resets();
+    int unsigned count_before;
+    int unsigned lost_before;
+    int unsigned lowest;
+    logic [31:0] aborts;
+    int unsigned rise_cycle;
+    set_control(1'b1);
+    set_flush_timer(0);
+    return_percent = 20;
+    traffic_all(KIND_UNIFORM);
+    cycles(500);
+
+    // Ingress sender reset alone
+    sender_in_reset[1] = 1'b1;
+    cycles(20);
+    sender_in_reset[1] = 1'b0;
+    rise_cycle = cycle;
+    measure(12, 200);
+    lowest = window_sent[0];
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != 1)
+        lowest = window_sent[lane] < lowest ? window_sent[lane] : lowest;
+    $display("lane resets: after the sender reset lane 1 sends %0d beats in 200 cycles, others at least %0d",
+             window_sent[1], lowest);
+    if (window_sent[1] + 4 < lowest)
+      fail($sformatf("ingress 1 sends %0d beats in 200 cycles after its reset, other lanes %0d",
+                     window_sent[1], lowest));
+    if (sender_first_credit_cycle[1] < rise_cycle)
+      fail("ingress 1 got no credit after its reset");
+
+    // Egress receiver reset in the middle of a long packet
+    set_threshold(16);
+    set_flush_timer(0);
+    traffic_all(KIND_UNIFORM);
+    count_before = cycle;
+    while (receiver_open_length[2] < 3 && cycle - count_before < 3000)
+      @(posedge clk);
+    if (receiver_open_length[2] < 3)
+      fail("no long packet seen on egress 2");
+    @(negedge clk);
+    egress_abort_window(2);
+    lost_before = chunks_lost + results_lost;
+    receiver_in_reset[2] = 1'b1;
+    cycles(20);
+    receiver_in_reset[2] = 1'b0;
+    cycles(600);
+    drain(4000);
+    axi_read(ADDRESS_ABORTS, aborts);
+    $display("lane resets: EGRESS_ABORTS %0d, %0d beats cut", aborts,
+             chunks_lost + results_lost - lost_before);
+    if (aborts < 1 || aborts > 2)
+      fail($sformatf("EGRESS_ABORTS reads %0d after one receiver reset in mid-packet", aborts));
+    if (chunks_lost + results_lost - lost_before < 1 ||
+        chunks_lost + results_lost - lost_before > 16 * aborts)
+      fail($sformatf("%0d beats lost to %0d aborted packets", chunks_lost + results_lost -
+                     lost_before, aborts));
+    check_counters("lane resets", aborts);
+  endtask
+
+  // ===========================================================================
+  // test=malformed
+  // ===========================================================================
+
+  // Sends one dropped beat on every lane in the same cycle; parity picks the edge
+  task automatic dropped_on_all_lanes(bit on_axi_edge, int count);
+    int unsigned sent_cycle;
+    do
+      @(posedge clk);
+    while (axi_clk != !on_axi_edge);
+    for (int lane = 0; lane < 4; lane++)
+      for (int beat = 0; beat < count; beat++)
+        enqueue_dropped(lane);
+    cycles(count + 4);
+    sent_cycle = last_sent_cycle[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (last_sent_cycle[lane] != sent_cycle)
+        fail("malformed: lanes did not send in the same cycle");
+  endtask
+
+  task automatic test_malformed();
+    ingress_beat_t beat;
+    cycles(30);
+
+    // axi_clk low in the sending cycle: the sampling edge is an axi_clk rising edge
+    dropped_on_all_lanes(1'b1, 1);
+    cycles(10);
+    dropped_on_all_lanes(1'b0, 1);
+    cycles(10);
+    dropped_on_all_lanes(1'b1, 5);
+    cycles(20);
+    if (expect_dropped != 28)
+      fail($sformatf("malformed: %0d dropped beats sent, 28 planned", expect_dropped));
+    axi_expect(ADDRESS_DROPPED, 32'd28, "malformed: DROPPED_BEATS");
+    axi_write(ADDRESS_DROPPED, 32'hFFFF_FFFF);
+    expect_dropped = 0;
+    axi_expect(ADDRESS_DROPPED, 32'd0, "malformed: DROPPED_BEATS after clear");
+
+    // Mixed with dispatch traffic
+    dropped_percent = 10;
+    traffic_all(KIND_UNIFORM);
+    cycles(500);
+    drain(2000);
+    check_counters("malformed in traffic");
+
+    // Overrun beats in the first cycle of up, before any credit
+    for (int lane = 0; lane < 4; lane++) begin
+      beat.tag = make_tag(TYPE_DISPATCH, 6'(lane), 10'h0, 16'h0);
+      beat.data = {32'hDEAD_0000 + 32'(lane), 96'h0};
+      overrun_queue[lane].push_back(beat);
+      sender_in_reset[lane] = 1'b1;
+    end
+    cycles(6);
+    for (int lane = 0; lane < 4; lane++)
+      sender_in_reset[lane] = 1'b0;
+    cycles(5);
+    for (int lane = 0; lane < 4; lane += 2) begin
+      beat.tag = make_tag(TYPE_DISPATCH, 6'(lane + 8), 10'h0, 16'h0);
+      beat.data = {32'hDEAD_0100 + 32'(lane), 96'h0};
+      overrun_queue[lane].push_back(beat);
+      sender_in_reset[lane] = 1'b1;
+      cycles(5 + lane / 2);
+      sender_in_reset[lane] = 1'b0;
+      cycles(3);
+    end
+    traffic_all(KIND_UNIFORM);
+    cycles(300);
+    drain(2000);
+    check_counters("overrun");
+  endtask
+
+  // ===========================================================================
+  // test=registers
+  // ===========================================================================
+
+  task automatic test_registers();
+    logic [11:0] hole;
+    logic [11:0] holes[6] = '{12'h018, 12'h01C, 12'h030, 12'h054, 12'h7FC, 12'hFFC};
+
+    // Reset values
+    axi_expect_queued(ADDRESS_ID, 32'hA2A00001, "reset value");
+    axi_expect_queued(ADDRESS_CONTROL, 32'h0, "reset value");
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'h8, "reset value");
+    axi_expect_queued(ADDRESS_FLUSH_TIMER, 32'h400, "reset value");
+    axi_expect_queued(ADDRESS_EXPECTED_COUNT, 32'h2, "reset value");
+    axi_expect_queued(ADDRESS_STATUS, 32'h1, "reset value");
+    for (int word = 0; word < 4; word++)
+      axi_expect_queued(ADDRESS_DEST_MAP + 12'(4 * word), 32'hE4E4E4E4, "reset value");
+    for (logic [11:0] address = ADDRESS_DROPPED; address <= ADDRESS_ABORTS; address += 4)
+      axi_expect_queued(address, 32'h0, "reset value");
+
+    // Saturation and unused bits
+    axi_write_queued(ADDRESS_THRESHOLD, 32'h0);
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'h1, "THRESHOLD 0");
+    axi_write_queued(ADDRESS_THRESHOLD, 32'd17);
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'd16, "THRESHOLD 17");
+    axi_write_queued(ADDRESS_THRESHOLD, 32'h1F);
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'd16, "THRESHOLD 31");
+    axi_write_queued(ADDRESS_THRESHOLD, 32'hFFFF_FFE5);
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'd5, "THRESHOLD unused bits");
+    axi_write_queued(ADDRESS_EXPECTED_COUNT, 32'h0);
+    axi_expect_queued(ADDRESS_EXPECTED_COUNT, 32'h1, "EXPECTED_COUNT 0");
+    axi_write_queued(ADDRESS_EXPECTED_COUNT, 32'd9);
+    axi_expect_queued(ADDRESS_EXPECTED_COUNT, 32'd8, "EXPECTED_COUNT 9");
+    axi_write_queued(ADDRESS_EXPECTED_COUNT, 32'hFFFF_FFF3);
+    axi_expect_queued(ADDRESS_EXPECTED_COUNT, 32'd3, "EXPECTED_COUNT unused bits");
+    axi_write_queued(ADDRESS_FLUSH_TIMER, 32'hFFFF_FFFF);
+    axi_expect_queued(ADDRESS_FLUSH_TIMER, 32'h0000_FFFF, "FLUSH_TIMER unused bits");
+    axi_write_queued(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    axi_expect_queued(ADDRESS_CONTROL, 32'h1, "CONTROL unused bits");
+    axi_write_queued(ADDRESS_CONTROL, 32'h0);
+    axi_write_queued(ADDRESS_DEST_MAP + 12'h4, 32'h1234_5678);
+    axi_expect_queued(ADDRESS_DEST_MAP + 12'h4, 32'h1234_5678, "DEST_MAP1");
+
+    // Byte strobes
+    axi_write_queued(ADDRESS_DEST_MAP + 12'h8, 32'h0);
+    axi_write_queued(ADDRESS_DEST_MAP + 12'h8, 32'hAABB_CCDD, OKAY, 4'b0101);
+    axi_expect_queued(ADDRESS_DEST_MAP + 12'h8, 32'h00BB_00DD, "DEST_MAP2 strobes 0101");
+    axi_write_queued(ADDRESS_DEST_MAP + 12'h8, 32'hFFFF_FFFF, OKAY, 4'b0000);
+    axi_expect_queued(ADDRESS_DEST_MAP + 12'h8, 32'h00BB_00DD, "DEST_MAP2 no strobes");
+    axi_write_queued(ADDRESS_DEST_MAP + 12'h8, 32'h1100_0000, OKAY, 4'b1000);
+    axi_expect_queued(ADDRESS_DEST_MAP + 12'h8, 32'h11BB_00DD, "DEST_MAP2 strobes 1000");
+    axi_write_queued(ADDRESS_FLUSH_TIMER, 32'h0000_ABCD, OKAY, 4'b0010);
+    axi_expect_queued(ADDRESS_FLUSH_TIMER, 32'h0000_ABFF, "FLUSH_TIMER strobe 0010");
+    axi_write_queued(ADDRESS_THRESHOLD, 32'h0000_0C09, OKAY, 4'b0010);
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'h5, "THRESHOLD strobe on an unused byte");
+
+    // Read-only registers and holes
+    axi_write_queued(ADDRESS_ID, 32'h0);
+    axi_expect_queued(ADDRESS_ID, 32'hA2A00001, "ID after a write");
+    axi_write_queued(ADDRESS_STATUS, 32'h0);
+    axi_expect_queued(ADDRESS_STATUS, 32'h1, "STATUS after a write");
+    foreach (holes[index]) begin
+      hole = holes[index];
+      axi_push(1'b0, 1'b1, hole, 12'h0, 32'h0, 4'h0, OKAY, SLVERR, 1'b1, 32'h0, "unmapped read");
+      axi_write_queued(hole, 32'hFFFF_FFFF, SLVERR);
+    end
+
+    // Write wins over a read presented in the same cycle, and the read sees it
+    axi_push(1'b1, 1'b1, ADDRESS_THRESHOLD, ADDRESS_THRESHOLD, 32'd9, 4'hF, OKAY, OKAY, 1'b1,
+             32'd9, "write and read together");
+    axi_sync();
+    axi_response_delay = 3;
+    axi_expect_queued(ADDRESS_THRESHOLD, 32'd9, "read with a late rready");
+    axi_write_queued(ADDRESS_THRESHOLD, 32'd8);
+    axi_sync();
+    axi_response_delay = 0;
+    threshold = 8;
+    axi_write_queued(ADDRESS_FLUSH_TIMER, 32'h100);
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, 32'hE4E4E4E4);
+    axi_sync();
+
+    // EXPECTED_COUNT is refused while a slot is open
+    set_expected_count(2);
+    set_control(1'b1);
+    enqueue_return(1, 10'h012, 5);
+    cycles(40);
+    axi_expect(ADDRESS_STATUS, 32'h0, "STATUS with a slot open");
+    axi_write(ADDRESS_EXPECTED_COUNT, 32'd5, SLVERR);
+    axi_expect(ADDRESS_EXPECTED_COUNT, 32'd2, "EXPECTED_COUNT after a refused write");
+    enqueue_return(1, 10'h012, 5);
+    wait_senders_idle(100);
+    barrier("registers");
+    set_expected_count(5);
+    axi_expect(ADDRESS_EXPECTED_COUNT, 32'd5, "EXPECTED_COUNT once idle");
+    set_expected_count(2);
+
+    // Counters clear on a write of any value
+    enqueue_dropped(0);
+    enqueue_dropped(2);
+    enqueue_dropped(3);
+    set_control(1'b0);
+    enqueue_return(2, 10'h2A2, 9);
+    enqueue_return(2, 10'h2A2, 9);
+    wait_senders_idle(100);
+    cycles(40);
+    check_counters("registers");
+    for (logic [11:0] address = ADDRESS_DROPPED; address <= ADDRESS_ABORTS; address += 4) begin
+      axi_write_queued(address, 32'h0000_5A5A);
+      axi_expect_queued(address, 32'h0, "counter after a write");
+    end
+    axi_sync();
+    expect_dropped = 0;
+    expect_stale = 0;
+    expect_results = 0;
+    sync_plan();
+    check_counters("registers cleared");
+  endtask
+
+  // ===========================================================================
+  // test=bankconflict
+  // ===========================================================================
+
+  task automatic test_bankconflict();
+    int unsigned end_to_end;
+    int unsigned count_before;
+    int unsigned started;
+    int unsigned sent_cycle;
+    int unsigned delay;
+    bit ok;
+    int timers[3] = '{100, 37, 300};
+
+    // Every write and every read of every slice hits bank 0
+    set_threshold(1);
+    traffic_all(KIND_BANK_ZERO);
+    measure(200, 600);
+    $display("bankconflict: bank 0 traffic sends %0d %0d %0d %0d beats in 600 cycles",
+             window_sent[0], window_sent[1], window_sent[2], window_sent[3]);
+    drain(3000);
+
+    // End-to-end reference for the flush timer window
+    count_before = chunks_received;
+    enqueue_dispatch(1, 9);
+    wait_received(count_before, 200, ok);
+    end_to_end = last_chunk_latency;
+
+    // Full ring: lane 0 fills ring 1 while egress 1 gives no credits
+    set_threshold(16);
+    receiver_in_reset[1] = 1'b1;
+    receiver_credit_hold[1] = 1'b1;
+    cycles(20);
+    receiver_in_reset[1] = 1'b0;
+    for (int chunk = 0; chunk < 18; chunk++)
+      enqueue_dispatch(0, 1);
+    cycles(60);
+    set_control(1'b1);
+    set_expected_count(1);
+    count_before = results_received;
+    for (int count = 0; count < 4; count++)
+      enqueue_return(0, {2'd2, 8'(count)}, 0);
+    started = cycle;
+    while (results_received - count_before < 4 && cycle - started < 300)
+      @(posedge clk);
+    if (results_received - count_before < 4)
+      fail("returns did not pass dispatch chunks waiting for a full ring");
+    count_before = chunks_received;
+    for (int chunk = 0; chunk < 20; chunk++)
+      enqueue_dispatch(0, 1);
+    cycles(200);
+    if (chunks_received != count_before)
+      fail("chunks for a full ring left without egress credits");
+    receiver_credit_hold[1] = 1'b0;
+    drain(2000);
+
+    // Flush timer window at three settings and varied start phases
+    foreach (timers[index]) begin
+      set_flush_timer(timers[index]);
+      for (int chunk = 0; chunk < 6; chunk++) begin
+        count_before = chunks_received;
+        enqueue_dispatch(chunk % 4, 20 + chunk);
+        wait_received(count_before, timers[index] + 300, ok);
+        delay = last_chunk_latency - (end_to_end - 1);
+        if (!ok)
+          fail("flush timer never closed a run");
+        else if (delay < timers[index] || delay > timers[index] + 64)
+          fail($sformatf("flush timer %0d closed a run after %0d cycles", timers[index], delay));
+        cycles(chunk * 13);
+      end
+    end
+
+    // A timer of 0 never closes a run
+    set_flush_timer(0);
+    count_before = chunks_received;
+    enqueue_dispatch(2, 33);
+    wait_received(count_before, 700, ok);
+    if (ok)
+      fail("FLUSH_TIMER 0 still closed a run");
+    set_threshold(1);
+    wait_received(count_before, 200, ok);
+    if (!ok)
+      fail("THRESHOLD 1 did not close a waiting chunk");
+    drain(2000);
+    check_counters("bankconflict");
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    string test;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      sender_in_reset[lane] = 1'b1;
+      receiver_in_reset[lane] = 1'b1;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    // Per-run receivers
+    if (test == "latency" || test == "onebeat")
+      for (int lane = 0; lane < 4; lane++)
+        receiver_credit_hold[lane] = 1'b1;
+    if (test == "backpressure")
+      for (int lane = 0; lane < 4; lane++) begin
+        receiver_depth[lane] = 8;
+        receiver_drain_percent[lane] = 35;
+      end
+
+    // Power-up reset of both domains
+    for (int held = 1; held <= 20; held++) begin
+      @(negedge clk);
+      if (held == 16) begin
+        checks_on = 1'b1;
+        core_reset_purge();
+        for (int lane = 0; lane < 4; lane++) begin
+          sender_in_reset[lane] = 1'b0;
+          receiver_in_reset[lane] = 1'b0;
+        end
+      end
+      check_core_in_reset(held);
+    end
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+
+    case (test)
+      "workload":     test_workload();
+      "inorder":      test_inorder();
+      "combine":      test_combine();
+      "latency":      test_latency();
+      "onebeat":      test_onebeat();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "axi_reset":    test_axi_reset();
+      "lane_resets":  test_lane_resets();
+      "malformed":    test_malformed();
+      "registers":    test_registers();
+      "bankconflict": test_bankconflict();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    cycles(10);
+    $display("test %s: %0d chunks and %0d results checked, %0d cut by resets", test,
+             chunks_received, results_received, chunks_lost + results_lost);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && chunks_received + results_received == 0 && test != "registers")
+      fail("no beat was checked");
+    if (errors != 0)
+      $display("BENCH FAIL %0d errors", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
