@@ -10,7 +10,8 @@ The architecture plan was reviewed by reviewers who had only the
 requirements and the plan, and who worked concrete failing cases through it
 step by step. The plan was then fixed, and each case is kept in the table
 below, with the DR rows from the first review and the SR rows from a second
-review of the fixed plan.
+review of the fixed plan. The IR rows are faults that integration runs
+showed later, each with its changed rule.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,43 @@ review of the fixed plan.
        the egress output paths are timed at sign-off with the tree built.
      - sign-off timing and clocks of a2a_top
      - planned
+   * - IR-1
+     - At ``EXPECTED_COUNT`` 1 every return is a result. A completing return
+       held a result credit from its acceptance until its packet was read,
+       a loop of about 11 cycles against 8 queue entries, so a slice took
+       only 734 milli-returns per cycle.
+     - high
+     - The result queue has 16 entries and frees an entry as soon as the
+       slice registers its grant.
+     - test=combine, test=onebeat
+     - bench run
+   * - IR-2
+     - Frames lasted as long as their longest packet. With packets of
+       unequal length (runs closed by the flush timer, which at 256 cycles
+       closed runs of about four chunks under full load), lanes idled at the
+       end of each frame and dispatch fell to 3,097 milli-beats per cycle.
+     - high
+     - Within a frame, a free lane and slice take another offer that ends by
+       the frame's end; frames last at least 32 cycles; slices offer runs
+       that reached ``THRESHOLD`` first; the flush timer resets to 1,024.
+     - test=workload
+     - bench run
+   * - IR-3
+     - With independent random destinations at full load, finite rings fill
+       before a deep backlog forms, and the dispatch port waits for a full
+       ring. The rate stays below 4,000 (about 3,500 at ``THRESHOLD`` 8).
+     - medium
+     - None in this design. It is a critically loaded queue with finite
+       rings. The specified figure is measured with the uniform all-to-all
+       pattern, and the random rate is recorded as information.
+     - test=workload (second figure)
+     - open, listed
+   * - IR-4
+     - A slice offers one packet per lane at a time, and a new offer takes a
+       few cycles after a grant, so one-beat packets from one slice to one
+       lane leave at about one in four cycles.
+     - low
+     - None. With traffic spread over the lanes, the scheduler's rotation
+       hides the refresh, and every lane is busy every cycle.
+     - test=onebeat (information line)
+     - open, listed
