@@ -14,7 +14,7 @@ module a2a_combine
   output logic         ret_pop,
   input  logic [3:0]   cfg_expected,
   input  logic         cfg_combine_enable,
-  input  logic         res_credit,
+  input  logic [2:0]   res_credit,
   output logic         res_push,
   output logic [127:0] res_data,
   output logic [7:0]   res_slot,
@@ -53,7 +53,11 @@ module a2a_combine
     assign same_slot = 1'b0;
   end
 
-  assign ret_pop = ret_valid && rst_n && credits_q != '0 && beat_ready && !same_slot;
+  // Credits freed in this cycle are spent at once
+  logic credit_ready;
+
+  assign credit_ready = credits_q != '0 || res_credit != '0;
+  assign ret_pop      = ret_valid && rst_n && credit_ready && beat_ready && !same_slot;
 
   // ==========================================================================
   // Beat register and phase sequencing
@@ -154,9 +158,24 @@ module a2a_combine
     end
   end
 
-  assign accept     = cfg_combine_enable && f2_generation_q == f2_state_generation_q;
+  // Configuration registers. Both inputs change only while no return is in
+  // flight, so their extra cycle is never seen.
+  logic               enable_q;
+  logic [COUNT_W-1:0] last_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q     <= 1'b0;
+      last_count_q <= '0;
+    end else begin
+      enable_q     <= cfg_combine_enable;
+      last_count_q <= (cfg_expected == '0) ? '0 : cfg_expected - 1'b1;
+    end
+  end
+
+  assign accept     = enable_q && f2_generation_q == f2_state_generation_q;
   assign count_next = f2_count_q + 1'b1;
-  assign complete   = accept && count_next >= cfg_expected;
+  assign complete   = accept && f2_count_q >= last_count_q;
   assign first      = f2_count_q == '0;
 
   slot_state u_slot_state (
@@ -216,6 +235,12 @@ module a2a_combine
       credits_q <= CREDIT_W'(RESULT_DEPTH);
     end else begin
       credits_q <= credits_q - CREDIT_W'(ret_pop) + CREDIT_W'(release_credit) + CREDIT_W'(res_credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (credits_q <= CREDIT_W'(RESULT_DEPTH));
     end
   end
 

@@ -143,7 +143,7 @@ module a2a_slice (
   // Combine unit
   // ---------------------------------------------------------------------------
 
-  logic         result_credit;
+  logic [2:0]   result_credit;
   logic         result_push;
   logic [127:0] result_push_data;
   logic [7:0]   result_push_slot;

@@ -1,5 +1,5 @@
 // ============================================================================
-// bf16_multiply.sv : BF16 product, exact significand and raw exponent
+// bf16_multiply.sv : BF16 product, partial significands and raw exponent
 // ============================================================================
 
 module bf16_multiply (
@@ -10,7 +10,8 @@ module bf16_multiply (
   output logic        infinity,
   output logic        zero,
   output logic [9:0]  exponent_sum,
-  output logic [15:0] significand
+  output logic [11:0] significand_low,
+  output logic [11:0] significand_high
 );
 
   // Operand classes, subnormals taken as zero
@@ -37,8 +38,12 @@ module bf16_multiply (
   assign infinity = infinity_a || infinity_b;
   assign zero     = zero_a || zero_b;
 
-  // Significand product, 1.0 to 4.0, and the sum of the biased exponents
-  assign significand  = {1'b1, multiplicand[6:0]} * {1'b1, multiplier[6:0]};
+  // Significand product as two partial products, one for each half of the
+  // multiplier, so that their sum can wait for the next stage
+  assign significand_low  = {1'b1, multiplicand[6:0]} * multiplier[3:0];
+  assign significand_high = {1'b1, multiplicand[6:0]} * {1'b1, multiplier[6:4]};
+
+  // Sum of the biased exponents
   assign exponent_sum = {2'b00, exponent_a} + {2'b00, exponent_b};
 
 endmodule

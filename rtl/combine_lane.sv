@@ -68,34 +68,38 @@ module combine_lane #(
     .gated_clk   (history_clk)
   );
 
-  // Product, multiplied in the first cycle and packed in the second. Its
-  // low eight fraction bits are always zero and are not stored.
+  // Product, two partial products in the first cycle, their sum and the
+  // packing in the second. Its low eight fraction bits are always zero and
+  // are not stored.
   logic        product_sign;
   logic        product_nan;
   logic        product_infinity;
   logic        product_zero;
   logic [9:0]  product_exponent_sum;
-  logic [15:0] product_significand;
+  logic [11:0] product_low;
+  logic [11:0] product_high;
   logic        product_sign_q;
   logic        product_nan_q;
   logic        product_infinity_q;
   logic        product_zero_q;
   logic [9:0]  product_exponent_sum_q;
-  logic [15:0] product_significand_q;
+  logic [11:0] product_low_q;
+  logic [11:0] product_high_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:8] addend_q;
 
   bf16_multiply u_multiply (
-    .multiplicand (element),
-    .multiplier   (weight),
-    .sign         (product_sign),
-    .nan          (product_nan),
-    .infinity     (product_infinity),
-    .zero         (product_zero),
-    .exponent_sum (product_exponent_sum),
-    .significand  (product_significand)
+    .multiplicand     (element),
+    .multiplier       (weight),
+    .sign             (product_sign),
+    .nan              (product_nan),
+    .infinity         (product_infinity),
+    .zero             (product_zero),
+    .exponent_sum     (product_exponent_sum),
+    .significand_low  (product_low),
+    .significand_high (product_high)
   );
 
   always_ff @(posedge product_clk) begin
@@ -104,17 +108,19 @@ module combine_lane #(
     product_infinity_q     <= product_infinity;
     product_zero_q         <= product_zero;
     product_exponent_sum_q <= product_exponent_sum;
-    product_significand_q  <= product_significand;
+    product_low_q          <= product_low;
+    product_high_q         <= product_high;
   end
 
   fp32_product_pack u_pack (
-    .sign         (product_sign_q),
-    .nan          (product_nan_q),
-    .infinity     (product_infinity_q),
-    .zero         (product_zero_q),
-    .exponent_sum (product_exponent_sum_q),
-    .significand  (product_significand_q),
-    .product      (product)
+    .sign             (product_sign_q),
+    .nan              (product_nan_q),
+    .infinity         (product_infinity_q),
+    .zero             (product_zero_q),
+    .exponent_sum     (product_exponent_sum_q),
+    .significand_low  (product_low_q),
+    .significand_high (product_high_q),
+    .product          (product)
   );
 
   // Operand selects, one copy per lane

@@ -69,14 +69,33 @@ module flush_timer (
     assign stamp[d] = value;
   end
 
+  // Deadline of the next cycle's check. A stamp at or before it is old
+  // enough, and a stamp after the check time has wrapped. Both compares
+  // then run beside each other in place of a subtraction and a compare.
+  logic [16:0] deadline;
+  logic        deadline_wrapped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deadline         <= 17'd1;
+      deadline_wrapped <= 1'b0;
+    end else begin
+      {deadline_wrapped, deadline} <= {1'b0, check_time + 17'd1} - {1'b0, limit};
+    end
+  end
+
   // Scanner, one ring a cycle
   logic [5:0]  scan_ring;
   logic        check_valid;
   logic [5:0]  check_ring;
   logic [16:0] check_stamp;
-  logic [16:0] age;
+  logic        stamp_wrapped;
+  logic        stamp_due;
+  logic        old_enough;
 
-  assign age = check_time - check_stamp;
+  assign stamp_wrapped = check_stamp > check_time;
+  assign stamp_due     = check_stamp <= deadline;
+  assign old_enough    = deadline_wrapped ? (stamp_wrapped && stamp_due) : (stamp_wrapped || stamp_due);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +105,7 @@ module flush_timer (
     end else begin
       scan_ring    <= scan_ring + 6'd1;
       check_valid  <= timer_on && ring_pending[scan_ring];
-      expire_valid <= check_valid && !ring_closed[check_ring] && (age >= limit);
+      expire_valid <= check_valid && !ring_closed[check_ring] && old_enough;
     end
   end
 
