@@ -7,13 +7,17 @@ SHELL       := /bin/bash
 BUILD       ?= build
 
 LEVELS      := a2a_slice a2a_top
-STAGES      := floorplan pdn scan gplace stitch repair place grt cts route final gds
-ABSTRACT_FROM ?= place
+STAGES      := floorplan pdn scan gplace stitch repair place grt cts route eco final
+ABSTRACT_FROM ?= final
+ECO         ?= 1
+PYTHON_EXE  ?= python3
 
 include tools/tools.mk
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/config.mk))
+include tools/equiv.mk
+include tools/sim.mk
 
-.PHONY: all synth place grt abstract clean FORCE
+.PHONY: all synth place grt route final gds abstract clean FORCE
 all: place
 
 # ============================================================================
@@ -30,8 +34,8 @@ previous.place     := repair
 previous.grt       := place
 previous.cts       := place
 previous.route     := cts
-previous.final     := route
-previous.gds       := final
+previous.eco       := route
+previous.final     := $(if $(filter 1,$(ECO)),eco,route)
 
 # Level files that a stage reads besides its own script
 level_files.floorplan := floorplan.tcl pins.tcl
@@ -101,8 +105,12 @@ $(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/place.odb
 $(BUILD)/$(1)/reports/grt.png: $(BUILD)/$(1)/grt.odb
 	$$(call run_image,$(1),grt,$$@)
 
+$(BUILD)/$(1)/reports/route.png: $(BUILD)/$(1)/route.odb
+	$$(call run_image,$(1),route,$$@)
+
 $(1).place: $(BUILD)/$(1)/reports/place.png
 $(1).grt: $(BUILD)/$(1)/reports/grt.png
+$(1).route: $(BUILD)/$(1)/reports/route.png
 
 $(BUILD)/$(1)/stamps/abstract.sum: FORCE $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum
 	$$(call write_sum,$$@,$(call common_inputs,$(1)) flow/common/abstract.tcl \
@@ -121,9 +129,33 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/stamps/abstract.sum $(BUILD)/$(1)
 $(1).abstract: $(BUILD)/$(1)/abstract/$(1).lef
 endef
 
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The final DEF is streamed with the cells' and macros' GDS, and a level
+# that holds a hardened block takes that block's own GDS.
+define gds_rules
+$(BUILD)/$(1)/stamps/gds.sum: FORCE $(BUILD)/$(1)/stamps/final.sum \
+    $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/stamps/gds.sum)
+	$$(call write_sum,$$@,scripts/gds_merge.py $(BUILD)/$(1)/stamps/final.sum \
+	  $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/stamps/gds.sum))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sum $(BUILD)/$(1)/final.odb \
+    $(foreach block,$($(1).BLOCKS),$(BUILD)/$(block)/final.gds)
+	@echo "gds: $(1)"
+	LEVEL=$(1) BUILD_ROOT=$(BUILD) LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" \
+	$(PYTHON_EXE) scripts/gds_merge.py --level $(1) --build $(BUILD) --out $$@ \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 40 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
+.PHONY: $(1).gds
+$(1).gds: $(BUILD)/$(1)/final.gds
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ============================================================================
 # Both levels
@@ -132,6 +164,9 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 synth:    $(addsuffix .synth,$(LEVELS))
 place:    $(addsuffix .place,$(LEVELS))
 grt:      $(addsuffix .grt,$(LEVELS))
+route:    $(addsuffix .route,$(LEVELS))
+final:    $(addsuffix .final,$(LEVELS))
+gds:      $(addsuffix .gds,$(LEVELS))
 abstract: a2a_slice.abstract
 
 clean:
@@ -145,7 +180,11 @@ FORCE:
 
 BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: ci model-test signoff-bench $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS))
+.PHONY: ci model-test signoff-bench equiv scanshift \
+        $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS)) $(addsuffix .final-check,$(LEVELS))
+
+equiv:     $(addsuffix .equiv,$(LEVELS))
+scanshift: $(addsuffix .scanshift,$(LEVELS))
 
 ci:
 	bash scripts/ci.sh
@@ -163,6 +202,9 @@ $(1).check: $(BUILD)/$(1)/place.odb
 
 $(1).early: $(BUILD)/$(1)/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+$(1).final-check: $(BUILD)/$(1)/final.odb
+	python3 scripts/check_final.py --level $(1) --report $(BUILD)/$(1)/reports/final.rpt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

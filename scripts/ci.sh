@@ -25,14 +25,18 @@ step() {
     fi
 }
 
-step "reference model tests"        make model-test
-step "sign-off lock, design, bench" make signoff-bench
-step "slice layout to global route" make a2a_slice.grt
-step "slice layout targets"         make a2a_slice.check
-step "slice early sign-off"         make a2a_slice.early
-step "top layout to global route"   make a2a_top.grt
-step "top layout targets"           make a2a_top.check
-step "top early sign-off"           make a2a_top.early
+step "reference model tests"          make model-test
+step "sign-off lock, design, bench"   make signoff-bench
+step "four-state reset check"         make xcheck
+
+for level in a2a_slice a2a_top; do
+    step "$level layout to final"     make $level.final
+    step "$level layout targets"      make $level.check
+    step "$level routed figures"      make $level.final-check
+    step "$level early sign-off"      make $level.early
+    step "$level equivalence"         make $level.equiv
+    step "$level scan shift"          make $level.scanshift
+done
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

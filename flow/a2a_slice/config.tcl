@@ -53,3 +53,33 @@ set place_density   0.60
 set scan_enable     scan_en
 set scan_chains     {clk 8}
 set grt_adjustment  {M2 0.50 M3 0.30 M4 0.30 M5 0.25 M6 0.25}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer         BUFx12f_ASAP7_75t_R
+set cts_cluster_size        20
+set cts_cluster_diameter    40
+set cts_delay_buffer        BUFx2_ASAP7_75t_R
+set clock_balance_tolerance 10
+set clock_balance_buffers   60
+set setup_margin            0
+set hold_margin             15
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set route_layers            {M2 M6}
+set route_iterations        64
+
+# ============================================================================
+# Final
+# ============================================================================
+
+# Each threshold has its own implant, so each gets its own fill.
+set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set tap_reach               30.0

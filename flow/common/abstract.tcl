@@ -20,9 +20,27 @@ set channel [open $sdc_file w]
 puts $channel [join $kept \n]
 close $channel
 
+# A view of a stage after the tree times the built tree and counts the
+# port budgets from its mean arrival. A routed stage is extracted.
+set routed [expr {$::env(PREVIOUS) in {route eco final}}]
+if {$::env(PREVIOUS) in {cts route eco final}} {
+    set ::clock_tree_built 1
+}
+
 source flow/common/setup.tcl
 
-estimate_parasitics -placement
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef_file [file join [file dirname $view_dir] abstract_$corner.spef]
+    write_spef $spef_file
+    read_spef -corner $corner $spef_file
+    file delete $spef_file
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
 if {$::env(WRITE_LEF)} {

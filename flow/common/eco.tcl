@@ -1,0 +1,122 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Extracted wires
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco_before.spef
+}
+
+set hold_corner [lindex $corners end]
+report_checks -path_delay max -group_path_count 20 -corner $setup_corner > $report_dir/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner $hold_corner > $report_dir/eco_before_hold.rpt
+set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
+                 [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+foreach {layer adjustment} $grt_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ============================================================================
+# Placement of changed cells
+# ============================================================================
+
+# Cells that kept their master are locked while the new and resized ones
+# are legalized, so that the routed neighbourhood stays where it is.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net on a changed cell are removed, so that the router
+# draws them again.
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+dict for {name net} $rerouted {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $rerouted] nets to route again"
+
+# ============================================================================
+# Route
+# ============================================================================
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+lassign $route_layers bottom_layer top_layer
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+
+set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_stage 0
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set channel [open $report_dir/eco_drc.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+set channel [open $report_dir/eco.rpt a]
+puts $channel [format "%-22s %d" changed_cells [llength $changed]]
+puts $channel [format "%-22s %d" rerouted_nets [dict size $rerouted]]
+puts $channel [format "%-22s %.1f %.1f %.1f %.1f" extracted_before {*}$before]
+puts $channel [format "%-22s %d" drc_markers $markers]
+puts $channel [format "%-22s %d" antenna_violations $antenna_violations]
+close $channel
+
+save_checkpoint
