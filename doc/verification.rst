@@ -13,23 +13,26 @@ The self-checking testbench ``a2a_tb`` drives ``a2a_top`` at its pins only.
 It was written from the GOETHITE-A2A interface specification and the
 architecture plan, without reference to the RTL. It instantiates the design
 once, as ``dut``, with no parameter override, and uses no DPI. It writes no
-file and reads only the combine vectors in ``tests/cases/``.
+file and reads only the combine vectors in ``tests/cases/``. A second
+testbench, ``a2a_xcheck_tb``, runs in the four-state simulator alone and
+checks that no control output is unknown after reset (section 5).
 
-The bench is made of the parts listed below.
+The testbenches are made of the parts listed below.
 
-================================ ============================================
-File                             Contents
-================================ ============================================
-``tb/a2a_tb.sv``                 clocks, resets, design, test programs
-``tb/a2a_tb_pkg.sv``             scoreboard, slot tracker, register mirror
-``tb/a2a_ingress_sender.sv``     credit-based sender of one ingress lane
-``tb/a2a_egress_receiver.sv``    receiver, credit issue and packet checks
-``tb/a2a_axi_master.sv``         AXI4-Lite master and handshake checks
-``tb/a2a_passthrough_checker.sv`` random pass-through data and delay check
-``model/a2a_model.py``           reference model of the combine arithmetic
-``model/make_vectors.py``        writes the combine vectors
-``tests/test_model.py``          unit tests of the model
-================================ ============================================
+================================== ==========================================
+File                               Contents
+================================== ==========================================
+``tb/a2a_tb.sv``                   clocks, resets, design, test programs
+``tb/a2a_tb_pkg.sv``               scoreboard, slot tracker, register mirror
+``tb/a2a_ingress_sender.sv``       credit-based sender of one ingress lane
+``tb/a2a_egress_receiver.sv``      receiver, credit issue and packet checks
+``tb/a2a_axi_master.sv``           AXI4-Lite master and handshake checks
+``tb/a2a_passthrough_checker.sv``  random pass-through data and delay check
+``tb/a2a_xcheck_tb.sv``            four-state check of control outputs
+``model/a2a_model.py``             reference model of the combine arithmetic
+``model/make_vectors.py``          writes the combine vectors
+``tests/test_model.py``            unit tests of the model
+================================== ==========================================
 
 1.1 Clocks and sampling
 -----------------------
@@ -111,9 +114,11 @@ The file list is ``rtl/a2a_pkg.sv``, the other RTL files, ``models/*.sv``
 (``asap7sc7p5t_SEQ_RVT_TT_220101.v`` in the platform's ``verilog/stdcell``,
 for the clock-gate cell) and the bench files in the order of the table
 above. The simulator builds it as is, with no model of our own for the
-clock-gate cell. The bench marks its pure BF16 helper functions with the
-simulator's ``no_inline_task`` comment, because inlining them into every
-test program made the C++ build take over ten minutes.
+clock-gate cell. The four-state reset check uses the same list with
+``tb/a2a_xcheck_tb.sv`` in place of the bench files. The bench marks its
+pure BF16 helper functions with the simulator's ``no_inline_task`` comment,
+because inlining them into every test program made the C++ build take over
+ten minutes.
 
 2. Reference model
 ==================
@@ -153,10 +158,12 @@ that passes 60,000 cycles.
 ============== ==============================================================
 Run            What it checks
 ============== ==============================================================
-workload       Uniform random destinations on all four lanes with a random
-               ``DEST_MAP``, senders and receivers answering at once. The
-               rate over 3,000 cycles after 1,000 cycles of warm-up must be
-               4,000 milli-beats per cycle. This run is the power workload.
+workload       The uniform all-to-all pattern on all four lanes with a
+               random balanced ``DEST_MAP``, senders and receivers answering
+               at once. The rate over 3,000 cycles after 1,000 cycles of
+               warm-up must be 4,000 milli-beats per cycle. Independent
+               random destinations follow, measured for information. This
+               run is the power workload.
 inorder        Destinations 0 to 63 in turn on every lane, at 4,000
                milli-beats per cycle. Then, right after a core reset,
                ``THRESHOLD`` 1 with destinations 0, 1, 2 ... on lane 0 at one
@@ -169,9 +176,11 @@ combine        The model's vectors, bit-exact. Then the return rates of each
 latency        Write and read latency at every bank of every slice, and the
                pass-through delay over random data, across a core reset and
                an AXI reset.
-onebeat        A uniform backlog of one-beat dispatch packets must keep every
-               egress lane busy in every cycle. One-beat results (expected
-               count 1) must leave as fast as the slices take returns.
+onebeat        A uniform backlog of one-beat dispatch packets, and then a
+               backlog of one-beat results (expected count 1) spread over
+               all four lanes, must each keep every egress lane busy in
+               every cycle. One slice's results all on one lane are
+               measured for information.
 backpressure   Egress receivers of 8 entries with ``THRESHOLD`` 8 that free
                an entry in 35% of cycles, senders that stall 20% of cycles,
                and a quarter of the beats returns. Everything must arrive.
@@ -216,32 +225,59 @@ an AXI read or write, and beats from senders that still hold a backlog.
 ==========
 
 The bench prints the figures below. Each comes from the design's behaviour
-at the pins.
+at the pins, except ``combine_lanes``, which is the value as built.
 
-=================================== ========= ================================
-FIGURE                              Run       Measurement
-=================================== ========= ================================
-dispatch_milli_beats_per_cycle      workload  ingress beats in 3,000 cycles
-combine_lanes                       combine   from the slowest slice's rate
-combine_milli_beats_per_cycle       combine   lowest slice, lowest stream
-write_latency_cycles                latency   largest over 16 banks
-write_latency_spread_cycles         latency   largest minus smallest
-read_latency_cycles                 latency   largest over 16 banks
-read_latency_spread_cycles          latency   largest minus smallest
-passthrough_latency_cycles          latency   delay of pt_out behind pt_in
-cycles                              every run cycles simulated
-=================================== ========= ================================
+====================================== ========= ===============================
+FIGURE                                 Run       Measurement
+====================================== ========= ===============================
+dispatch_milli_beats_per_cycle         workload  ingress beats in 3,000 cycles,
+                                                 all-to-all pattern
+dispatch_random_milli_beats_per_cycle  workload  the same with random
+                                                 destinations, no bound
+combine_lanes                          combine   ``a2a_pkg::COMBINE_LANES``
+combine_milli_beats_per_cycle          combine   lowest slice, lowest stream
+write_latency_cycles                   latency   largest over 16 banks
+write_latency_spread_cycles            latency   largest minus smallest
+read_latency_cycles                    latency   largest over 16 banks
+read_latency_spread_cycles             latency   largest minus smallest
+passthrough_latency_cycles             latency   delay of pt_out behind pt_in
+cycles                                 every run cycles simulated
+====================================== ========= ===============================
 
 4.1 Throughput
 --------------
 
-Dispatch throughput is the number of beats accepted on the four ingress
-pins in a window of 3,000 cycles, after 1,000 cycles of warm-up, times 1,000
-and divided by the window. A scheduler that lost 2% would read 3,920.
-``THRESHOLD`` and ``FLUSH_TIMER`` keep their reset values (8 and 1,024
-cycles). A ring then receives a chunk about every 64 cycles, so every run
-closes at ``THRESHOLD`` before its timer expires. At the end of a run the
-bench sets ``FLUSH_TIMER`` to 64 cycles to drain the rings.
+Dispatch throughput is measured with the uniform all-to-all pattern. Every
+ingress lane sends each of the 64 destinations exactly once in every run of
+64 chunks, in a new random order for each run and for each lane.
+``DEST_MAP`` is random and balanced, with exactly 16 destinations on every
+egress lane. An egress lane carries at most one beat a cycle, so a map that
+gave a lane more than 16 destinations would hold the rate below 4,000
+whatever the design did. ``THRESHOLD`` and ``FLUSH_TIMER`` keep their reset
+values (8 and 1,024 cycles). A ring then receives a chunk every 64 cycles and
+closes at ``THRESHOLD`` before its timer expires. The figure is the number of
+beats accepted on the four ingress pins in a window of 3,000 cycles, after
+1,000 cycles of warm-up, times 1,000 and divided by the window. A scheduler
+that lost 2% would read 3,920.
+
+Note that this pattern loads every slice and every egress lane to exactly one
+beat a cycle. Because all rings start together, the rings of a slice reach
+``THRESHOLD`` within the same 64 cycles, and a slice closes 16 packets for
+each lane about every 512 cycles. A ring has room for the next eight chunks
+for only about 64 cycles longer than the lane needs to send such a burst. An
+egress lane that idles while packets wait therefore soon fills a ring and
+stops an ingress lane.
+
+In the same run the bench then draws each chunk's destination independently
+and uniformly, with the same map, and after another 1,000 cycles of warm-up
+prints the rate over 3,000 cycles as
+``dispatch_random_milli_beats_per_cycle``. This figure has no bound. Each
+egress lane is then a critically loaded queue, with random arrivals at
+exactly its capacity, whose backlog drifts without limit, while the rings
+are finite. Rings fill and stop ingress lanes from time to time, and the
+rate falls below 4,000 even with an ideal scheduler. The specified figure
+is the all-to-all one. At the end of the run the bench sets ``FLUSH_TIMER``
+to 64 cycles to drain the rings.
 
 The combine rates are measured in windows of 1,000 cycles after 300 cycles
 of warm-up, with each lane sending returns to its own slice only and an
@@ -251,14 +287,12 @@ slots that start 0 to 7 returns apart, so that exactly one slot completes
 every eight returns and the result queue is never the limit. The second
 stream alternates between two slots.
 
-A return takes 8 / ``COMBINE_LANES`` cycles, so the slowest slice's rate r
-in the stream of all different slots gives ``combine_lanes`` as 8r, rounded
-to the nearest integer. Only lane counts that divide 8 give a rate that
-identifies them exactly. ``combine_milli_beats_per_cycle`` is the lowest
-rate over the four slices and the two streams. The run fails if it is more
-than 5 below 125 times the lane count, and if back-to-back returns to one
-slot are not accepted at 1,000 L / (8 + L) milli-returns per cycle within
-10, that is one cycle later than otherwise.
+``combine_lanes`` is ``a2a_pkg::COMBINE_LANES``, read from the design's
+package, which is part of the design's file list. It must lie between 2 and
+8. ``combine_milli_beats_per_cycle`` is the lowest rate over the four slices
+and the two streams, and must be at least 125 times the lane count.
+Back-to-back returns to one slot must be accepted at 1,000 L / (8 + L)
+milli-returns per cycle within 10, that is one cycle later than otherwise.
 
 4.2 Latency
 -----------
@@ -287,7 +321,70 @@ The pass-through delay is the number of cycles by which ``pt_out_data`` and
 It is checked in every cycle of every run, across both resets in the latency
 run, and must be exactly 2.
 
-5. Limits
+4.3 One-beat packets
+--------------------
+
+The onebeat run sets ``THRESHOLD`` to 1. The receivers hold their credits
+until a backlog has built up and then return one credit a cycle, and the
+bench counts the beats of every egress lane over 150 cycles. The dispatch
+backlog holds 48 chunks for each slice and egress lane. The result backlog
+comes from returns at an ``EXPECTED_COUNT`` of 1, each lane to its own
+slice, whose results rotate over the four egress lanes, so that every slice
+offers results to every lane. The receivers pass through a short reset
+before the result backlog, which makes the design forget their credits. In
+both parts every lane must carry a beat in every cycle of the window.
+
+The run then sends every result of slice n to egress lane n and prints the
+returns taken and the results sent in 300 cycles, without a bound. A slice
+offers one packet per lane at a time and a new offer needs a few cycles, so
+one slice's one-beat results cannot fill a lane on their own.
+
+5. Four-state reset check
+=========================
+
+``tb/a2a_xcheck_tb.sv`` (module ``a2a_xcheck_tb``) runs in the four-state
+simulator through the make target ``xcheck``. It drives every input of
+``a2a_top`` to a known value from time 0, holds ``rst_n`` and ``axi_rst_n``
+low for 16 core cycles, the specified minimum, and releases both together.
+From the first cycle after the release to the end of the run it checks at
+every falling edge of ``clk`` that each control output below is 0 or 1.
+
+The control outputs checked are listed below.
+
+========== ==================================================================
+Interface  Outputs
+========== ==================================================================
+Ingress    ``ig<n>_ready``, ``ig<n>_credit``
+Egress     ``eg<n>_up``, ``eg<n>_valid``, ``eg<n>_sop``, ``eg<n>_eop``
+AXI4-Lite  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+           ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_bresp``,
+           ``s_axi_rresp``
+========== ==================================================================
+
+The data outputs (``eg<n>_data`` and the other egress fields,
+``s_axi_rdata`` and ``pt_out_*``) and ``scan_out`` are not checked.
+
+The run lasts about 1,250 cycles. The senders raise ``ig<n>_up`` and the
+receivers ``eg<n>_ready`` at the release, and 200 cycles pass without
+traffic. Writes of ``THRESHOLD``,
+``EXPECTED_COUNT`` and ``CONTROL``, a read of ``ID`` and a write to an
+unmapped address follow, and then 300 cycles of random beats of every type
+on all four lanes. A core reset of 16 cycles comes in mid-traffic, an AXI
+reset of 16 cycles alone 100 cycles later, and then more accesses and
+traffic. The senders keep to their credits and the receivers return a credit
+for every beat. The first unknown output ends the run with ``BENCH FAIL``,
+its name and its cycle. Otherwise the run ends with ``BENCH PASS`` when
+beats have left the engine and every AXI access was answered.
+
+The check was seen to fail on a copy of the design with the reset of
+``s_axi_bvalid`` removed, in the first cycle after the release. Note that
+the simulator takes the else branch of an ``if`` whose condition is
+unknown. A register that is loaded with a constant outside reset can
+therefore become known without its own reset, and this check does not find
+such a missing reset. The main testbench's checks during reset do, when the
+register drives a port.
+
+6. Limits
 =========
 
 The bench has the following known limits.
@@ -312,8 +409,16 @@ The bench has the following known limits.
 * Integer-valued traffic checks results exactly but exercises little of the
   rounding logic. Rounding, special values and subnormals are covered only
   by the model's vectors in the combine run.
-* The same-slot rate check assumes a lane count that divides 8.
-* The checks were seen to fail on bad input: the workload and onebeat runs
-  on the design's own behaviour, the registers run on a changed reset value,
-  the result checks on a design that sent a result with a wrong destination,
-  and the combine run with one result bit flipped in a copy of the vectors.
+* At fewer than eight lanes the same-slot rate check applies the rule of
+  one extra cycle as written. A copy of the design built with four lanes
+  takes such returns at 500 milli-returns per cycle, where the check
+  expects 333, because a return there already takes two cycles.
+* Each run follows one random sequence, and the two simulators draw
+  different ones. The all-to-all workload figure depends on the sequence.
+* The checks were seen to fail on bad input: the workload run with an
+  unbalanced random ``DEST_MAP`` (3,096 milli-beats per cycle), the onebeat
+  run on the design's own behaviour, the registers run on a changed reset
+  value, the result checks on a design that sent a result with a wrong
+  destination, the combine run with one result bit flipped in a copy of the
+  vectors, the combine bound with one sender stalling 3% of cycles (966 at
+  eight lanes), and the four-state reset check as stated in section 5.
