@@ -263,7 +263,8 @@ goes to the lane of its destination too.
 --------------
 
 Each slice offers at most one packet for each egress lane: a closed run of
-one of its rings, or a run of results (section 7.4). A slice offers a run
+one of its rings, or a run of results from that lane's result queue
+(section 7.4). A slice offers a run
 that has reached ``THRESHOLD``, round robin among such runs and its result
 run, and offers a shorter run only when no ring of that lane holds a full
 one. Each egress lane carries one packet at a time, reserves credits for
@@ -359,13 +360,18 @@ nearest even:
 7.4 Results
 -----------
 
-A completed slot's result enters the slice's result queue (16 entries) with
-its slot and the destination of the return that completed it. Results leave
-like dispatch chunks: the queue offers its oldest results that share one
-destination as a packet, capped at ``THRESHOLD`` beats, to the lane of that
-destination. A result is offered as soon as it is queued. While the result
-queue cannot take every result that the returns in flight could complete,
-the slice stops taking returns.
+A completed slot's result is queued with its slot and the destination of
+the return that completed it. Each slice has four result queues of 4
+entries (16 in all), one for each egress lane, and a result enters the
+queue of the lane that ``DEST_MAP`` gave its destination when the
+completing return was accepted. Each queue offers its oldest results that
+share one destination to its own lane, as a packet of at most
+``THRESHOLD`` and at most 4 beats, as soon as they are queued. Results to
+one lane leave in the order in which their slots completed, while results
+to different lanes (two uses of one slot among them) can leave in either
+order. A return is accepted only while the queue of its lane can take
+every result that the returns in flight to that lane could complete, and
+a return that waits holds back the returns behind it.
 
 8. Registers
 ============

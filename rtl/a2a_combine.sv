@@ -14,8 +14,10 @@ module a2a_combine
   output logic         ret_pop,
   input  logic [3:0]   cfg_expected,
   input  logic         cfg_combine_enable,
-  input  logic [2:0]   res_credit,
+  input  logic [127:0] cfg_dest_map,
+  input  logic [LANES-1:0][2:0] res_credit,
   output logic         res_push,
+  output logic [1:0]   res_lane,
   output logic [127:0] res_data,
   output logic [7:0]   res_slot,
   output logic [5:0]   res_dest,
@@ -26,7 +28,8 @@ module a2a_combine
 
   localparam int PHASES  = ELEMENTS / COMBINE_LANES;
   localparam int PHASE_W = PHASES > 1 ? $clog2(PHASES) : 1;
-  localparam int CREDIT_W = $clog2(RESULT_DEPTH + 1);
+  localparam int LANE_DEPTH = RESULT_DEPTH / LANES;
+  localparam int CREDIT_W = 3;
 
   // ==========================================================================
   // Acceptance
@@ -38,10 +41,11 @@ module a2a_combine
   logic [SLOT_W-1:0]   f1_slot_q;
   logic                f1_generation_q;
   logic [DEST_W-1:0]   f1_dest_q;
+  logic [1:0]          f1_lane_q;
   logic [DATA_W-1:0]   f1_data_q;
   logic [15:0]         f1_lookup_high_q;
   logic [15:0]         f1_lookup_low_q;
-  logic [CREDIT_W-1:0] credits_q;
+  logic [LANES-1:0][CREDIT_W-1:0] credits_q;
   logic                beat_ready;
   logic                same_slot;
 
@@ -53,11 +57,31 @@ module a2a_combine
     assign same_slot = 1'b0;
   end
 
-  // Credits freed in this cycle are spent at once
-  logic credit_ready;
+  // A return takes a credit of the result queue of its destination's lane,
+  // and its result goes to that queue even if the map changes meanwhile.
+  // Credits freed in this cycle are spent at once.
+  logic [1:0]       ret_lane;
+  logic [LANES-1:0] credit_ready;
+  logic             release_credit;
+  logic [1:0]       f2_lane_q;
 
-  assign credit_ready = credits_q != '0 || res_credit != '0;
-  assign ret_pop      = ret_valid && rst_n && credit_ready && beat_ready && !same_slot;
+  // The map is registered here because the lookup lies on the acceptance
+  // path and the port arrives late in the cycle.
+  logic [127:0] dest_map_q;
+
+  always_ff @(posedge clk) begin
+    dest_map_q <= cfg_dest_map;
+  end
+
+  assign ret_lane = dest_map_q[2*ret_tag[TAG_DEST_LO +: DEST_W] +: 2];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      credit_ready[l] = credits_q[l] != '0 || res_credit[l] != '0 || (release_credit && f2_lane_q == 2'(l));
+    end
+  end
+
+  assign ret_pop = ret_valid && rst_n && credit_ready[ret_lane] && beat_ready && !same_slot;
 
   // ==========================================================================
   // Beat register and phase sequencing
@@ -76,6 +100,7 @@ module a2a_combine
     f1_slot_q       <= ret_tag[TAG_SLOT_LO +: SLOT_W];
     f1_generation_q <= ret_tag[TAG_TYPE_HI];
     f1_dest_q       <= ret_tag[TAG_DEST_LO +: DEST_W];
+    f1_lane_q       <= ret_lane;
     f1_data_q       <= ret_data;
   end
 
@@ -153,6 +178,7 @@ module a2a_combine
       f2_slot_q             <= f1_slot_q;
       f2_generation_q       <= f1_generation_q;
       f2_dest_q             <= f1_dest_q;
+      f2_lane_q             <= f1_lane_q;
       f2_count_q            <= lookup_count;
       f2_state_generation_q <= lookup_generation;
     end
@@ -198,6 +224,7 @@ module a2a_combine
   logic              decision_first_q;
   logic [SLOT_W-1:0] decision_slot_q;
   logic [DEST_W-1:0] decision_dest_q;
+  logic [1:0]        decision_lane_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,6 +242,7 @@ module a2a_combine
     if (f2_valid_q) begin
       decision_slot_q <= f2_slot_q;
       decision_dest_q <= f2_dest_q;
+      decision_lane_q <= f2_lane_q;
     end
   end
 
@@ -224,23 +252,26 @@ module a2a_combine
 
   // Every taken return holds a credit until its decision shows that it does
   // not complete its slot.
-  logic                release_credit;
   logic [SLOT_W:0]     open_slots_q;
   logic [SLOT_W:0]     open_slots_next;
 
   assign release_credit = f2_valid_q && !complete;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits_q <= CREDIT_W'(RESULT_DEPTH);
-    end else begin
-      credits_q <= credits_q - CREDIT_W'(ret_pop) + CREDIT_W'(release_credit) + CREDIT_W'(res_credit);
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        credits_q[l] <= CREDIT_W'(LANE_DEPTH);
+      end else begin
+        credits_q[l] <= credits_q[l] - CREDIT_W'(ret_pop && ret_lane == 2'(l)) + CREDIT_W'(release_credit && f2_lane_q == 2'(l)) + res_credit[l];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (credits_q <= CREDIT_W'(RESULT_DEPTH));
+      for (int l = 0; l < LANES; l++) begin
+        assert (credits_q[l] <= CREDIT_W'(LANE_DEPTH));
+      end
     end
   end
 
@@ -279,10 +310,12 @@ module a2a_combine
   logic              t4_writes_q;
   logic [SLOT_W-1:0] t4_slot_q;
   logic [DEST_W-1:0] t4_dest_q;
+  logic [1:0]        t4_lane_q;
   logic              t5_complete_q;
   logic              t5_writes_q;
   logic [SLOT_W-1:0] t5_slot_q;
   logic [DEST_W-1:0] t5_dest_q;
+  logic [1:0]        t5_lane_q;
   logic              t3_accepted;
 
   assign t3_accepted = t3_valid_q && decision_accept_q;
@@ -311,8 +344,10 @@ module a2a_combine
     t2_slot_q <= f1_slot_q;
     t4_slot_q <= decision_slot_q;
     t4_dest_q <= decision_dest_q;
+    t4_lane_q <= decision_lane_q;
     t5_slot_q <= t4_slot_q;
     t5_dest_q <= t4_dest_q;
+    t5_lane_q <= t4_lane_q;
   end
 
   // Phase of each stage
@@ -503,6 +538,7 @@ module a2a_combine
     if (push_next) begin
       res_slot <= t5_slot_q;
       res_dest <= t5_dest_q;
+      res_lane <= t5_lane_q;
     end
   end
 

@@ -143,8 +143,9 @@ module a2a_slice (
   // Combine unit
   // ---------------------------------------------------------------------------
 
-  logic [2:0]   result_credit;
+  logic [3:0][2:0] result_credit;
   logic         result_push;
+  logic [1:0]   result_push_lane;
   logic [127:0] result_push_data;
   logic [7:0]   result_push_slot;
   logic [5:0]   result_push_dest;
@@ -159,8 +160,10 @@ module a2a_slice (
     .ret_pop            (ret_pop),
     .cfg_expected       (cfg_expected),
     .cfg_combine_enable (cfg_combine_enable),
+    .cfg_dest_map       (cfg_dest_map),
     .res_credit         (result_credit),
     .res_push           (result_push),
+    .res_lane           (result_push_lane),
     .res_data           (result_push_data),
     .res_slot           (result_push_slot),
     .res_dest           (result_push_dest),
@@ -335,20 +338,20 @@ module a2a_slice (
   // Result queue
   // ---------------------------------------------------------------------------
 
-  logic               result_pop;
-  logic [127:0]       result_data;
-  logic [7:0]         result_slot;
+  logic [3:0]         result_pop;
+  logic [3:0][127:0]  result_data;
+  logic [3:0][7:0]    result_slot;
   logic [3:0]         result_eligible;
-  logic [3:0]         result_length;
-  logic [5:0]         result_dest;
+  logic [3:0][3:0]    result_length;
+  logic [3:0][5:0]    result_dest;
 
   result_queue u_result_queue (
     .clk          (clk),
     .rst_n        (reset_n[6]),
     .scan_en      (scan_en),
     .threshold    (threshold),
-    .cfg_dest_map (cfg_dest_map),
     .push         (result_push),
+    .push_lane    (result_push_lane),
     .push_data    (result_push_data),
     .push_slot    (result_push_slot),
     .push_dest    (result_push_dest),
@@ -357,7 +360,6 @@ module a2a_slice (
     .head_slot    (result_slot),
     .credit       (result_credit),
     .taken        (result_taken),
-    .taken_length (offer_length),
     .grant_valid  (grant_valid),
     .grant_lane   (grant_lane),
     .eligible     (result_eligible),

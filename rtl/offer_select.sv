@@ -10,8 +10,8 @@ module offer_select (
   input  logic [63:0][3:0]  ring_length,
   input  logic [63:0][4:0]  ring_head,
   input  logic [3:0]        result_eligible,
-  input  logic [3:0]        result_length,
-  input  logic [5:0]        result_dest,
+  input  logic [3:0][3:0]   result_length,
+  input  logic [3:0][5:0]   result_dest,
 
   input  logic              grant_valid,
   input  logic [1:0]        grant_lane,
@@ -34,7 +34,6 @@ module offer_select (
 
   // Offers taken in the last cycle, masked until their rings show as offered
   logic [63:0] ring_taken;
-  logic        result_taken;
 
   // Lowest set bit of a request vector
   function automatic logic [7:0] first_of_eight(input logic [7:0] request);
@@ -101,7 +100,7 @@ module offer_select (
           member_pick[l][g] = first_of_eight(members);
         end
       end
-      group_request[RESULT] = result_eligible[l] && !result_taken;
+      group_request[RESULT] = result_eligible[l] && !result_taken_lane[l];
 
       group_masked = group_request & group_mask[l];
       if (|group_masked) begin
@@ -116,9 +115,9 @@ module offer_select (
       end
 
       // Each group selects its member's fields while the group pick settles
-      pick_length[l] = group_pick[l][RESULT] ? result_length : 4'd0;
+      pick_length[l] = group_pick[l][RESULT] ? result_length[l] : 4'd0;
       pick_head[l]   = '0;
-      pick_ring[l]   = group_pick[l][RESULT] ? result_dest : 6'd0;
+      pick_ring[l]   = group_pick[l][RESULT] ? result_dest[l] : 6'd0;
       for (int g = 0; g < 8; g++) begin
         logic [3:0] member_length;
         logic [4:0] member_head;
@@ -172,7 +171,6 @@ module offer_select (
       member_mask  <= '0;
       ring_taken        <= '0;
       ring_taken_lane   <= '0;
-      result_taken      <= 1'b0;
       result_taken_lane <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
@@ -204,10 +202,6 @@ module offer_select (
                     | ring_pick[1] & {64{pick[1]}}
                     | ring_pick[2] & {64{pick[2]}}
                     | ring_pick[3] & {64{pick[3]}};
-      result_taken <= (pick[0] && group_pick[0][RESULT])
-                   || (pick[1] && group_pick[1][RESULT])
-                   || (pick[2] && group_pick[2][RESULT])
-                   || (pick[3] && group_pick[3][RESULT]);
       for (int l = 0; l < 4; l++) begin
         ring_taken_lane[l]   <= ring_pick[l] & {64{pick[l]}};
         result_taken_lane[l] <= pick[l] && group_pick[l][RESULT];

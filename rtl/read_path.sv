@@ -22,9 +22,9 @@ module read_path (
   output logic [3:0][7:0]      read_address,
   input  logic [3:0][127:0]    bank_data,
 
-  output logic                 result_pop,
-  input  logic [127:0]         result_data,
-  input  logic [7:0]           result_slot,
+  output logic [3:0]           result_pop,
+  input  logic [3:0][127:0]    result_data,
+  input  logic [3:0][7:0]      result_slot,
 
   output logic                 rd_valid,
   output logic                 rd_sop,
@@ -57,12 +57,14 @@ module read_path (
 
   logic       run_active;
   logic       run_result;
+  logic [1:0] run_lane;
   logic [5:0] run_dest;
   logic [3:0] run_entry;
   logic [3:0] run_left;
 
   logic       beat_valid;
   logic       beat_result;
+  logic [1:0] beat_lane;
   logic       beat_first;
   logic       beat_last;
   logic [5:0] beat_dest;
@@ -75,6 +77,7 @@ module read_path (
     if (grant_valid) begin
       beat_valid  = 1'b1;
       beat_result = offer_result[grant_lane];
+      beat_lane   = grant_lane;
       beat_first  = 1'b1;
       beat_dest   = offer_dest[grant_lane];
       beat_entry  = offer_head[grant_lane];
@@ -82,6 +85,7 @@ module read_path (
     end else begin
       beat_valid  = run_active;
       beat_result = run_result;
+      beat_lane   = run_lane;
       beat_first  = 1'b0;
       beat_dest   = run_dest;
       beat_entry  = run_entry;
@@ -108,6 +112,7 @@ module read_path (
 
   always_ff @(posedge clk) begin
     run_result <= beat_result;
+    run_lane   <= beat_lane;
     run_dest   <= beat_dest;
     run_entry  <= beat_entry + 4'd1;
     run_left   <= beat_left - 4'd1;
@@ -127,6 +132,7 @@ module read_path (
 
   logic [2:0]      stage_valid;
   logic [2:0]      stage_result;
+  logic [2:0][1:0] stage_lane;
   logic [2:0]      stage_first;
   logic [2:0]      stage_last;
   logic [2:0][5:0] stage_dest;
@@ -142,13 +148,23 @@ module read_path (
 
   always_ff @(posedge clk) begin
     stage_result <= {stage_result[1:0], beat_result};
+    stage_lane   <= {stage_lane[1:0], beat_lane};
     stage_first  <= {stage_first[1:0], beat_first};
     stage_last   <= {stage_last[1:0], beat_last};
     stage_dest   <= {stage_dest[1:0], beat_dest};
     stage_bank   <= {stage_bank[1:0], beat_bank};
   end
 
-  assign result_pop = stage_valid[2] && stage_result[2];
+  // Results leave the queue of the lane that was granted
+  logic result_read;
+
+  assign result_read = stage_valid[2] && stage_result[2];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      result_pop[l] = result_read && (stage_lane[2] == 2'(l));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Slice output register
@@ -168,7 +184,7 @@ module read_path (
       rd_eop   <= stage_valid[2] && stage_last[2];
       rd_kind  <= stage_valid[2] && stage_result[2];
       rd_dest  <= stage_valid[2] ? stage_dest[2] : 6'd0;
-      rd_slot  <= result_pop ? result_slot : 8'd0;
+      rd_slot  <= result_read ? result_slot[stage_lane[2]] : 8'd0;
     end
   end
 
@@ -182,7 +198,7 @@ module read_path (
   );
 
   always_ff @(posedge data_clk) begin
-    rd_data <= stage_result[2] ? result_data : bank_data[stage_bank[2]];
+    rd_data <= stage_result[2] ? result_data[stage_lane[2]] : bank_data[stage_bank[2]];
   end
 
 endmodule
