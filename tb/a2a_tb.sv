@@ -1074,7 +1074,7 @@ module a2a_tb;
   endtask
 
   // Releases held credits and measures once every lane has started
-  task automatic release_egress_credits(int window);
+  task automatic release_egress_credits(int window, int warmup = 12);
     int unsigned count_before[4];
     count_before = receiver_beats;
     for (int lane = 0; lane < 4; lane++)
@@ -1082,7 +1082,7 @@ module a2a_tb;
     for (int lane = 0; lane < 4; lane++)
       while (receiver_beats[lane] == count_before[lane])
         @(posedge clk);
-    measure(12, window);
+    measure(warmup, window);
   endtask
 
   task automatic test_onebeat();
@@ -1112,7 +1112,10 @@ module a2a_tb;
     result_lanes_spread = 1'b1;
     traffic_all(KIND_RET_DISTINCT);
     cycles(150);
-    release_egress_credits(WINDOW);
+
+    // The per-lane result queues refill from the returns in flight, so the
+    // window opens once the start of the stream has passed.
+    release_egress_credits(WINDOW, 300);
     for (int lane = 0; lane < 4; lane++) begin
       $display("onebeat: egress %0d carries %0d result beats in %0d cycles of backlog", lane,
                window_egress[lane], WINDOW);

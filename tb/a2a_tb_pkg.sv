@@ -365,6 +365,20 @@ package a2a_tb_pkg;
       chunks_pending--;
       chunks_received++;
     end else begin
+      // Results to different lanes may leave in either order, so a result
+      // may pass older results of its slot that wait for other lanes.
+      for (int index = 1; index < result_queue[slot].size(); index++) begin
+        if (lane_of(result_queue[slot][index - 1].dest) == lane)
+          break;
+        if (result_queue[slot][index].dest == dest && lane_of(dest) == lane &&
+            (!result_queue[slot][index].check_data || result_queue[slot][index].data == data)) begin
+          result_queue[slot].delete(index);
+          results_pending--;
+          results_received++;
+          return;
+        end
+      end
+
       while (result_queue[slot].size() != 0 && result_queue[slot][0].state != STATE_REQUIRED &&
              (result_queue[slot][0].dest != dest ||
               (result_queue[slot][0].check_data && result_queue[slot][0].data != data))) begin
