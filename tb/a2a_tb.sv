@@ -1306,7 +1306,10 @@ module a2a_tb;
     axi_read(ADDRESS_ABORTS, aborts);
     $display("lane resets: EGRESS_ABORTS %0d, %0d beats cut", aborts,
              chunks_lost + results_lost - lost_before);
-    if (aborts < 1 || aborts > 2)
+    // Every packet between its grant and the pins is cut and counted. The
+    // read path holds 8 cycles of grants and a lane takes at most one grant
+    // a cycle, so one reset cuts the open packet and at most 8 more.
+    if (aborts < 1 || aborts > 9)
       fail($sformatf("EGRESS_ABORTS reads %0d after one receiver reset in mid-packet", aborts));
     if (chunks_lost + results_lost - lost_before < 1 ||
         chunks_lost + results_lost - lost_before > 16 * aborts)
