@@ -197,8 +197,9 @@ axi_reset      An AXI reset in mid-traffic with a write accepted just before
 lane_resets    A reset of ingress sender 1 alone, after which the lane must
                get its first credit within 4 cycles and send as fast as the
                other lanes. A reset of egress receiver 2 in the middle of a
-               16-beat packet, counted in ``EGRESS_ABORTS``, with no beat of
-               the cut packet afterwards and later traffic intact.
+               16-beat packet, with no beat of the cut packet afterwards
+               and later traffic intact. ``EGRESS_ABORTS`` must count the
+               open packet and at most the 8 that can be granted behind it.
 malformed      Type 10 beats on all four lanes in one cycle, once sampled on
                an ``axi_clk`` rising edge and once between, then five cycles
                of them. ``DROPPED_BEATS`` must read exactly 28. Then dropped
