@@ -63,9 +63,13 @@ set cts_root_buffer         BUFx12f_ASAP7_75t_R
 set cts_cluster_size        20
 set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
+# A macro clock pin takes 25 fF, the load of some fifty register pins.
+set cts_macro_buffer        BUFx12f_ASAP7_75t_R
 set clock_balance_tolerance 10
 set clock_balance_buffers   60
-set setup_margin            0
+set port_leaf_tolerance     15
+set port_leaf_passes        3
+set setup_margin            5
 set hold_margin             15
 
 # ============================================================================

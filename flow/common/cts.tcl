@@ -130,8 +130,10 @@ close $channel
 # Macro clock pins on the register tree
 # ============================================================================
 
-# Each pin joins the leaf net whose driver is nearest to it, among the nets
-# of the tree that clock registers through an even number of inversions.
+# Each macro gets a leaf buffer of its own, beside its clock pins, driven
+# from the net that feeds the nearest register leaf. Hung on the leaf
+# itself, a macro pin and its long wire slowed that leaf's edge past 130 ps
+# and clocked its registers and the macro some 60 ps and 130 ps late.
 proc tree_leaves {root_net} {
     set leaves {}
     set frontier [list [list $root_net 0]]
@@ -169,27 +171,38 @@ proc tree_leaves {root_net} {
     return $leaves
 }
 
-proc driver_place {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            return [list [$box xCenter] [$box yCenter]]
+            return $iterm
         }
+    }
+    return ""
+}
+
+proc driver_place {net} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        set box [[$driver getInst] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     return [list [$box xCenter] [$box yCenter]]
 }
 
-set joined {}
+set macro_pins {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
+    dict lappend macro_pins [list [[$iterm getInst] getName] $root_name] $iterm
+}
+
+set joined {}
+dict for {key iterms} $macro_pins {
+    lassign $key inst_name root_name
+    set inst [$block findInst $inst_name]
     set leaves [tree_leaves [$block findNet $root_name]]
-    set box [[$iterm getInst] getBBox]
-    set pin_place [list [$box xCenter] [$box yCenter]]
-    if {[$iterm getBBox] ne "NULL"} {
-        set pin_box [$iterm getBBox]
-        set pin_place [list [$pin_box xCenter] [$pin_box yCenter]]
-    }
+    set pin_box [[lindex $iterms 0] getBBox]
+    set pin_place [list [$pin_box xCenter] [$pin_box yCenter]]
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -201,14 +214,196 @@ foreach entry $macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of the $root_name tree for [[$iterm getInst] getName]"
+        error "cts: no leaf of the $root_name tree for $inst_name"
     }
-    $iterm connect $best
-    lappend joined [format "%-44s %-6s %-28s %7.1f um" [[$iterm getInst] getName] \
-                        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+    # Parent of the leaf, where the leaf's driver is a buffer
+    set feed $best
+    set driver [net_driver $best]
+    if {$driver ne ""} {
+        set leaf_master [[[$driver getInst] getMaster] getName]
+        if {[string match BUF* $leaf_master]} {
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set feed [$input getNet]
+                }
+            }
+        }
+    }
+    foreach iterm $iterms {
+        $iterm connect $feed
+    }
+
+    # Buffer just outside the macro edge that holds the pins
+    set macro_box [$inst getBBox]
+    set x [lindex $pin_place 0]
+    if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        set x [expr {[$macro_box xMin] - 2 * $dbu}]
+    } else {
+        set x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    set load_pins {}
+    foreach iterm $iterms {
+        lappend load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]]
+    }
+    set macro_label [regsub -all {[^A-Za-z0-9]+} $inst_name _]
+    insert_buffer -buffer_cell $cts_macro_buffer -load_pins $load_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {[lindex $pin_place 1] / double($dbu)}]] \
+        -buffer_name ${macro_label}_clock -net_name ${macro_label}_clock
+    foreach iterm $iterms {
+        lappend joined [format "%-44s %-6s %-28s %7.1f um" $inst_name [[$iterm getMTerm] getName] \
+                            [$feed getName] [expr {$best_distance / double($dbu)}]]
+    }
 }
 set channel [open $report_dir/cts_macro_clocks.rpt w]
 puts $channel [join $joined \n]
+close $channel
+
+# ============================================================================
+# Port registers against the mean arrival
+# ============================================================================
+
+# The port budgets count from the mean clock arrival, and sign-off holds
+# every register on a port path within 30 ps of it. A leaf whose port
+# registers are early by more than port_leaf_tolerance gets a delay buffer
+# ahead of its driver, which moves the whole leaf later. A late leaf gets
+# the largest tree buffer as its driver, and then its driver moves one level
+# up the tree. The macros' own clock buffers are balanced in the same way.
+proc pin_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && $early ne "---"} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+# The leaf driver's input moves one level up the tree, to the net that
+# feeds its parent buffer.
+proc lift_leaf {driver} {
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        }
+    }
+    if {$input eq ""} {
+        return kept
+    }
+    set parent [net_driver [$input getNet]]
+    if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        return kept
+    }
+    foreach iterm [[$parent getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set grandparent [$iterm getNet]
+            $input disconnect
+            $input connect $grandparent
+            return "lifted to [$grandparent getName]"
+        }
+    }
+    return kept
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_sources} {
+        lappend data_inputs $port
+    }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+
+set channel [open $report_dir/cts_port_leaves.rpt w]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set leaf_pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
+            continue
+        }
+        dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {key iterms} $macro_pins {
+        foreach iterm $iterms {
+            set pin [get_pins [lindex $key 0]/[[$iterm getMTerm] getName]]
+            dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
+        estimate_parasitics -placement
+        set mean [mean_arrival $clock $setup_corner]
+        if {$mean eq ""} {
+            break
+        }
+        set delayed 0
+        dict for {leaf_name pins} $leaf_pins {
+            set earliest ""
+            set latest ""
+            foreach pin $pins {
+                set time [pin_arrival $pin $clock_name $setup_corner]
+                if {$time eq ""} {
+                    continue
+                }
+                set offset [expr {$time - $mean}]
+                if {$earliest eq "" || $offset < $earliest} {
+                    set earliest $offset
+                }
+                if {$latest eq "" || $offset > $latest} {
+                    set latest $offset
+                }
+            }
+            set driver [net_driver [$block findNet $leaf_name]]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            if {$latest ne "" && $latest > $port_leaf_tolerance} {
+                if {[[[$driver getInst] getMaster] getName] ne $cts_root_buffer} {
+                    [$driver getInst] swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+                    set action "driver $cts_root_buffer"
+                } else {
+                    set action [lift_leaf $driver]
+                }
+                puts $channel [format "%-8s %-36s late  %6.1f ps, %s in pass %d" $clock_name $leaf_name $latest $action $pass]
+                if {$action ne "kept"} {
+                    incr delayed
+                }
+                continue
+            }
+            if {$earliest eq "" || $earliest >= -$port_leaf_tolerance || $latest > $port_leaf_tolerance} {
+                continue
+            }
+            set driver_name [[$driver getInst] getName]
+            set input ""
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input [get_pins $driver_name/[[$iterm getMTerm] getName]]
+                }
+            }
+            set box [[$driver getInst] getBBox]
+            set label [regsub -all {[^A-Za-z0-9]+} $leaf_name _]
+            insert_buffer -buffer_cell $cts_delay_buffer -load_pins $input \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name ${label}_delay_$pass -net_name ${label}_delay_$pass
+            puts $channel [format "%-8s %-36s early %6.1f ps, delayed in pass %d" $clock_name $leaf_name $earliest $pass]
+            incr delayed
+        }
+        if {!$delayed} {
+            break
+        }
+    }
+}
 close $channel
 
 # ============================================================================
