@@ -208,3 +208,11 @@ $(1).final-check: $(BUILD)/$(1)/final.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The README's picture, drawn from the top's merged GDS
+doc/layout.png: $(BUILD)/a2a_top/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
