@@ -109,3 +109,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after the floorplan"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The write ports carry the whole 44-bit tag, as the spine's crossbar sends
+# every beat alike. Dispatch stores only the destination, and the combine
+# unit reads the generation, destination, slot index and weight, so the
+# type, expert and slice-select bits stay unread.
+[[allow]]
+what   = "unread_input"
+names  = ["wr0_tag[0]", "wr0_tag[1]", "wr0_tag[2]", "wr0_tag[3]", "wr0_tag[4]", "wr0_tag[5]",
+          "wr0_tag[6]", "wr0_tag[7]", "wr0_tag[8]", "wr0_tag[9]", "wr0_tag[10]", "wr0_tag[11]",
+          "wr0_tag[12]", "wr0_tag[13]", "wr0_tag[14]", "wr0_tag[15]", "wr0_tag[16]", "wr0_tag[17]",
+          "wr0_tag[18]", "wr0_tag[19]", "wr0_tag[20]", "wr0_tag[21]", "wr0_tag[22]", "wr0_tag[23]",
+          "wr0_tag[24]", "wr0_tag[25]", "wr0_tag[26]", "wr0_tag[27]", "wr0_tag[28]", "wr0_tag[29]",
+          "wr0_tag[30]", "wr0_tag[31]", "wr0_tag[32]", "wr0_tag[33]", "wr0_tag[34]", "wr0_tag[35]",
+          "wr0_tag[42]", "wr0_tag[43]", "wr1_tag[42]", "wr1_tag[24]", "wr1_tag[25]", "wr1_tag[26]",
+          "wr1_tag[27]", "wr1_tag[28]", "wr1_tag[29]", "wr1_tag[30]", "wr1_tag[31]", "wr1_tag[32]",
+          "wr1_tag[33]", "wr1_tag[34]", "wr1_tag[35]"]
+reason = "tag fields that the slice's dispatch and combine paths do not use; the spine already acted on them"
