@@ -267,8 +267,18 @@ module a2a_combine
     end
   end
 
+  // Random power-up state is not judged: the checks start with the first
+  // reset. Synthesis drops this flag with the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int l = 0; l < LANES; l++) begin
         assert (credits_q[l] <= CREDIT_W'(LANE_DEPTH));
       end

@@ -104,8 +104,18 @@ module read_path (
   end
 
   // The spine spaces grants by the packet length
+  // Random power-up state is not judged: the checks start with the first
+  // reset. Synthesis drops this flag with the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant_valid && run_active));
     end
   end

@@ -203,8 +203,18 @@ module result_fifo
     end
   end
 
+  // Random power-up state is not judged: the checks start with the first
+  // reset. Synthesis drops this flag with the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && stored == FILL_W'(DEPTH)));
     end
   end

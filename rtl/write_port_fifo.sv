@@ -89,8 +89,18 @@ module write_port_fifo #(
   end
 
   // The stall and credit rules keep the storage from overflowing
+  // Random power-up state is not judged: the checks start with the first
+  // reset. Synthesis drops this flag with the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(store && (count == (PTR_W+1)'(DEPTH))));
     end
   end
