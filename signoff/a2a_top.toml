@@ -108,14 +108,25 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous pins, each taken through a two-flop synchronizer in the spine"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "in shift mode the reset synchronizers are scan flops on the chains, and the resets are held inactive by the tester"
-
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after the floorplan"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# OKAY (00) and SLVERR (10) are the only responses, so bit 0 of each
+# response stays low.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY or SLVERR, whose low bit is 0"
+
+# Registers are 32-bit words, so the byte offset of an address is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register map holds only aligned 32-bit words"
