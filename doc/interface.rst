@@ -419,6 +419,7 @@ so the reset map sends destination d to lane d mod 4. Unused bits read as
 * A write of any value to an RC counter clears it. Counters wrap at 2^32.
   Events of the cycle in which the clear is performed are counted after
   the clear.
+* Address bits [1:0] are ignored, so every access is to a whole word.
 * ID and STATUS ignore writes, with OKAY. An address outside the map
   answers SLVERR, and a read there returns 0.
 * A read returns the register's value in the core cycle in which it is
