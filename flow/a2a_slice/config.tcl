@@ -38,10 +38,13 @@ set pin_length      0.192
 # ============================================================================
 
 set rail_width      0.018
-set m5_width        0.12
-set m5_pitch        5.4
+set m5_width        0.312
+set m5_pitch        1.728
 set m6_width        0.288
 set m6_pitch        5.4
+set macro_m5_width  0.12
+set macro_m5_pitch  2.7
+set m5_m6_cut_pitch 0.058
 
 # ============================================================================
 # Placement, scan and routing
@@ -52,6 +55,10 @@ set clock_layers    M4-M6
 set place_density   0.60
 set scan_enable     scan_en
 set scan_chains     {clk 8}
+# Registers of these inputs are kept in a band along the east edge,
+# beside their pins (depth in um).
+set port_register_inputs {wr0_* wr1_*}
+set port_register_depth  10.0
 set grt_adjustment  {M2 0.50 M3 0.30 M4 0.30 M5 0.25 M6 0.25}
 
 # ============================================================================
@@ -87,3 +94,8 @@ set route_iterations        64
 set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tap_reach               30.0
+
+# Static IR drop at TT, fed at the M6 pin shapes. The SRAMs take the
+# powers of the specification, in W, in place of their Liberty views.
+set ir_activity             0.2
+set ir_macro_power          {fakeram_256x128 4.0e-3 fakeregfile_128x64 2.5e-3}

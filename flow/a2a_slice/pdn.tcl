@@ -25,6 +25,9 @@ lassign [first_strap $height $m6_pitch $m6_width] m6_offset m6_first
 # Core grid
 # ============================================================================
 
+# Each rail reaches M5 only through a via stack at a strap crossing, and a
+# strong cell between two straps drops most of its current along the thin
+# rail. The M5 straps are therefore wide and 0.864 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -33,16 +36,16 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch $m5_m6_cut_pitch
 
 # ============================================================================
 # Macro grids
 # ============================================================================
 
-# The macros' supply pins are M4 bars across their width. Denser M5 straps
-# over each macro take them up to the core's M6 straps.
+# The macros' supply pins are M4 bars across their width. M5 straps over
+# each macro take them up to the core's M6 straps.
 define_pdn_grid -name macros -macro -cells [list $bank_master $slot_master] -halo {0.54 0.27} \
     -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch [expr {$m5_pitch / 2}] -offset 0.6 -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset 0.6 -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch $m5_m6_cut_pitch

@@ -426,7 +426,9 @@ report_checks -path_delay max -corner $setup_corner > $report_dir/cts_before_rep
 # Setup and hold repair
 # ============================================================================
 
-repair_design
+with_free_scan_enable {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -179,6 +179,21 @@ report_clock_skew -corner $setup_corner > $report_dir/final_skew.rpt
 report_clock_skew -corner $hold_corner >> $report_dir/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.rpt
 
+# Slew with the scan enable free
+# Sign-off judges the enable's tree in both modes, where the timer here
+# would see only a constant.
+unset_case_analysis [get_ports $scan_enable]
+set slew_violations 0
+foreach corner $corners {
+    with_output_to_variable text [list report_check_types -max_slew -violators -corner $corner]
+    set channel [open $report_dir/final_slew_$corner.rpt w]
+    puts $channel $text
+    close $channel
+    incr slew_violations [regexp -all {\(VIOLATED\)} $text]
+}
+source constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+
 # ============================================================================
 # Port registers against the mean arrival
 # ============================================================================
@@ -268,6 +283,37 @@ foreach clock [all_clocks] {
 }
 close $channel
 
+# ============================================================================
+# Static IR drop
+# ============================================================================
+
+# Each supply net is fed at its M6 pin shapes. The cells draw their power
+# at TT for a switching activity of ir_activity, and every SRAM its given
+# power.
+set ir_drop {}
+if {[info exists ir_activity]} {
+    set_power_activity -global -activity $ir_activity
+    set_power_activity -input -activity $ir_activity
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $ir_macro_power $master_name]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $ir_macro_power $master_name] -corner tt
+        }
+    }
+    report_power -corner tt > $report_dir/final_power_tt.rpt
+    foreach {net_name supply} {VDD 0.7 VSS 0.0} {
+        analyze_power_grid -net $net_name -corner tt -voltage_file $report_dir/final_ir_$net_name.csv
+        set worst 0.0
+        set channel [open $report_dir/final_ir_$net_name.csv]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            set worst [expr {max($worst, abs([lindex [split $line ,] end] - $supply))}]
+        }
+        close $channel
+        dict set ir_drop $net_name [expr {100.0 * $worst / 0.7}]
+    }
+}
+
 report_stage
 set channel [open $report_dir/final.rpt a]
 puts $channel [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
@@ -278,6 +324,10 @@ puts $channel [format "%-22s %d" antenna_violations $antenna_violations]
 puts $channel [format "%-22s %d" unfilled_gaps [llength $gaps]]
 puts $channel [format "%-22s %d" cells_beyond_tap_reach $far_cells]
 puts $channel [format "%-22s %.1f" port_register_offset_ps $worst_port_offset]
+puts $channel [format "%-22s %d" slew_violations $slew_violations]
+dict for {net_name percent} $ir_drop {
+    puts $channel [format "%-22s %.2f" ir_drop_[string tolower $net_name]_pct $percent]
+}
 close $channel
 
 set channel [open $report_dir/final.rpt]

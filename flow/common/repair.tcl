@@ -6,14 +6,11 @@ source flow/common/setup.tcl
 
 estimate_parasitics -placement
 
-# Port buffers
-# Every port that switches gets a buffer. The scan enable is under case
-# analysis, which buffer_ports passes over; repair_design -case_ports builds
-# its tree.
-buffer_ports -inputs -outputs
-
-# Slew, capacitance and fanout
-repair_design -case_ports
+# Port buffers, slew, capacitance and fanout
+with_free_scan_enable {
+    buffer_ports -inputs -outputs
+    repair_design
+}
 
 # Setup
 # The slow corner binds setup. Pin swaps and rebuilt logic cones are

@@ -74,6 +74,24 @@ if {$previous ne "synth"} {
 }
 
 # ============================================================================
+# Scan enable
+# ============================================================================
+
+# The mode's constraints hold the scan enable by case analysis, and repair
+# passes over nets that carry a constant. The enable is freed while the
+# script runs, so that its tree is buffered for slew, and the constraints
+# are read again after it.
+proc with_free_scan_enable {script} {
+    global scan_enable sdc_file
+    unset_case_analysis [get_ports $scan_enable]
+    uplevel 1 $script
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# ============================================================================
 # Checkpoint and stage report
 # ============================================================================
 
