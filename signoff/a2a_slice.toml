@@ -6,10 +6,14 @@ include = "signoff/a2a_slice.limits.toml"
 design  = "designs/a2a_slice.json"
 patience = 3
 
+# Build root of the layout under judgement; -D build=FOLDER picks another
+[vars]
+build = "build"
+
 [files]
-synth = "build/a2a_slice/synth/netlist.v"
-def   = "build/a2a_slice/final.def"
-gds   = "build/a2a_slice/final.gds"
+synth = "$build/a2a_slice/synth/netlist.v"
+def   = "$build/a2a_slice/final.def"
+gds   = "$build/a2a_slice/final.gds"
 
 # ============================================================================
 # Macros

@@ -9,10 +9,14 @@ patience = 4
 # One synchronous family: axi_clk is divided from clk and edge-aligned
 related_clocks = [["clk", "axi_clk"]]
 
+# Build root of the layout under judgement; -D build=FOLDER picks another
+[vars]
+build = "build"
+
 [files]
-synth = "build/a2a_top/synth/netlist.v"
-def   = "build/a2a_top/final.def"
-gds   = "build/a2a_top/final.gds"
+synth = "$build/a2a_top/synth/netlist.v"
+def   = "$build/a2a_top/final.def"
+gds   = "$build/a2a_top/final.gds"
 
 # ============================================================================
 # Macros and the hardened slice
@@ -28,9 +32,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "a2a_slice"
-lef  = "build/a2a_slice/abstract/a2a_slice.lef"
-gds  = "build/a2a_slice/final.gds"
-lib  = { slow = "build/a2a_slice/abstract/a2a_slice_ss.lib", typical = "build/a2a_slice/abstract/a2a_slice_tt.lib", fast = "build/a2a_slice/abstract/a2a_slice_ff.lib" }
+lef  = "$build/a2a_slice/abstract/a2a_slice.lef"
+gds  = "$build/a2a_slice/final.gds"
+lib  = { slow = "$build/a2a_slice/abstract/a2a_slice_ss.lib", typical = "$build/a2a_slice/abstract/a2a_slice_tt.lib", fast = "$build/a2a_slice/abstract/a2a_slice_ff.lib" }
 
 # ============================================================================
 # Port budgets beyond the specification's
