@@ -134,19 +134,43 @@ stream.
 
 ``tests/test_model.py`` checks the model against values worked by hand from
 the IEEE 754 rules, among them ties to even, overflow on a tie at the top of
-the range, flushed subnormal inputs and results, exact cancellation, signed
-zeros, infinities and NaN. A wrong value fails these tests: with the
-rounding to BF16 changed to round half up, one test fails, and with the sign
-of an exact cancellation changed, two fail.
+the range, a tie that carries into the exponent, sticky bits beyond the
+guard bit, products at the top of the exponent range, flushed subnormal
+inputs and results, exact cancellation, signed zeros, infinities and NaN. A
+wrong value fails these tests: with the rounding to BF16 changed to round
+half up, one test fails, and with the sign of an exact cancellation
+changed, two fail.
 
-``model/make_vectors.py`` writes ``tests/cases/combine_ops.hex`` (490
-returns in six groups, with expected counts of 1, 2, 3, 4 and 8) and
-``tests/cases/combine_results.hex`` (189 results). The groups cover
+``model/make_vectors.py`` writes ``tests/cases/combine_ops.hex`` (602
+returns in seven groups, with expected counts of 1, 2, 3, 4 and 8) and
+``tests/cases/combine_results.hex`` (217 results). The groups cover
 normal values, eight-return sums with wide exponents, special values at an
 expected count of 1, one slot hit back to back, fully random bit patterns
 with each slot used twice, overflow to infinity, opposite infinities, tiny
 cancellations, reuse of a slot, surplus returns, stale generations and
-returns while combining is off (28 stale returns in all).
+returns while combining is off (28 stale returns in all). The last group
+gives every slice one slot of each corner below, with the corner in all
+eight elements at different exponents and signs, so that every
+multiply-add lane of every slice sees it.
+
+========================== ================================================
+Corner                     Returns (data, weight 1.0 unless stated)
+========================== ================================================
+Rounding carry             1.9921875, then 2^-8 and 2^-16 times that, which
+                           sum to 2 - 2^-23. Adding 2^-24 is an odd tie
+                           that rounds up to 2.
+Tie, sum larger            1, 2^-24, -1 and 0. The tie stays 1 and the
+                           cancellation leaves +0.
+Sticky bit, sum larger     1, 2^-24 x (1 + 2^-7), -1 and 0. The sum rounds
+                           up and the cancellation leaves 2^-23.
+Product larger             Both cases above with the first two returns
+                           swapped.
+Product overflow           Weight 1.5 x 2^64, exponent sums of 381 and 382
+                           and a significand product of 2 or more. Zeros
+                           follow.
+Largest finite product     The same weight with sums of 380 and 381 that
+                           stay in range.
+========================== ================================================
 
 3. Runs
 =======
@@ -173,9 +197,9 @@ combine        The model's vectors, bit-exact. Then the return rates of each
                slice at eight returns a slot: all slots different, two slots
                alternating and one slot back to back. Then returns from every
                lane spread over every slice, reporting the rate per slice.
-latency        Write and read latency at every bank of every slice, and the
-               pass-through delay over random data, across a core reset and
-               an AXI reset.
+latency        Write and read latency at every bank of every slice, the write
+               at four phases, and the pass-through delay over random data,
+               across a core reset and an AXI reset.
 onebeat        A uniform backlog of one-beat dispatch packets, and then a
                backlog of one-beat results (expected count 1) spread over
                all four lanes, must each keep every egress lane busy in
@@ -212,10 +236,15 @@ registers      Reset values, saturation of ``THRESHOLD`` and
                and a read presented together, a late ``rready``,
                ``EXPECTED_COUNT`` refused with SLVERR while a slot is open,
                and counters cleared by a write.
-bankconflict   Every write and read of every slice on bank 0 with
-               ``THRESHOLD`` 1, with no data lost. A full ring with its egress
-               lane starved, past which returns of the same lane still pass.
-               The flush timer window at three settings, and a timer of 0
+bankconflict   The flush timer window just after reset. Every write and read
+               of every slice on bank 0 with ``THRESHOLD`` 1, with no data
+               lost. A full ring with its egress lane starved, past which
+               returns of the same lane still pass. Behind a packet that
+               waits for credits, a short run closed by the timer, and four
+               results of one destination after which returns to that lane
+               are still taken. Three rings of one lane with full runs,
+               which must take turns. The flush timer window at three
+               settings and on a ring written three times, and a timer of 0
                that never closes a run.
 ============== ==============================================================
 
@@ -301,7 +330,7 @@ milli-returns per cycle within 10, that is one cycle later than otherwise.
 After reset, entry 0 of ring d lies in bank d mod 4, and dispatch chunks
 from lane n go to slice n. Sending the first chunk of ring b from lane n
 therefore writes bank b of slice n, and the bench covers all 16 banks with
-destinations 0 to 3 (read latency) and 4 to 7 (write latency) on lanes 0 to
+destinations 0 to 3 (read latency) and 4 to 19 (write latency) on lanes 0 to
 3. ``THRESHOLD`` is 1 and each chunk travels alone.
 
 Read latency comes first. The egress receivers issue no credit, so each
@@ -315,7 +344,11 @@ cycle of the egress beat minus the cycle of the ingress beat. The
 specification's timeline places the write in cycle 7, the close one cycle
 later and the grant three cycles after that, so the write latency is E
 minus 4 minus the read latency measured for the same bank. With the
-specification's figures E is 19.
+specification's figures E is 19. Every bank is written in four rounds, on
+fresh rings of destinations 4 to 19, and the pause after each chunk grows
+by one cycle from round to round. The write then meets the idle slice in
+every phase of a four-cycle pattern, and all 64 write latencies must be
+equal.
 
 The pass-through delay is the number of cycles by which ``pt_out_data`` and
 ``pt_out_ctrl`` follow random values on ``pt_in_data`` and ``pt_in_ctrl``.
@@ -393,7 +426,8 @@ The bench has the following known limits.
 * Order between lanes, between slices and between results and dispatch
   packets is not checked, because the specification leaves it free. The
   round-robin order of the allocator and the rotating order of the
-  scheduler are not checked either.
+  scheduler are not checked either. A slice's round robin among full runs
+  is checked in one case, three rings of one lane in one slice.
 * ``THRESHOLD``, ``FLUSH_TIMER`` and ``DEST_MAP`` are changed only while no
   packet of the affected kind is pending, so a change in mid-traffic is not
   exercised.
@@ -410,6 +444,9 @@ The bench has the following known limits.
 * Integer-valued traffic checks results exactly but exercises little of the
   rounding logic. Rounding, special values and subnormals are covered only
   by the model's vectors in the combine run.
+* The dispatch rate under bank collisions (the bank 0 pattern) is printed
+  but not bounded, because the specification bounds only the all-to-all
+  rate and the write latency without contention.
 * At fewer than eight lanes the same-slot rate check applies the rule of
   one extra cycle as written. A copy of the design built with four lanes
   takes such returns at 500 milli-returns per cycle, where the check
@@ -422,4 +459,10 @@ The bench has the following known limits.
   value, the result checks on a design that sent a result with a wrong
   destination, the combine run with one result bit flipped in a copy of the
   vectors, the combine bound with one sender stalling 3% of cycles (966 at
-  eight lanes), and the four-state reset check as stated in section 5.
+  eight lanes), the four-state reset check as stated in section 5, and
+  copies of the design with single faults in the slice (an exponent bit
+  after a rounding carry, an inverted sticky bit, a product overflow bound
+  moved up by two, a flush deadline that never wraps, a lost result credit,
+  a bank read with no beat, a round-robin pointer that moves while its lane
+  waits, a flush stamp reloaded on every write, and a run length kept at
+  ``THRESHOLD`` after a grant).

@@ -27,6 +27,22 @@ SPECIAL_BF16 = [
     0x3F80, 0xBF80, 0x3F81,     # near one
 ]
 
+# Rounding corners of the FP32 add, as data of four returns with weight one
+ADD_CORNERS = [
+    [0x3FFF, 0x3BFF, 0x37FF, 0x3380],   # all-ones sum, then a tie that carries
+    [0x3F80, 0x3380, 0xBF80, 0x0000],   # tie with the sum larger, then cancelled
+    [0x3F80, 0x3381, 0xBF80, 0x0000],   # sticky bit with the sum larger
+    [0x3380, 0x3F80, 0xBF80, 0x0000],   # tie with the product larger
+    [0x3381, 0x3F80, 0xBF80, 0x0000],   # sticky bit with the product larger
+]
+
+# Data at the top of the product range, with weight 1.5 x 2^64
+PRODUCT_CORNER_WEIGHT = 0x5FC0
+PRODUCT_CORNERS = [
+    [0x5F40, 0xDF7F, 0x5FC0, 0xDFFF, 0x5F2B, 0xDF40, 0x5FE0, 0xDF55],   # overflow
+    [0x5F2A, 0xDF00, 0x5EC0, 0xDEFF, 0x5F2A, 0x5F00, 0xDEC0, 0x5EFF],   # largest finite
+]
+
 
 class Writer:
     def __init__(self, rng):
@@ -93,6 +109,13 @@ def interleave(rng, sequences):
     return merged
 
 
+def moved(value, shift, negative):
+    """BF16 value scaled by 2^shift and negated on request. A zero keeps its exponent."""
+    if value & 0x7F80:
+        value += shift << 7
+    return value ^ 0x8000 if negative else value
+
+
 def slot_plan(rng, count, lanes_by_slot):
     slots = rng.sample(range(model.SLICES * model.SLOTS_PER_SLICE), count)
     for slot in slots:
@@ -116,6 +139,35 @@ def group_returns(writer, expected_count, slots, lanes_by_slot, make_elements, m
         sequences.append(sequence)
     for slot, weight, elements, dest in interleave(rng, sequences):
         writer.send(lanes_by_slot[slot], slot, writer.generation(slot), weight, elements, dest)
+    writer.barrier()
+
+
+def group_corners(writer, lanes_by_slot):
+    """One slot of every corner in every slice, the corner in all eight elements."""
+    rng = writer.rng
+    writer.expected_count(4)
+    sequences = []
+    for slice_index in range(model.SLICES):
+        count = len(ADD_CORNERS) + len(PRODUCT_CORNERS)
+        slots = [slice_index * model.SLOTS_PER_SLICE + index
+                 for index in rng.sample(range(model.SLOTS_PER_SLICE), count)]
+        for slot in slots:
+            lanes_by_slot.setdefault(slot, rng.randrange(4))
+
+        # Each element moves the corner in exponent, and every other pair negates it
+        for slot, corner in zip(slots, ADD_CORNERS):
+            steps = [(0x3F80, [moved(corner[step], 3 * k - 10, (k >> 1) & 1) for k in range(8)])
+                     for step in range(4)]
+            sequences.append([(slot, weight, elements) for weight, elements in steps])
+
+        # The product lands in the first return, zeros follow
+        for slot, corner in zip(slots[len(ADD_CORNERS):], PRODUCT_CORNERS):
+            steps = [(PRODUCT_CORNER_WEIGHT, corner)] + [(0x3F80, [0x0000] * 8)] * 3
+            sequences.append([(slot, weight, elements) for weight, elements in steps])
+
+    for slot, weight, elements in interleave(rng, sequences):
+        writer.send(lanes_by_slot[slot], slot, writer.generation(slot), weight, elements,
+                    rng.randrange(64))
     writer.barrier()
 
 
@@ -190,6 +242,9 @@ def build(rng):
     writer.barrier()
     writer.check_stale()
     writer.control(1)
+
+    # Rounding and range corners
+    group_corners(writer, lanes_by_slot)
     writer.operations.append((OP_END, 0, 0, 0, 0))
     return writer
 

@@ -61,6 +61,8 @@ module a2a_egress_receiver #(
       packet_kind = kind;
       packet_length = 0;
       receiver_first_sop_cycle[LANE] = cycle;
+      if (packet_log_on)
+        packet_log[LANE].push_back({src, dest});
     end else begin
       if (sop)
         fail($sformatf("egress %0d: sop inside an open packet", LANE));

@@ -957,7 +957,7 @@ module a2a_tb;
 
   task automatic test_latency();
     int read_latency[4][4];
-    int write_latency[4][4];
+    int write_latency[4][4][4];
     int read_max;
     int read_min;
     int write_max;
@@ -994,29 +994,38 @@ module a2a_tb;
         cycles(5);
       end
 
-    // Write latency from the end-to-end time of a fresh ring
+    // Write latency from the end-to-end time of a fresh ring. Each bank is
+    // written at four phases one cycle apart, because the latency must not
+    // depend on the cycle in which a write arrives.
     for (int lane_index = 0; lane_index < 4; lane_index++)
       receiver_credit_hold[lane_index] = 1'b0;
     cycles(100);
-    for (int slice = 0; slice < 4; slice++)
-      for (int bank = 0; bank < 4; bank++) begin
-        dest = 4 + bank;
-        if ((ring_entries[slice][dest] + dest) % 4 != bank)
-          fail("latency: ring entry does not map to the bank under test");
-        count_before = chunks_received;
-        enqueue_dispatch(slice, dest);
-        wait_received(count_before, 200, ok);
-        if (!ok) begin
-          fail($sformatf("latency: slice %0d bank %0d chunk never left", slice, bank));
-          return;
-        end
+    for (int phase = 0; phase < 4; phase++)
+      for (int slice = 0; slice < 4; slice++)
+        for (int bank = 0; bank < 4; bank++) begin
+          dest = 4 + 4 * phase + bank;
+          if ((ring_entries[slice][dest] + dest) % 4 != bank)
+            fail("latency: ring entry does not map to the bank under test");
+          count_before = chunks_received;
+          enqueue_dispatch(slice, dest);
+          wait_received(count_before, 200, ok);
+          if (!ok) begin
+            fail($sformatf("latency: slice %0d bank %0d chunk never left", slice, bank));
+            return;
+          end
 
-        // Closed one cycle after the write, granted three later, then the read path
-        write_latency[slice][bank] = int'(last_chunk_latency) - 4 - read_latency[slice][bank];
-        $display("latency: slice %0d bank %0d end-to-end %0d, read %0d, write %0d", slice, bank,
-                 last_chunk_latency, read_latency[slice][bank], write_latency[slice][bank]);
-        cycles(10);
-      end
+          // Closed one cycle after the write, granted three later, then the read path
+          write_latency[phase][slice][bank] = int'(last_chunk_latency) - 4 -
+                                              read_latency[slice][bank];
+          if (phase == 0)
+            $display("latency: slice %0d bank %0d end-to-end %0d, read %0d, write %0d", slice,
+                     bank, last_chunk_latency, read_latency[slice][bank],
+                     write_latency[phase][slice][bank]);
+          else if (write_latency[phase][slice][bank] != write_latency[0][slice][bank])
+            $display("latency: slice %0d bank %0d write %0d at phase %0d", slice, bank,
+                     write_latency[phase][slice][bank], phase);
+          cycles(4 + phase);
+        end
 
     read_max = 0;
     read_min = 1000;
@@ -1025,8 +1034,12 @@ module a2a_tb;
     foreach (read_latency[slice, bank]) begin
       read_max = read_latency[slice][bank] > read_max ? read_latency[slice][bank] : read_max;
       read_min = read_latency[slice][bank] < read_min ? read_latency[slice][bank] : read_min;
-      write_max = write_latency[slice][bank] > write_max ? write_latency[slice][bank] : write_max;
-      write_min = write_latency[slice][bank] < write_min ? write_latency[slice][bank] : write_min;
+    end
+    foreach (write_latency[phase, slice, bank]) begin
+      write_max = write_latency[phase][slice][bank] > write_max ?
+                  write_latency[phase][slice][bank] : write_max;
+      write_min = write_latency[phase][slice][bank] < write_min ?
+                  write_latency[phase][slice][bank] : write_min;
     end
     $display("FIGURE write_latency_cycles %0d", write_max);
     $display("FIGURE write_latency_spread_cycles %0d", write_max - write_min);
@@ -1512,14 +1525,32 @@ module a2a_tb;
   // test=bankconflict
   // ===========================================================================
 
+  // One egress receiver goes through a short reset and then keeps its credits
+  task automatic hold_egress_lane(int lane);
+    receiver_in_reset[lane] = 1'b1;
+    receiver_credit_hold[lane] = 1'b1;
+    receiver_credit_release[lane] = 0;
+    cycles(20);
+    receiver_in_reset[lane] = 1'b0;
+  endtask
+
   task automatic test_bankconflict();
     int unsigned end_to_end;
     int unsigned count_before;
     int unsigned started;
     int unsigned sent_cycle;
     int unsigned delay;
+    int unsigned early_latency;
     bit ok;
+    bit early_ok;
     int timers[3] = '{100, 37, 300};
+
+    // Flush timer within its first period after reset
+    set_flush_timer(200);
+    count_before = chunks_received;
+    enqueue_dispatch(0, 40);
+    wait_received(count_before, 500, early_ok);
+    early_latency = last_chunk_latency;
 
     // Every write and every read of every slice hits bank 0
     set_threshold(1);
@@ -1534,13 +1565,17 @@ module a2a_tb;
     enqueue_dispatch(1, 9);
     wait_received(count_before, 200, ok);
     end_to_end = last_chunk_latency;
+    delay = early_latency - (end_to_end - 1);
+    if (!early_ok)
+      fail("flush timer never closed a run after reset");
+    else if (delay < 200 || delay > 264)
+      fail($sformatf("flush timer 200 closed a run after %0d cycles, just after reset", delay));
+    $display("bankconflict: flush timer 200 closes a run %0d cycles after its write, after reset",
+             delay);
 
     // Full ring: lane 0 fills ring 1 while egress 1 gives no credits
     set_threshold(16);
-    receiver_in_reset[1] = 1'b1;
-    receiver_credit_hold[1] = 1'b1;
-    cycles(20);
-    receiver_in_reset[1] = 1'b0;
+    hold_egress_lane(1);
     for (int chunk = 0; chunk < 18; chunk++)
       enqueue_dispatch(0, 1);
     cycles(60);
@@ -1563,6 +1598,67 @@ module a2a_tb;
     receiver_credit_hold[1] = 1'b0;
     drain(2000);
 
+    // Short run behind a waiting packet. Ring 5 of slice 0 waits for egress
+    // 1 with a full run of four while two more chunks close by the timer
+    // behind it, and the two must leave as a packet of their own.
+    set_threshold(4);
+    set_flush_timer(64);
+    hold_egress_lane(1);
+    for (int chunk = 0; chunk < 6; chunk++)
+      enqueue_dispatch(0, 5);
+    cycles(200);
+    receiver_credit_hold[1] = 1'b0;
+    cycles(100);
+
+    // Four results of one destination queue up in slice 0 behind a waiting
+    // packet. Returns to that lane must still be taken once they have left.
+    hold_egress_lane(1);
+    for (int chunk = 0; chunk < 4; chunk++)
+      enqueue_dispatch(0, 5);
+    cycles(40);
+    for (int count = 0; count < 4; count++)
+      enqueue_return(0, {2'd0, 8'(16 + count)}, 9);
+    cycles(100);
+    receiver_credit_hold[1] = 1'b0;
+    cycles(100);
+    for (int count = 0; count < 8; count++)
+      enqueue_return(0, {2'd0, 8'(24 + count)}, 9);
+    drain(2000);
+
+    // Round robin among full runs. Rings 0, 1 and 2 of slice 0 go to egress
+    // 2, and each holds two full runs when the lane gets its credits, so
+    // every three packets in a row come from three different rings.
+    set_threshold(8);
+    set_flush_timer(0);
+    set_dest_map(0, 32'hE4E4_E4EA);
+    hold_egress_lane(2);
+    for (int chunk = 0; chunk < 48; chunk++)
+      enqueue_dispatch(0, chunk % 3);
+    wait_senders_idle(500);
+    cycles(40);
+    packet_log[2].delete();
+    packet_log_on = 1'b1;
+    receiver_credit_hold[2] = 1'b0;
+    started = cycle;
+    while (packet_log[2].size() < 6 && cycle - started < 300)
+      @(posedge clk);
+    packet_log_on = 1'b0;
+    if (packet_log[2].size() < 6)
+      fail("three full rings of one lane did not leave");
+    else begin
+      $display("bankconflict: full runs leave from rings %0d %0d %0d %0d %0d %0d",
+               packet_log[2][0][5:0], packet_log[2][1][5:0], packet_log[2][2][5:0],
+               packet_log[2][3][5:0], packet_log[2][4][5:0], packet_log[2][5][5:0]);
+      for (int index = 0; index + 2 < 6; index++)
+        if (packet_log[2][index] == packet_log[2][index + 1] ||
+            packet_log[2][index] == packet_log[2][index + 2] ||
+            packet_log[2][index + 1] == packet_log[2][index + 2])
+          fail($sformatf("full run of ring %0d offered out of turn",
+                         packet_log[2][index + 2][5:0]));
+    end
+    drain(2000);
+    set_dest_map(0, 32'hE4E4_E4E4);
+
     // Flush timer window at three settings and varied start phases
     foreach (timers[index]) begin
       set_flush_timer(timers[index]);
@@ -1578,6 +1674,24 @@ module a2a_tb;
         cycles(chunk * 13);
       end
     end
+
+    // A ring written again before its timer expires still closes on its
+    // oldest chunk
+    set_flush_timer(200);
+    count_before = chunks_received;
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      enqueue_dispatch(0, 30);
+      if (chunk < 2)
+        cycles(70);
+    end
+    wait_received(count_before, 500, ok);
+    delay = last_chunk_latency - (end_to_end - 1);
+    if (!ok)
+      fail("flush timer never closed a run written three times");
+    else if (delay < 200 || delay > 264)
+      fail($sformatf("flush timer 200 closed a run written three times after %0d cycles", delay));
+    $display("bankconflict: flush timer 200 closes a run written three times after %0d cycles",
+             delay);
 
     // A timer of 0 never closes a run
     set_flush_timer(0);

@@ -67,6 +67,10 @@ package a2a_tb_pkg;
   int unsigned   receiver_first_sop_cycle[4];
   int            receiver_open_length[4];
 
+  // Source and destination of every packet while logging is on
+  bit            packet_log_on;
+  logic [7:0]    packet_log[4][$];
+
   // ===========================================================================
   // AXI operations, served in order by the AXI master
   // ===========================================================================

@@ -38,6 +38,11 @@ import a2a_model as model  # noqa: E402
     (0x1F80, 0x1F80, 0x00000000),   # 2^-64 squared is 2^-128
     (0x5F80, 0x5F80, 0x7F800000),   # 2^64 squared is 2^128
     (0x5F00, 0x5F80, 0x7F000000),   # 2^63 x 2^64 = 2^127 stays finite
+    (0x5F40, 0x5FC0, 0x7F800000),   # exponents sum to 381, 2.25 x 2^127 overflows
+    (0xDFC0, 0x5FC0, 0xFF800000),   # exponents sum to 382, -2.25 x 2^128
+    (0x5F2B, 0x5FC0, 0x7F800000),   # 1.3359375 x 1.5 just reaches 2
+    (0x5F2A, 0x5FC0, 0x7F7F0000),   # 1.328125 x 1.5 = 1.9921875 x 2^127 stays finite
+    (0x5EC0, 0x5FC0, 0x7F100000),   # exponents sum to 380, 1.125 x 2^127
 ])
 def test_multiply(data, weight, expected):
     assert model.multiply_bf16(data, weight) == expected
@@ -72,6 +77,11 @@ def test_multiply(data, weight, expected):
     (0x01000000, 0x80800000, 0x00800000),   # 2^-125 - 2^-126 = 2^-126, normal
     (0x4B800000, 0x3F800000, 0x4B800000),   # 2^24 + 1: tie, even stays
     (0x4B800000, 0x40400000, 0x4B800002),   # 2^24 + 3: tie, rounds up to even
+    (0x3FFFFFFF, 0x33800000, 0x40000000),   # all-ones significand, odd tie carries into the exponent
+    (0xBFFFFFFF, 0xB3800000, 0xC0000000),
+    (0x3F800000, 0x33810000, 0x3F800001),   # sticky bit beyond the guard rounds up
+    (0x33800000, 0x3F800000, 0x3F800000),   # tie with the larger operand second
+    (0x33810000, 0x3F800000, 0x3F800001),
 ])
 def test_add(a, b, expected):
     assert model.add_fp32(a, b) == expected
@@ -180,6 +190,32 @@ def test_first_return_adds_to_plus_zero():
 
     # +0 + (0 x -1) = +0 + -0 = +0
     assert result == 0
+
+
+def slot_result(weights, data_rows):
+    combine = model.CombineModel()
+    combine.combine_enable = 1
+    combine.write_expected_count(len(weights))
+    for weight, elements in zip(weights, data_rows):
+        tag, data = one_return(9, 0, weight, elements)
+        outcome = combine.accept_return(tag, data)
+    return model.split_elements(outcome[2])
+
+
+def test_far_path_carry_sequence():
+    # 1.9921875 + 2^-8 x 1.9921875 + 2^-16 x 1.9921875 = 2 - 2^-23, and adding
+    # 2^-24 is a tie with an odd significand that rounds up to 2
+    rows = [[0x3FFF] * 8, [0x3BFF] * 8, [0x37FF] * 8, [0x3380] * 8]
+    assert slot_result([0x3F80] * 4, rows) == [0x4000] * 8
+
+
+def test_tie_and_sticky_shown_by_cancellation():
+    # 1 + 2^-24 stays 1, and 1 + 2^-24 x (1 + 2^-7) rounds to 1 + 2^-23. The
+    # following -1 leaves +0 or 2^-23 (BF16 0x3400).
+    tie = [[0x3F80] * 8, [0x3380] * 8, [0xBF80] * 8, [0x0000] * 8]
+    sticky = [[0x3F80] * 8, [0x3381] * 8, [0xBF80] * 8, [0x0000] * 8]
+    assert slot_result([0x3F80] * 4, tie) == [0x0000] * 8
+    assert slot_result([0x3F80] * 4, sticky) == [0x3400] * 8
 
 
 # =============================================================================
