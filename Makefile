@@ -216,3 +216,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 # The README's picture, drawn from the top's merged GDS
 doc/layout.png: $(BUILD)/a2a_top/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+# The top's bump feed points for the sign-off configuration
+signoff/a2a_top_bumps.toml: $(BUILD)/a2a_top/pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(BUILD)/a2a_top/reports/bumps.tsv $@

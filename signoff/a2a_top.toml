@@ -2,7 +2,7 @@
 # a2a_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/a2a_top.limits.toml"
+include = ["signoff/a2a_top.limits.toml", "signoff/a2a_top_bumps.toml"]
 design  = "designs/a2a_top.json"
 patience = 4
 
