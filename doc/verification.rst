@@ -192,7 +192,10 @@ inorder        Destinations 0 to 63 in turn on every lane, at 4,000
                milli-beats per cycle. Then, right after a core reset,
                ``THRESHOLD`` 1 with destinations 0, 1, 2 ... on lane 0 at one
                chunk a cycle and then on all lanes, so that every chunk is
-               read just after its write.
+               read just after its write. The all-lane pass is made four
+               times, with destination d on egress lane (d + k) mod 4 in
+               pass k, so every ring of every slice leaves on every lane
+               from a head in entries 0 to 7.
 combine        The model's vectors, bit-exact. Then the return rates of each
                slice at eight returns a slot: all slots different, two slots
                alternating and one slot back to back. Then returns from every
@@ -244,7 +247,8 @@ bankconflict   The flush timer window just after reset. Every write and read
                results of one destination after which returns to that lane
                are still taken. Three rings of one lane with full runs,
                which must take turns. The flush timer window at three
-               settings and on a ring written three times, and a timer of 0
+               settings and on a ring written three times, no close before
+               a timer of 300 on all 256 rings at once, and a timer of 0
                that never closes a run.
 ============== ==============================================================
 
@@ -447,6 +451,11 @@ The bench has the following known limits.
 * The dispatch rate under bank collisions (the bank 0 pattern) is printed
   but not bounded, because the specification bounds only the all-to-all
   rate and the write latency without contention.
+* A lane's rate is not bounded while several lanes send returns to one
+  slice, because no figure is specified for it. With 20% returns to
+  slice 1, 30% dropped beats and the rest dispatch chunks on every lane, the
+  lanes reached between 991 and 1,000 milli-beats per cycle over six random
+  sequences, so an exact bound would fail on the design itself.
 * At fewer than eight lanes the same-slot rate check applies the rule of
   one extra cycle as written. A copy of the design built with four lanes
   takes such returns at 500 milli-returns per cycle, where the check
@@ -464,5 +473,6 @@ The bench has the following known limits.
   after a rounding carry, an inverted sticky bit, a product overflow bound
   moved up by two, a flush deadline that never wraps, a lost result credit,
   a bank read with no beat, a round-robin pointer that moves while its lane
-  waits, a flush stamp reloaded on every write, and a run length kept at
-  ``THRESHOLD`` after a grant).
+  waits, a flush stamp reloaded on every write, a run length kept at
+  ``THRESHOLD`` after a grant, a ring head bit stuck at 1 in one slice's
+  offers to one lane, and bit 8 of one ring's flush stamp inverted).

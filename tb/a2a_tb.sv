@@ -759,6 +759,10 @@ module a2a_tb;
   // test=inorder
   // ===========================================================================
 
+  // Destination d on egress lane (d + turn) mod 4
+  localparam logic [31:0] ROTATED_DEST_MAP[4] = '{32'hE4E4_E4E4, 32'h3939_3939, 32'h4E4E_4E4E,
+                                                  32'h9393_9393};
+
   task automatic test_inorder();
     int unsigned rate;
     set_flush_timer(0);
@@ -777,11 +781,19 @@ module a2a_tb;
     for (int dest = 0; dest < destination_count; dest++)
       enqueue_dispatch(0, dest);
     drain(2000);
-    for (int pass = 0; pass < 2; pass++)
+
+    // Every ring of every slice leaves on every egress lane, from a head in
+    // the lower half of the ring
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int word = 0; word < 4; word++)
+        set_dest_map(word, ROTATED_DEST_MAP[turn]);
       for (int dest = 0; dest < destination_count; dest++)
         for (int lane = 0; lane < 4; lane++)
           enqueue_dispatch(lane, dest);
-    drain(2000);
+      drain(2000);
+    end
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, ROTATED_DEST_MAP[0]);
     check_counters("inorder threshold 1");
   endtask
 
@@ -1674,6 +1686,24 @@ module a2a_tb;
         cycles(chunk * 13);
       end
     end
+
+    // Flush timer on every ring of every slice. The packets close together
+    // and queue for the egress lanes, so only the earliest close is bounded.
+    set_flush_timer(300);
+    count_before = chunks_received;
+    shortest_chunk_latency = '1;
+    for (int dest = 0; dest < destination_count; dest++)
+      for (int lane = 0; lane < 4; lane++)
+        enqueue_dispatch(lane, dest);
+    started = cycle;
+    while (chunks_received - count_before < 256 && cycle - started < 1000)
+      @(posedge clk);
+    delay = shortest_chunk_latency - (end_to_end - 1);
+    if (chunks_received - count_before < 256)
+      fail("flush timer did not close every ring");
+    else if (delay < 300)
+      fail($sformatf("flush timer 300 closed a run after %0d cycles, on one of 256 rings", delay));
+    $display("bankconflict: flush timer 300 closes the first of 256 rings after %0d cycles", delay);
 
     // A ring written again before its timer expires still closes on its
     // oldest chunk
