@@ -178,7 +178,7 @@ FORCE:
 # Checks
 # ============================================================================
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci model-test signoff-bench equiv scanshift \
         $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS)) $(addsuffix .final-check,$(LEVELS))
