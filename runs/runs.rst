@@ -1,0 +1,36 @@
+.. ===========================================================================
+.. runs.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+=================
+GOETHITE-A2A runs
+=================
+
+Every run that decided something is listed below, with the commit whose
+files it ran. Setup slack is at SS with 5% OCV, hold at the worst corner,
+WNS in ps and TNS in ns. Overflow counts global-route edges over the
+adjusted capacity. Area is the standard-cell area in um2, without macros.
+The record of each run is in the file named in the last column.
+
+======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
+Commit  Level    Stage    WNS         TNS            Hold     Overflow   DRC   Area     Record
+======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
+4576c2b combine  synth    +2 (est.)   n/a            n/a      n/a        n/a   5,327    01_combine_trial
+1b3ff89 slice    synth    n/a         n/a            n/a      n/a        n/a   9,478    02_first_synthesis
+a6fddea slice    place    -183        n/a            n/a      n/a        n/a   n/a      03_slice_placement
+4576c2b slice    place    -88.3       -77.6          n/a      9          n/a   11,233   03_slice_placement
+3289c14 top      place    +10.9       0              n/a      n/a        n/a   6,938    04_top_placement
+3289c14 top      grt      -0.5        -0.0005        n/a      17         n/a   6,938    04_top_placement
+fc3ff54 slice    place    +9.5        0              n/a      n/a        n/a   12,111   03_slice_placement
+fc3ff54 slice    final    -5.9        -0.017         +9.3     47         0     12,890   06_first_route
+fc3ff54 top      final    -46.0       -12.6          +2.7     18         0     8,890    06_first_route
+d1b93c9 slice    final    -1.1        -0.002         +5.5     n/a        0     13,873   09_first_signoff
+d1b93c9 top      final    -23.6       -1.49          +10.4    n/a        0     8,583    09_first_signoff
+d1b93c9 slice    signoff  -0.73       -0.005         +7.4     n/a        0     13,873   09_first_signoff
+d1b93c9 top      signoff  -32.6       n/a            +10.4    n/a        0     8,583    09_first_signoff
+b888336 slice    final    -9.1        -0.129         +12.2    n/a        0     n/a      07_closure
+b888336 top      final    -35.6       -1.96          -3.5     n/a        0     n/a      07_closure
+e3ff883 slice    final    -14.5       -0.270         +14.6    n/a        0     13,724   08_closure
+e3ff883 top      final    -28.0       -3.47          -4.4     n/a        0     8,599    08_closure
+e3ff883 slice    signoff  -8.9        n/a            n/a      n/a        n/a   13,724   10_partial_signoff
+======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
