@@ -82,7 +82,7 @@ showed later, each with its changed rule.
      - Every functional gate enable includes the synchronized reset, the
        reset pipeline is never gated, and a minimum reset length is stated.
      - test=core_reset, four-state reset simulation of a2a_top
-     - bench run, four-state run planned
+     - bench run, four-state reset check passes
    * - DR-07
      - With the configuration in the AXI domain, an AXI reset alone cleared
        the expected count under open slots and sent every packet to lane 0.
@@ -120,7 +120,7 @@ showed later, each with its changed rule.
        synthesis before the rest of the slice. A completing update forwards
        zero.
      - test=combine, trial synthesis of the combine loop at the slow corner
-     - bench run, synthesis planned
+     - bench run, trial synthesis met (run 01)
    * - DR-11
      - With the stations and repeaters in cell rows in the channel, M2 went to
        pin access, and the 528 bits then needed 129% of the channel's M4 and
@@ -130,7 +130,7 @@ showed later, each with its changed rule.
        400 bits run in the channel and the rest in the north and south
        margins, which are sized for them.
      - global route of a2a_top, sign-off timing of a2a_top
-     - planned
+     - global route: no overflow in the channel or margins (run 04); one pass-through input hop misses by 32.6 ps (run 09), open
    * - DR-12
      - With the macros abutted, ten of twelve pin edges faced the back of
        another macro. About 424 nets had to cross one slot macro on M6, which
@@ -142,7 +142,7 @@ showed later, each with its changed rule.
        channels.
      - global route of a2a_slice, sign-off timing of a2a_slice (hold at FF at
        every macro input)
-     - planned
+     - global route: no overflow at the macro exits (run 03); hold met at every macro input (run 09)
    * - DR-13
      - With one source point per bump on the thin M9, the top's static drop
        read 2.7% at about 1.5 to 2 W/mm², above the top's 1.5% share.
@@ -151,7 +151,7 @@ showed later, each with its changed rule.
        rail stand at most 50 um apart and are modelled over their pad
        footprint.
      - sign-off power and ir of each level
-     - planned
+     - run 09: 1.92% and 1.93% fed at pin shapes, open; bumps now configured
    * - SR-1
      - With ``THRESHOLD`` 1 and one lane sending to destinations 0, 1, 2 in
        turn right after reset, a chunk could count as closed and be read from
@@ -210,7 +210,7 @@ showed later, each with its changed rule.
        within 30 ps by the sign-off clocks check. The pass-through hops and
        the egress output paths are timed at sign-off with the tree built.
      - sign-off timing and clocks of a2a_top
-     - planned
+     - run 09: port registers 35.1 ps from the mean, open
    * - IR-1
      - At ``EXPECTED_COUNT`` 1 every return is a result. A completing return
        held a result credit from its acceptance until its packet was read,
