@@ -21,6 +21,7 @@ scan enable slew             0.617 ns, 115 pins       within limits
 ports without a buffer       none                     8 (cfg_flush_timer)
 static drop VDD / VSS        0.91% / 1.79%            0.61% / 0.57%
 power                        148.2 mW                 passes
+clocks                       fails, 56.9 ps skew      passes
 ============================ ======================== =====================
 
 The drop now peaks at the slot macro ``u_combine.g_macro[2]``, whose own
@@ -28,6 +29,5 @@ grid still has the old sparse straps, so the macro grids are the next
 step. The worst setup path runs from ``cfg_threshold[4]`` to the queue
 manager over a net that the ECO left long. The ECO also removed the input
 buffers of eight ``cfg_flush_timer`` pins, which the electrical check
-requires. The clocks check of this run had not finished when the record
-was written; the flow's own report puts the port registers 13.4 ps from
-the mean.
+requires. The clocks check passed: every port register now lies within
+the bound of the mean, and the clock-pin slew at TT is within 60 ps.

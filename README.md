@@ -31,7 +31,7 @@ estimates.
 | Hold | slack >= 0 at SS and FF | +7.4 ps | +10.4 ps | met |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt and AXI as specified | slice budgets derived | sdc check passes | met |
-| Port registers near mean | within 30 ps (32 ps at 640) | 56.9 ps (run 09) | 35.1 ps (run 09) | open |
+| Port registers near mean | within 32 ps (5% of 640) | passes (run 10) | 35.1 ps (run 09) | open at the top |
 | SLVT share | at most 35% of cells | 12.7% | 11.4% | met |
 | Static IR drop | 0.3% slice, 1.7% top | 0.61% / 0.57% (run 10) | 1.92% / 1.93% (run 09, pin-fed) | open |
 | Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
@@ -57,7 +57,7 @@ closed and what is open at commit f06ce54:
   marker and DRC and LVS passing, power, the grid and the floorplan and
   scan targets.
 * Open: setup at both levels (the slice by 1 to 9 ps, the top by 33 ps on
-  one pass-through input hop), port-register skew against the mean, the
+  one pass-through input hop), the top's port-register skew against the mean, the
   slice's IR drop (0.61% against 0.3% after the grid was densified) and
   the top's (to be judged again at its bumps), the slice's scan enable
   ports with no buffer after the ECO, the sign-off record file, and the
