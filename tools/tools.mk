@@ -50,3 +50,13 @@ define run_check
 	  || { grep -E "FAIL|passed|rror" $(BUILD)/$(1)/logs/check_$(2).log; exit 1; }
 	@grep -E "passed" $(BUILD)/$(1)/logs/check_$(2).log
 endef
+
+# Flat timing across both levels
+# $(1) corner
+define run_flat
+	BUILD_ROOT=$(BUILD) CORNER=$(1) \
+	$(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/flat_timing.tcl \
+	  > $(BUILD)/flat/flat_$(1).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/flat/flat_$(1).log; exit 1; }
+	@tail -n 1 $(BUILD)/flat/flat_$(1).log
+endef
