@@ -220,3 +220,18 @@ doc/layout.png: $(BUILD)/a2a_top/final.gds scripts/layout_picture.py
 # The top's bump feed points for the sign-off configuration
 signoff/a2a_top_bumps.toml: $(BUILD)/a2a_top/pdn.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(BUILD)/a2a_top/reports/bumps.tsv $@
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+.PHONY: flat-timing
+flat-timing: $(BUILD)/a2a_top/final.odb $(BUILD)/a2a_slice/final.odb
+	@mkdir -p $(BUILD)/flat
+	$(call run_flat,ss)
+	$(call run_flat,ff)
+
+.PHONY: flat-check
+flat-check: flat-timing
+	python3 scripts/check_final.py --flat --level ss --report $(BUILD)/flat/flat_ss.rpt
+	python3 scripts/check_final.py --flat --level ff --report $(BUILD)/flat/flat_ff.rpt

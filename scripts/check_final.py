@@ -2,7 +2,8 @@
 # ============================================================================
 # check_final.py : routed layout figures against the open list
 # ============================================================================
-"""Holds a level's final report to clean routing and met timing.
+"""Holds a level's final report, or a flat timing report, to clean routing
+and met timing.
 
 A figure that misses passes only while signoff/pending lists it under the
 key printed with the miss. A missing report or figure fails.
@@ -13,13 +14,18 @@ import pathlib
 import sys
 
 # figure, rule, pending key (None: never waived)
-RULES = [
+FINAL_RULES = [
     ("wns_ps",                 lambda value: value >= 0.0, "flow-setup"),
     ("hold_wns_ps",            lambda value: value >= 0.0, "flow-hold"),
     ("drc_markers",            lambda value: value == 0,   "flow-drc"),
     ("antenna_violations",     lambda value: value == 0,   "flow-antenna"),
     ("unrouted_nets",          lambda value: value == 0,   None),
     ("cells_beyond_tap_reach", lambda value: value == 0,   None),
+]
+
+FLAT_RULES = [
+    ("setup_wns_ps",           lambda value: value >= 0.0, "flat-setup"),
+    ("hold_wns_ps",            lambda value: value >= 0.0, "flat-hold"),
 ]
 
 
@@ -52,6 +58,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    parser.add_argument("--flat", action="store_true", help="a flat timing report")
     arguments = parser.parse_args()
 
     if not arguments.report.exists():
@@ -63,7 +70,7 @@ def main():
     pending = read_pending(arguments.pending)
     passed = 0
     failed = 0
-    for name, rule, key in RULES:
+    for name, rule, key in (FLAT_RULES if arguments.flat else FINAL_RULES):
         if name not in figures:
             print(f"FAIL: {name} is not in {arguments.report}")
             failed += 1

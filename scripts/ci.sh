@@ -38,6 +38,8 @@ for level in a2a_slice a2a_top; do
     step "$level scan shift"          make $level.scanshift
 done
 
+step "flat timing across both levels" make flat-check
+
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
