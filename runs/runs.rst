@@ -33,4 +33,5 @@ b888336 top      final    -35.6       -1.96          -3.5     n/a        0     n
 e3ff883 slice    final    -14.5       -0.270         +14.6    n/a        0     13,724   08_closure
 e3ff883 top      final    -28.0       -3.47          -4.4     n/a        0     8,599    08_closure
 e3ff883 slice    signoff  -8.9        n/a            n/a      n/a        n/a   13,724   10_partial_signoff
+d1b93c9 flat     STA      -77.7       n/a            -43.7    n/a        n/a   n/a      11_flat_timing
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

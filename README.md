@@ -28,6 +28,7 @@ estimates.
 | Target | Specification | Slice | Top | Status |
 |---|---|---|---|---|
 | Setup at 640 ps | slack >= 0 at SS | -0.73 ps (run 09), -8.9 ps (run 10) | -32.6 ps (run 09) | open |
+| Flat timing, both levels | same targets | | setup -77.7 ps, hold -43.7 ps at SS (run 11) | open |
 | Hold | slack >= 0 at SS and FF | +7.4 ps | +10.4 ps | met |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt and AXI as specified | slice budgets derived | sdc check passes | met |
@@ -54,14 +55,16 @@ closed and what is open at commit f06ce54:
 * Closed: the RTL at full size with `COMBINE_LANES` = 8, the bench's
   twelve runs and all ten goals, coverage, the top's mutants, equivalence
   and RTL match, crossings, both levels routed to GDS with no router DRC
-  marker and DRC and LVS passing, power, the grid and the floorplan and
-  scan targets.
+  marker and DRC and LVS passing, gate-level simulation, power, the grid
+  and the floorplan and scan targets.
 * Open: setup at both levels (the slice by 1 to 9 ps, the top by 33 ps on
   one pass-through input hop), the top's port-register skew against the mean, the
   slice's IR drop (0.61% against 0.3% after the grid was densified) and
   the top's (to be judged again at its bumps), the slice's scan enable
-  ports with no buffer after the ECO, the sign-off record file, and the
-  top's `levels` check, which follows the slice.
+  ports with no buffer after the ECO, flat timing across both levels (the
+  top's port registers sit about 80 ps ahead of the mean clock arrival
+  over both levels), the sign-off record file, and the top's `levels`
+  check, which follows the slice.
 * Known limits of the design: with independent random destinations at
   full load, dispatch reaches about 3,800 milli-beats per cycle (the
   uniform all-to-all order reaches 4,000); see the review table, IR-3.
