@@ -43,7 +43,7 @@ estimates.
 | Cells | about 58,000 per slice, 38,000 top | 67,095 synthesized | 31,105 synthesized, 298,460 all levels | recorded |
 | DRC, LVS, routing | clean | pass | pass | met |
 | Equivalence | netlist equal to RTL | pass | pass | met |
-| Coverage, mutants | 90%, 85% / 70% | coverage pass | mutants 90% / 95% | met at the top |
+| Coverage, mutants | 90%, 85% / 70% | both pass | both pass (mutants 90% / 95%) | met |
 
 ## Status
 
@@ -53,7 +53,7 @@ their figures, and the run records in `runs/` give their causes. What is
 closed and what is open at commit f06ce54:
 
 * Closed: the RTL at full size with `COMBINE_LANES` = 8, the bench's
-  twelve runs and all ten goals, coverage, the top's mutants, equivalence
+  twelve runs and all ten goals, coverage and mutants at both levels, equivalence
   and RTL match, crossings, both levels routed to GDS with no router DRC
   marker and DRC and LVS passing, gate-level simulation, power, the grid
   and the floorplan and scan targets.
