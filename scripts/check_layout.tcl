@@ -389,7 +389,7 @@ for {set chain 0} {$chain < $chains_expected} {incr chain} {
         set next ""
         set frontier [list $net]
         set seen_nets [dict create]
-        for {set level_count 0} {$level_count < 8 && $next eq "" && [llength $frontier]} {incr level_count} {
+        for {set level_count 0} {$level_count < 32 && $next eq "" && [llength $frontier]} {incr level_count} {
             set following {}
             foreach search_net $frontier {
                 dict set seen_nets [$search_net getName] 1

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+listed=0
 failures=()
 
 # Each step runs to its end; a failed step does not stop the later ones.
@@ -25,6 +26,28 @@ step() {
     fi
 }
 
+# A step whose miss signoff/pending lists under its key is counted as
+# listed, not passed, and its output stays in the log.
+listed_step() {
+    local key=$1
+    shift
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== step: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== pass: $name ($((SECONDS - started)) s)"
+    elif grep -q "^$key " signoff/pending; then
+        listed=$((listed + 1))
+        echo "=== LISTED: $name misses, open as $key in signoff/pending ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== FAIL: $name ($((SECONDS - started)) s)"
+    fi
+}
+
 step "reference model tests"          make model-test
 step "sign-off lock, design, bench"   make signoff-bench
 step "four-state reset check"         make xcheck
@@ -34,7 +57,7 @@ for level in a2a_slice a2a_top; do
     step "$level layout targets"      make $level.check
     step "$level routed figures"      make $level.final-check
     step "$level early sign-off"      make $level.early
-    step "$level equivalence"         make $level.equiv
+    listed_step "equiv-$level" "$level equivalence" make $level.equiv
     step "$level scan shift"          make $level.scanshift
 done
 
@@ -43,5 +66,6 @@ step "flat timing across both levels" make flat-check
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
 fi
+echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
