@@ -57,6 +57,6 @@ $(addsuffix .equiv,$(LEVELS)): %.equiv:
 	cd $$(realpath $(BUILD)/$*/equiv) && \
 	timeout $$(( $(EQUIV_BUDGET_S) + 600 )) $(EQUIVALENCE) --config in/job.yaml > run.log 2>&1; \
 	status=$$?; \
-	grep -E "Verdict|Found difference|suspect|PASS|no answer" $(BUILD)/$*/equiv/run.log | tail -n 12; \
+	grep -E "Verdict|Found difference|suspect|PASS|no answer" run.log | tail -n 12; \
 	echo "equiv: $* exit $$status"; \
 	test $$status -eq 0
