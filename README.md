@@ -34,7 +34,7 @@ estimates.
 | Port budgets | ig 256, eg 320, pt and AXI as specified | slice budgets derived | sdc check passes | met |
 | Port registers near mean | within 32 ps (5% of 640) | passes (run 10) | 35.1 ps (run 09) | open at the top |
 | SLVT share | at most 35% of cells | 12.7% | 11.4% | met |
-| Static IR drop | 0.3% slice, 1.7% top | 0.61% / 0.57% (run 10) | 1.92% / 1.93% (run 09, pin-fed) | open |
+| Static IR drop | 0.3% slice, 1.7% top | 0.61% / 0.57% (run 10) | 2.17% / 2.11% at the bumps (run 09 layout) | open |
 | Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
 | Combine throughput | at least 125 x lanes per slice | | 1,000 at 8 lanes | met |
 | Write latency | at most 7 cycles, spread 0 | | 7, spread 0 | met |
@@ -53,18 +53,21 @@ their figures, and the run records in `runs/` give their causes. What is
 closed and what is open at commit f06ce54:
 
 * Closed: the RTL at full size with `COMBINE_LANES` = 8, the bench's
-  twelve runs and all ten goals, coverage and mutants at both levels, equivalence
-  and RTL match, crossings, both levels routed to GDS with no router DRC
-  marker and DRC and LVS passing, gate-level simulation, power, the grid
-  and the floorplan and scan targets.
-* Open: setup at both levels (the slice by 1 to 9 ps, the top by 33 ps on
-  one pass-through input hop), the top's port-register skew against the mean, the
-  slice's IR drop (0.61% against 0.3% after the grid was densified) and
-  the top's (to be judged again at its bumps), the slice's scan enable
-  ports with no buffer after the ECO, flat timing across both levels (the
-  top's port registers sit about 80 ps ahead of the mean clock arrival
-  over both levels), the sign-off record file, and the top's `levels`
-  check, which follows the slice.
+  twelve runs and all ten goals, coverage and mutants at both levels,
+  sign-off's equivalence and RTL match, crossings, both levels routed to
+  GDS with no router DRC marker and DRC and LVS passing, gate-level
+  simulation, power, the grid, the four-state reset check, the scan shift
+  through all 40 chains, and the floorplan and scan targets.
+* Open: setup at both levels (the slice by 1 to 15 ps, the top by 28 to
+  33 ps, worst on one pass-through input hop), hold at the top on the
+  latest flow (-4.4 ps), the top's port-register skew against the mean,
+  IR drop (slice 0.61% against 0.3%, top 2.17% at its bumps against
+  1.7%), the slice's configuration inputs left with no buffer by the ECO,
+  flat timing across both levels (the top's port registers sit about
+  80 ps ahead of the mean clock arrival over both levels), the slice's own
+  equivalence proof in CI (no answer within its budget, while sign-off's
+  proof passes), the sign-off record file, and the top's `levels` check,
+  which follows the slice. Each stands in `signoff/pending`.
 * Known limits of the design: with independent random destinations at
   full load, dispatch reaches about 3,800 milli-beats per cycle (the
   uniform all-to-all order reaches 4,000); see the review table, IR-3.
@@ -73,10 +76,13 @@ closed and what is open at commit f06ce54:
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the
-reference model's tests, the sign-off command's lock, design and bench
-checks, both levels' layout flows with the layout target checks, and an
-early sign-off of each placed level, and ends with a line of passed and
-failed steps.
+reference model's tests, the sign-off command's lock, design, bench and
+mutant checks, the four-state reset check, both levels' layout flows to
+final with the layout target checks, the routed figures against
+`signoff/pending`, an early sign-off of each placed level, equivalence and
+scan shift of each level, and flat timing across both levels, and ends
+with a line of passed and failed steps. A miss that `signoff/pending`
+lists is counted apart, as listed.
 
 | Command | Effect |
 |---|---|
