@@ -210,7 +210,7 @@ showed later, each with its changed rule.
        within 30 ps by the sign-off clocks check. The pass-through hops and
        the egress output paths are timed at sign-off with the tree built.
      - sign-off timing and clocks of a2a_top
-     - run 09: port registers 35.1 ps from the mean, open
+     - run 09: port registers 35.1 ps from the mean; flat timing (run 11) misses 77.7 ps on egress outputs because the mean over both levels lies about 80 ps after the top's port registers, open
    * - IR-1
      - At ``EXPECTED_COUNT`` 1 every return is a result. A completing return
        held a result credit from its acceptance until its packet was read,
