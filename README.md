@@ -27,9 +27,9 @@ estimates.
 
 | Target | Specification | Slice | Top | Status |
 |---|---|---|---|---|
-| Setup at 640 ps | slack >= 0 at SS | -0.73 ps (run 09), -8.9 ps (run 10) | -32.6 ps (run 09) | open |
+| Setup at 640 ps | slack >= 0 at SS | -0.73 ps (run 09), -8.9 ps (run 10) | -32.6 ps (run 09), -28.0 ps in the latest flow | open |
 | Flat timing, both levels | same targets | | setup -77.7 ps, hold -43.7 ps at SS (run 11) | open |
-| Hold | slack >= 0 at SS and FF | +7.4 ps | +10.4 ps | met |
+| Hold | slack >= 0 at SS and FF | +7.4 ps (run 09) | +10.4 ps (run 09), -4.4 ps in the latest flow (run 10) | open at the top |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt and AXI as specified | slice budgets derived | sdc check passes | met |
 | Port registers near mean | within 32 ps (5% of 640) | passes (run 10) | 35.1 ps (run 09) | open at the top |
