@@ -66,6 +66,22 @@ module a2a_slice (
   );
 
   // ---------------------------------------------------------------------------
+  // Configuration port registers
+  // ---------------------------------------------------------------------------
+
+  // The threshold and flush timer are clamped ahead of their registers in
+  // the queue manager and flush timer, which left that logic no time after
+  // the port budget. They are registered once at the port, so a change takes
+  // effect one cycle later.
+  logic [4:0]  threshold_port;
+  logic [15:0] flush_timer_port;
+
+  always_ff @(posedge clk) begin
+    threshold_port   <= cfg_threshold;
+    flush_timer_port <= cfg_flush_timer;
+  end
+
+  // ---------------------------------------------------------------------------
   // Dispatch port
   // ---------------------------------------------------------------------------
 
@@ -208,7 +224,7 @@ module a2a_slice (
     .clk              (clk),
     .rst_n            (reset_n[3]),
     .scan_en          (scan_en),
-    .cfg_threshold    (cfg_threshold),
+    .cfg_threshold    (threshold_port),
     .cfg_dest_map     (cfg_dest_map),
     .threshold        (threshold),
     .head_valid       (dispatch_valid),
@@ -254,7 +270,7 @@ module a2a_slice (
     .clk             (clk),
     .rst_n           (reset_n[4]),
     .scan_en         (scan_en),
-    .cfg_flush_timer (cfg_flush_timer),
+    .cfg_flush_timer (flush_timer_port),
     .stamp_load      (stamp_load),
     .ring_pending    (ring_pending),
     .ring_closed     (ring_closed),
