@@ -54,9 +54,9 @@ endef
 # Flat timing across both levels
 # $(1) corner
 define run_flat
-	BUILD_ROOT=$(BUILD) CORNER=$(1) \
+	BUILD_ROOT=$(BUILD) CORNER=$(1) MODE=$(2) \
 	$(PNR) -exit -no_splash -threads $(PNR_THREADS) scripts/flat_timing.tcl \
-	  > $(BUILD)/flat/flat_$(1).log 2>&1 \
-	  || { tail -n 40 $(BUILD)/flat/flat_$(1).log; exit 1; }
-	@tail -n 1 $(BUILD)/flat/flat_$(1).log
+	  > $(BUILD)/flat/flat_$(1)_$(2).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/flat/flat_$(1)_$(2).log; exit 1; }
+	@tail -n 2 $(BUILD)/flat/flat_$(1)_$(2).log
 endef
