@@ -180,7 +180,7 @@ FORCE:
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci model-test signoff-bench equiv scanshift \
+.PHONY: ci signoff model-test signoff-bench equiv scanshift \
         $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS)) $(addsuffix .final-check,$(LEVELS))
 
 equiv:     $(addsuffix .equiv,$(LEVELS))
@@ -188,6 +188,12 @@ scanshift: $(addsuffix .scanshift,$(LEVELS))
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from this checkout to GDS, the sign-off command on each and
+# the own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff:
+	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
 
 model-test:
 	python3 -m pytest -q tests
@@ -228,10 +234,14 @@ signoff/a2a_top_bumps.toml: $(BUILD)/a2a_top/pdn.odb scripts/bump_sources.py
 .PHONY: flat-timing
 flat-timing: $(BUILD)/a2a_top/final.odb $(BUILD)/a2a_slice/final.odb
 	@mkdir -p $(BUILD)/flat
-	$(call run_flat,ss)
-	$(call run_flat,ff)
+	$(call run_flat,ss,func)
+	$(call run_flat,ff,func)
+	$(call run_flat,ss,shift)
+	$(call run_flat,ff,shift)
 
 .PHONY: flat-check
 flat-check: flat-timing
 	python3 scripts/check_final.py --flat --level ss --report $(BUILD)/flat/flat_ss.rpt
 	python3 scripts/check_final.py --flat --level ff --report $(BUILD)/flat/flat_ff.rpt
+	python3 scripts/check_final.py --flat --level ss-shift --report $(BUILD)/flat/flat_ss_shift.rpt
+	python3 scripts/check_final.py --flat --level ff-shift --report $(BUILD)/flat/flat_ff_shift.rpt

@@ -21,11 +21,19 @@ FINAL_RULES = [
     ("antenna_violations",     lambda value: value == 0,   "flow-antenna"),
     ("unrouted_nets",          lambda value: value == 0,   None),
     ("cells_beyond_tap_reach", lambda value: value == 0,   None),
+    ("slvt_share_pct",         lambda value: value <= 35.0, None),
 ]
+
+# The slice's share of the 2% static drop, from the flow's own analysis.
+# The top's drop needs the bump feed points, which only sign-off's ir
+# check takes.
+IR_SHARE_PCT = {"a2a_slice": 0.3}
 
 FLAT_RULES = [
     ("setup_wns_ps",           lambda value: value >= 0.0, "flat-setup"),
     ("hold_wns_ps",            lambda value: value >= 0.0, "flat-hold"),
+    ("port_register_offset_ps", lambda value: abs(value) <= 30.0, "flat-ports"),
+    ("macros",                 lambda value: value == 48,  None),
 ]
 
 
@@ -70,7 +78,12 @@ def main():
     pending = read_pending(arguments.pending)
     passed = 0
     failed = 0
-    for name, rule, key in (FLAT_RULES if arguments.flat else FINAL_RULES):
+    rules = list(FLAT_RULES if arguments.flat else FINAL_RULES)
+    if not arguments.flat and arguments.level in IR_SHARE_PCT:
+        share = IR_SHARE_PCT[arguments.level]
+        rules.append(("ir_drop_vdd_pct", lambda value: value <= share, "flow-ir"))
+        rules.append(("ir_drop_vss_pct", lambda value: value <= share, "flow-ir"))
+    for name, rule, key in rules:
         if name not in figures:
             print(f"FAIL: {name} is not in {arguments.report}")
             failed += 1

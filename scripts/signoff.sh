@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : every level to GDS, sign-off and the project's own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Extra arguments go to each whole sign-off run (--record, for example).
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== step: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== pass: $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== FAIL: $name ($((SECONDS - started)) s)"
+    fi
+}
+
+# Layouts and hand-off views
+step "layouts to GDS"                 make gds abstract signoff/a2a_top_bumps.toml
+
+# One whole run of the command at a time
+for level in a2a_slice a2a_top; do
+    step "$level sign-off"            signoff run signoff/$level.toml "$@"
+done
+
+# Own checks
+for level in a2a_slice a2a_top; do
+    step "$level layout targets"      make $level.check
+    step "$level routed figures"      make $level.final-check
+    step "$level equivalence"         make $level.equiv
+    step "$level scan shift"          make $level.scanshift
+done
+step "four-state reset check"         make xcheck
+step "flat timing across both levels" make flat-check
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
