@@ -69,16 +69,18 @@ module a2a_slice (
   // Configuration port registers
   // ---------------------------------------------------------------------------
 
-  // The threshold and flush timer are clamped ahead of their registers in
-  // the queue manager and flush timer, which left that logic no time after
-  // the port budget. They are registered once at the port, so a change takes
-  // effect one cycle later.
-  logic [4:0]  threshold_port;
-  logic [15:0] flush_timer_port;
+  // The threshold, flush timer and destination map feed logic ahead of
+  // their first registers in the queue manager, flush timer and combine
+  // unit, which left that logic no time after the port budget. They are
+  // registered once at the port, so a change takes effect one cycle later.
+  logic [4:0]   threshold_port;
+  logic [15:0]  flush_timer_port;
+  logic [127:0] dest_map_port;
 
   always_ff @(posedge clk) begin
     threshold_port   <= cfg_threshold;
     flush_timer_port <= cfg_flush_timer;
+    dest_map_port    <= cfg_dest_map;
   end
 
   // ---------------------------------------------------------------------------
@@ -176,7 +178,7 @@ module a2a_slice (
     .ret_pop            (ret_pop),
     .cfg_expected       (cfg_expected),
     .cfg_combine_enable (cfg_combine_enable),
-    .cfg_dest_map       (cfg_dest_map),
+    .cfg_dest_map       (dest_map_port),
     .res_credit         (result_credit),
     .res_push           (result_push),
     .res_lane           (result_push_lane),
@@ -225,7 +227,7 @@ module a2a_slice (
     .rst_n            (reset_n[3]),
     .scan_en          (scan_en),
     .cfg_threshold    (threshold_port),
-    .cfg_dest_map     (cfg_dest_map),
+    .cfg_dest_map     (dest_map_port),
     .threshold        (threshold),
     .head_valid       (dispatch_valid),
     .head_dest        (dispatch_dest),
