@@ -41,6 +41,10 @@ previous.final     := $(if $(filter 1,$(ECO)),eco,route)
 level_files.floorplan := floorplan.tcl pins.tcl
 level_files.pdn       := pdn.tcl bumps.tcl
 
+# Shared scripts that a stage sources besides setup.tcl
+stage_files.cts       := flow/common/arrival.tcl
+stage_files.eco       := flow/common/arrival.tcl
+
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)
 
@@ -81,7 +85,7 @@ endef
 
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sum: FORCE $(BUILD)/$(1)/stamps/$(previous.$(2)).sum
-	$$(call write_sum,$$@,$(call common_inputs,$(1)) $(wildcard flow/common/$(2).tcl) \
+	$$(call write_sum,$$@,$(call common_inputs,$(1)) $(wildcard flow/common/$(2).tcl) $(stage_files.$(2)) \
 	  $(wildcard $(addprefix flow/$(1)/,$(level_files.$(2)))) $(BUILD)/$(1)/stamps/$(previous.$(2)).sum)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).sum $(call checkpoint,$(1),$(previous.$(2)))
@@ -113,7 +117,7 @@ $(1).grt: $(BUILD)/$(1)/reports/grt.png
 $(1).route: $(BUILD)/$(1)/reports/route.png
 
 $(BUILD)/$(1)/stamps/abstract.sum: FORCE $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum
-	$$(call write_sum,$$@,$(call common_inputs,$(1)) flow/common/abstract.tcl \
+	$$(call write_sum,$$@,$(call common_inputs,$(1)) flow/common/abstract.tcl flow/common/arrival.tcl \
 	  $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum)
 
 # One session for each corner, because a session with several corners

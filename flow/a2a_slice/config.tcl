@@ -65,13 +65,16 @@ set grt_adjustment  {M2 0.50 M3 0.30 M4 0.30 M5 0.25 M6 0.25}
 # Clock tree
 # ============================================================================
 
-set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts_root_buffer         BUFx12f_ASAP7_75t_R
+# The tree's buffers are SLVT. Paths that count from the mean arrival
+# carry 5% OCV on the whole clock latency, and the top's latency is the
+# slice's plus its own, so a faster tree gives those paths back time.
+set cts_buffers             {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer         BUFx12f_ASAP7_75t_SL
 set cts_cluster_size        20
 set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
 # A macro clock pin takes 25 fF, the load of some fifty register pins.
-set cts_macro_buffer        BUFx12f_ASAP7_75t_R
+set cts_macro_buffer        BUFx12f_ASAP7_75t_SL
 set clock_balance_tolerance 10
 set clock_balance_buffers   60
 set port_leaf_tolerance     15

@@ -43,6 +43,20 @@ if {$routed} {
 }
 write_timing_model -corner $corner -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
+# Mean insertion delay of each clock at the registers, which the level
+# above balances its own registers to
+if {[info exists ::clock_tree_built]} {
+    source flow/common/arrival.tcl
+    set channel [open $view_dir/${level}_$corner.insertion w]
+    foreach clock [all_clocks] {
+        set mean [mean_arrival $clock $corner]
+        if {$mean ne ""} {
+            puts $channel [format "%s %.1f" [get_name $clock] $mean]
+        }
+    }
+    close $channel
+}
+
 if {$::env(WRITE_LEF)} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

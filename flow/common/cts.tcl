@@ -3,6 +3,8 @@
 # ============================================================================
 
 source flow/common/setup.tcl
+source flow/common/arrival.tcl
+source flow/common/port_leaves.tcl
 
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
@@ -80,23 +82,6 @@ foreach clock [all_clocks] {
 # tree balanced to the slices' insertion delay). The earlier clock is
 # delayed at its port by a chain of buffers until its mean arrival at SS is
 # within clock_balance_tolerance of the latest clock's.
-proc mean_arrival {clock corner} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
-            continue
-        }
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late] && $early ne "---"} {
-            set total [expr {$total + ($early + $late) / 2.0}]
-            incr count
-        }
-    }
-    return [expr {$count ? $total / $count : ""}]
-}
-
 estimate_parasitics -placement
 set latest 0.0
 set means {}
@@ -169,15 +154,6 @@ proc tree_leaves {root_net} {
         set frontier $next
     }
     return $leaves
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 
 proc driver_place {net} {
@@ -260,151 +236,70 @@ puts $channel [join $joined \n]
 close $channel
 
 # ============================================================================
-# Port registers against the mean arrival
+# Hardened blocks against the mean arrival
 # ============================================================================
 
-# The port budgets count from the mean clock arrival, and sign-off holds
-# every register on a port path within 30 ps of it. A leaf whose port
-# registers are early by more than port_leaf_tolerance gets a delay buffer
-# ahead of its driver, which moves the whole leaf later. A late leaf gets
-# the largest tree buffer as its driver, and then its driver moves one level
-# up the tree. The macros' own clock buffers are balanced in the same way.
-proc pin_arrival {pin clock corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] && $early ne "---"} {
-        return [expr {($early + $late) / 2.0}]
+# The tree builder balances a block's clock pin against the latest register
+# inside it, the view's max_clock_tree_path, which clocks the block's
+# registers on average well ahead of this level's own. Port budgets and flat
+# timing count from the mean over both levels, so each block's clock pin is
+# delayed until its registers' mean arrival, the pin's arrival plus the
+# mean insertion delay that its abstract records, lies within
+# block_balance_tolerance of this level's mean.
+set level_means {}
+set channel [open $report_dir/cts_block_clocks.rpt w]
+foreach block_master $::env(LEVEL_BLOCKS) {
+    set insertion_file $build_root/$block_master/abstract/${block_master}_$setup_corner.insertion
+    if {![file exists $insertion_file]} {
+        error "cts: $insertion_file is missing"
     }
-    return ""
-}
-
-# The leaf driver's input moves one level up the tree, to the net that
-# feeds its parent buffer.
-proc lift_leaf {driver} {
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input $iterm
+    set insertion {}
+    set file_channel [open $insertion_file]
+    while {[gets $file_channel line] >= 0} {
+        if {[llength $line] == 2} {
+            dict set insertion {*}$line
         }
     }
-    if {$input eq ""} {
-        return kept
-    }
-    set parent [net_driver [$input getNet]]
-    if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-        return kept
-    }
-    foreach iterm [[$parent getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set grandparent [$iterm getNet]
-            $input disconnect
-            $input connect $grandparent
-            return "lifted to [$grandparent getName]"
-        }
-    }
-    return kept
-}
+    close $file_channel
 
-set clock_sources {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_sources [get_full_name $source]
-    }
-}
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_sources} {
-        lappend data_inputs $port
-    }
-}
-set port_cells {}
-foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
-        dict set port_cells [get_full_name $cell] 1
-    }
-}
-
-set channel [open $report_dir/cts_port_leaves.rpt w]
-foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set leaf_pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $block_master} {
             continue
         }
-        dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    dict for {key iterms} $macro_pins {
-        foreach iterm $iterms {
-            set pin [get_pins [lindex $key 0]/[[$iterm getMTerm] getName]]
-            dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-    }
-    for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
-        estimate_parasitics -placement
-        set mean [mean_arrival $clock $setup_corner]
-        if {$mean eq ""} {
-            break
-        }
-        set delayed 0
-        dict for {leaf_name pins} $leaf_pins {
-            set earliest ""
-            set latest ""
-            foreach pin $pins {
-                set time [pin_arrival $pin $clock_name $setup_corner]
-                if {$time eq ""} {
-                    continue
-                }
-                set offset [expr {$time - $mean}]
-                if {$earliest eq "" || $offset < $earliest} {
-                    set earliest $offset
-                }
-                if {$latest eq "" || $offset > $latest} {
-                    set latest $offset
-                }
+        dict for {clock_name block_mean} $insertion {
+            set pin [get_pins [$inst getName]/$clock_name]
+            set iterm [$inst findITerm $clock_name]
+            set box [$iterm getBBox]
+            if {![dict exists $level_means $clock_name]} {
+                estimate_parasitics -placement
+                dict set level_means $clock_name [mean_arrival [get_clocks $clock_name] $setup_corner]
             }
-            set driver [net_driver [$block findNet $leaf_name]]
-            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            if {$latest ne "" && $latest > $port_leaf_tolerance} {
-                if {[[[$driver getInst] getMaster] getName] ne $cts_root_buffer} {
-                    [$driver getInst] swapMaster [[ord::get_db] findMaster $cts_root_buffer]
-                    set action "driver $cts_root_buffer"
-                } else {
-                    set action [lift_leaf $driver]
+            set level_mean [dict get $level_means $clock_name]
+            set inserted 0
+            while {1} {
+                set offset [expr {$level_mean - [pin_arrival $pin $clock_name $setup_corner] - $block_mean}]
+                if {$offset <= $block_balance_tolerance || $inserted >= $block_balance_buffers} {
+                    break
                 }
-                puts $channel [format "%-8s %-36s late  %6.1f ps, %s in pass %d" $clock_name $leaf_name $latest $action $pass]
-                if {$action ne "kept"} {
-                    incr delayed
-                }
-                continue
+                set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$clock_name
+                insert_buffer -buffer_cell $cts_delay_buffer -load_pins $pin \
+                    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+                    -buffer_name ${label}_delay_$inserted -net_name ${label}_delay_$inserted
+                incr inserted
+                estimate_parasitics -placement
             }
-            if {$earliest eq "" || $earliest >= -$port_leaf_tolerance || $latest > $port_leaf_tolerance} {
-                continue
-            }
-            set driver_name [[$driver getInst] getName]
-            set input ""
-            foreach iterm [[$driver getInst] getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set input [get_pins $driver_name/[[$iterm getMTerm] getName]]
-                }
-            }
-            set box [[$driver getInst] getBBox]
-            set label [regsub -all {[^A-Za-z0-9]+} $leaf_name _]
-            insert_buffer -buffer_cell $cts_delay_buffer -load_pins $input \
-                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-                -buffer_name ${label}_delay_$pass -net_name ${label}_delay_$pass
-            puts $channel [format "%-8s %-36s early %6.1f ps, delayed in pass %d" $clock_name $leaf_name $earliest $pass]
-            incr delayed
-        }
-        if {!$delayed} {
-            break
+            puts $channel [format "%-10s %-6s %2d buffers  registers %+6.1f ps from the mean" \
+                               [$inst getName] $clock_name $inserted [expr {-$offset}]]
         }
     }
 }
 close $channel
+
+# ============================================================================
+# Port registers against the mean arrival
+# ============================================================================
+
+balance_port_leaves $macro_pins $report_dir/cts_port_leaves.rpt 1
 
 # ============================================================================
 # Constraints on the built tree
@@ -430,7 +325,9 @@ with_free_scan_enable {
     repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers keep the setup margin, so that they take no path that the
+# setup pass just closed.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose

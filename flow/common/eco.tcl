@@ -4,9 +4,12 @@
 
 set ::clock_tree_built 1
 source flow/common/setup.tcl
+source flow/common/arrival.tcl
+source flow/common/port_leaves.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu   [[$block getTech] getDbUnitsPerMicron]
 
 # ============================================================================
 # Extracted wires
@@ -38,11 +41,23 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The tree was balanced on estimated wires. Routed, long clock wires run on
+# upper layers and reach far leaves sooner than estimated, so port registers
+# there drift from the mean. Their leaves are balanced again on the
+# extracted wires, by delay buffers and driver sizes only, so that every
+# change is a new or resized cell whose nets are routed again below.
+balance_port_leaves {} $report_dir/eco_port_leaves.rpt 0 0 eco_
+
 with_free_scan_enable {
     repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers keep the setup margin, so that they take no path that the
+# setup pass just closed.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Hold buffers on port inputs can take back setup that the first pass gave.
+repair_timing -setup -setup_margin $setup_margin
 
 # ============================================================================
 # Placement of changed cells
