@@ -65,8 +65,10 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # Each clock's flops are cut into horizontal bands of equal count, one band
-# a chain, and each band is walked as a snake over strips of a few rows,
-# starting from the east (spine) side.
+# a chain, and each band is walked as a snake over strips of a few rows. The
+# walk ends in the strip nearest the chain's scan_out pin, on the pin's
+# side, so that the last flop's wire to the pin is short. In functional
+# mode that wire is timed against the port's budget like any output.
 set strip_height [expr {8 * $row_height}]
 set chains {}
 set chain_index 0
@@ -77,23 +79,42 @@ dict for {clock count} $scan_chains {
     set members [lsort -real -index 2 [dict get $flops $clock]]
     set total [llength $members]
     for {set band 0} {$band < $count} {incr band} {
+        set out_pin [$block findBTerm "scan_out\[$chain_index\]"]
+        if {$out_pin eq "NULL"} {
+            error "scan: chain $chain_index has no scan_out port"
+        }
+        set pin_box [$out_pin getBBox]
+        set pin_x [expr {[$pin_box xCenter] / double($dbu)}]
+        set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
+
         set first [expr {$band * $total / $count}]
         set last  [expr {($band + 1) * $total / $count - 1}]
         set band_members [lrange $members $first $last]
 
         set strips {}
+        set x_total 0.0
         foreach member $band_members {
             dict lappend strips [expr {int([lindex $member 2] / $strip_height)}] $member
+            set x_total [expr {$x_total + [lindex $member 1]}]
         }
+        set strip_order [lsort -integer [dict keys $strips]]
+        set band_bottom [expr {[lindex $strip_order 0] * $strip_height}]
+        set band_top    [expr {([lindex $strip_order end] + 1) * $strip_height}]
+        if {$pin_y < ($band_bottom + $band_top) / 2} {
+            set strip_order [lreverse $strip_order]
+        }
+
+        # The last strip runs toward the pin, and the others alternate.
+        set last_increasing [expr {$pin_x > $x_total / [llength $band_members]}]
+        set increasing [expr {[llength $strip_order] % 2 ? $last_increasing : !$last_increasing}]
         set ordered {}
-        set east_first 1
-        foreach strip [lsort -integer [dict keys $strips]] {
-            if {$east_first} {
-                lappend ordered {*}[lsort -real -decreasing -index 1 [dict get $strips $strip]]
-            } else {
+        foreach strip $strip_order {
+            if {$increasing} {
                 lappend ordered {*}[lsort -real -increasing -index 1 [dict get $strips $strip]]
+            } else {
+                lappend ordered {*}[lsort -real -decreasing -index 1 [dict get $strips $strip]]
             }
-            set east_first [expr {!$east_first}]
+            set increasing [expr {!$increasing}]
         }
 
         # A chain never ends on a synchronizer's first stage, whose output
