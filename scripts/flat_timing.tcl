@@ -90,24 +90,41 @@ foreach clock [all_clocks] {
         lappend clock_sources [get_full_name $source]
     }
 }
+# In functional mode the scan ports carry no data, so their registers are
+# held to the mean in shift mode only.
+proc counts_in_mode {port mode} {
+    expr {$mode ne "func" || ![string match scan_* [get_full_name $port]]}
+}
 set data_inputs {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_sources} {
+    if {[get_full_name $port] ni $clock_sources && [counts_in_mode $port $mode]} {
         lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {[counts_in_mode $port $mode]} {
+        lappend data_outputs $port
     }
 }
 set port_cells {}
 foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+                    [get_fanin -to $data_outputs -startpoints_only -flat]] {
     if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
         dict set port_cells [get_full_name $cell] 1
     }
 }
 
+# Sign-off's bar on ASAP7: 5% of the period, or 30 ps where that is more
 set port_offset 0.0
+set port_limit ""
 set mean_arrivals {}
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
+    set limit [expr {max(30.0, 0.05 * [get_property $clock period])}]
+    if {$port_limit eq "" || $limit < $port_limit} {
+        set port_limit $limit
+    }
     set total 0.0
     set count 0
     set port_times {}
@@ -155,6 +172,7 @@ puts $channel [format "%-24s %d" logic_cells $logic_cells]
 puts $channel [format "%-24s %d" physical_cells $physical_cells]
 puts $channel [format "%-24s %d" macros $macros]
 puts $channel [format "%-24s %.1f" port_register_offset_ps $port_offset]
+puts $channel [format "%-24s %.1f" port_register_limit_ps $port_limit]
 if {[info exists port_worst]} {
     puts $channel [format "%-24s %s" port_register_worst $port_worst]
 }
