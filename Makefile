@@ -182,7 +182,7 @@ FORCE:
 # Checks
 # ============================================================================
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci signoff model-test signoff-bench equiv scanshift \
         $(addsuffix .check,$(LEVELS)) $(addsuffix .early,$(LEVELS)) $(addsuffix .final-check,$(LEVELS))

@@ -49,7 +49,7 @@ listed_step() {
 }
 
 step "reference model tests"          make model-test
-step "sign-off lock, design, bench"   make signoff-bench
+step "sign-off lock, design, bench, mutants, coverage" make signoff-bench
 step "four-state reset check"         make xcheck
 
 for level in a2a_slice a2a_top; do
