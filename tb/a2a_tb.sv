@@ -1723,6 +1723,26 @@ module a2a_tb;
     $display("bankconflict: flush timer 200 closes a run written three times after %0d cycles",
              delay);
 
+    // The same on every ring of slice 0. Each ring is written twice, 180
+    // cycles apart, and every first chunk must leave within the window of
+    // its own write, plus the queueing of 64 short packets at egress.
+    count_before = chunks_received;
+    longest_chunk_latency = 0;
+    for (int dest = 0; dest < destination_count; dest++)
+      enqueue_dispatch(0, dest);
+    cycles(180);
+    for (int dest = 0; dest < destination_count; dest++)
+      enqueue_dispatch(0, dest);
+    started = cycle;
+    while (chunks_received - count_before < 2 * destination_count && cycle - started < 1000)
+      @(posedge clk);
+    delay = longest_chunk_latency - (end_to_end - 1);
+    if (chunks_received - count_before < 2 * destination_count)
+      fail("rings written twice did not all close");
+    else if (delay > 264 + 64)
+      fail($sformatf("a ring written twice closed %0d cycles after its oldest chunk", delay));
+    $display("bankconflict: rings written twice leave their oldest chunk within %0d cycles", delay);
+
     // A timer of 0 never closes a run
     set_flush_timer(0);
     count_before = chunks_received;

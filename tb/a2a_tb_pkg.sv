@@ -228,6 +228,7 @@ package a2a_tb_pkg;
   int unsigned      last_chunk_sent_cycle;
   int unsigned      last_chunk_latency;
   int unsigned      shortest_chunk_latency;
+  int unsigned      longest_chunk_latency;
   bit               core_reset_window;
 
   // Chunks sent to each ring since the last core reset, for the bank mapping
@@ -368,6 +369,8 @@ package a2a_tb_pkg;
       last_chunk_latency = cycle - chunk_queue[int'(src)*64 + int'(dest)][0].sent_cycle;
       if (last_chunk_latency < shortest_chunk_latency)
         shortest_chunk_latency = last_chunk_latency;
+      if (last_chunk_latency > longest_chunk_latency)
+        longest_chunk_latency = last_chunk_latency;
       void'(chunk_queue[int'(src)*64 + int'(dest)].pop_front());
       chunks_pending--;
       chunks_received++;
