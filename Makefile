@@ -42,8 +42,8 @@ level_files.floorplan := floorplan.tcl pins.tcl
 level_files.pdn       := pdn.tcl bumps.tcl
 
 # Shared scripts that a stage sources besides setup.tcl
-stage_files.cts       := flow/common/arrival.tcl
-stage_files.eco       := flow/common/arrival.tcl
+stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl
+stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl
 
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)

@@ -81,6 +81,7 @@ set port_leaf_tolerance     15
 set port_leaf_passes        3
 set setup_margin            5
 set hold_margin             15
+set eco_rounds              2
 
 # ============================================================================
 # Route

@@ -84,13 +84,19 @@ set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
 set clock_balance_tolerance 10
 set clock_balance_buffers   60
-# About half the delay of one delay buffer at a slice's clock pin
-set block_balance_tolerance 17
-set block_balance_buffers   12
+set block_balance_tolerance 8
+set block_balance_buffers   6
+set block_delay_cells       {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set block_tune_cells        {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set port_leaf_tolerance     15
 set port_leaf_passes        3
 set setup_margin            5
-set hold_margin             15
+# The pass-through inputs take hold buffers on the station side of their
+# long unbuffered hop, and every ps of margin there costs setup. Flat
+# timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the
+# margin that flat timing needs over each level alone.
+set hold_margin             10
+set eco_rounds              2
 
 # ============================================================================
 # Route

@@ -5,6 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/arrival.tcl
 source flow/common/port_leaves.tcl
+source flow/common/block_clocks.tcl
 
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
@@ -249,18 +250,7 @@ close $channel
 set level_means {}
 set channel [open $report_dir/cts_block_clocks.rpt w]
 foreach block_master $::env(LEVEL_BLOCKS) {
-    set insertion_file $build_root/$block_master/abstract/${block_master}_$setup_corner.insertion
-    if {![file exists $insertion_file]} {
-        error "cts: $insertion_file is missing"
-    }
-    set insertion {}
-    set file_channel [open $insertion_file]
-    while {[gets $file_channel line] >= 0} {
-        if {[llength $line] == 2} {
-            dict set insertion {*}$line
-        }
-    }
-    close $file_channel
+    set insertion [read_block_insertion $block_master $setup_corner]
 
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $block_master} {
@@ -275,19 +265,45 @@ foreach block_master $::env(LEVEL_BLOCKS) {
                 dict set level_means $clock_name [mean_arrival [get_clocks $clock_name] $setup_corner]
             }
             set level_mean [dict get $level_means $clock_name]
+            set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$clock_name
+            set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
             set inserted 0
-            while {1} {
-                set offset [expr {$level_mean - [pin_arrival $pin $clock_name $setup_corner] - $block_mean}]
-                if {$offset <= $block_balance_tolerance || $inserted >= $block_balance_buffers} {
+            set offset [expr {$level_mean - [pin_arrival $pin $clock_name $setup_corner] - $block_mean}]
+            while {$offset > $block_balance_tolerance && $inserted < $block_balance_buffers} {
+                # Each candidate cell is tried ahead of the pin and taken out
+                # again, and the one that brings the block nearest the mean
+                # stays, if any brings it nearer than it is.
+                set best_cell ""
+                set best_offset $offset
+                foreach cell $block_delay_cells {
+                    set name ${label}_delay_$inserted
+                    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+                        -buffer_name $name -net_name $name
+                    estimate_parasitics -placement
+                    set trial [expr {$level_mean - [pin_arrival $pin $clock_name $setup_corner] - $block_mean}]
+                    set trial_net [$iterm getNet]
+                    set buffer [[net_driver $trial_net] getInst]
+                    set feed [[$buffer findITerm A] getNet]
+                    $iterm disconnect
+                    $iterm connect $feed
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $trial_net
+                    if {abs($trial) < abs($best_offset)} {
+                        set best_cell $cell
+                        set best_offset $trial
+                    }
+                }
+                if {$best_cell eq ""} {
                     break
                 }
-                set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$clock_name
-                insert_buffer -buffer_cell $cts_delay_buffer -load_pins $pin \
-                    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-                    -buffer_name ${label}_delay_$inserted -net_name ${label}_delay_$inserted
-                incr inserted
+                set name ${label}_delay_$inserted
+                insert_buffer -buffer_cell $best_cell -load_pins $pin -location $location \
+                    -buffer_name $name -net_name $name
                 estimate_parasitics -placement
+                set offset [expr {$level_mean - [pin_arrival $pin $clock_name $setup_corner] - $block_mean}]
+                incr inserted
             }
+            estimate_parasitics -placement
             puts $channel [format "%-10s %-6s %2d buffers  registers %+6.1f ps from the mean" \
                                [$inst getName] $clock_name $inserted [expr {-$offset}]]
         }
