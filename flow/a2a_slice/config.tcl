@@ -18,6 +18,7 @@ set slot_master     fakeregfile_128x64
 set bank_channel    10.0
 set slot_channel    10.0
 set macro_gap_least 10.0
+set core_inset_y    0.27
 set logic_band_least 40.0
 set macro_halo      {1.08 0.54}
 set macro_x_grid    0.432

@@ -83,7 +83,11 @@ if {$bank_gap < $macro_gap_least || $slot_gap < $macro_gap_least} {
     error "floorplan: macro gaps of $bank_gap and $slot_gap um are below $macro_gap_least um"
 }
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+# The rows stop one row short of the south and north edges. The outermost
+# rails get via stacks to M5 at every strap, and on the edge their
+# enclosures would stand 23 nm outside the outline that the abstract gives.
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $core_inset_y $width [expr {$height - $core_inset_y}]] -site $site
 
 # ============================================================================
 # Macro placement

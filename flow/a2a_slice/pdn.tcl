@@ -21,6 +21,9 @@ proc first_strap {span pitch strap_width} {
 lassign [first_strap $width $m5_pitch $m5_width] m5_offset m5_first
 lassign [first_strap $height $m6_pitch $m6_width] m6_offset m6_first
 
+# Offsets count from the core, which starts one row above the outline.
+set m6_offset [expr {$m6_offset - $core_inset_y}]
+
 # ============================================================================
 # Core grid
 # ============================================================================

@@ -57,7 +57,9 @@ set m6_width                0.288
 set m6_pitch                5.4
 set m7_width                0.544
 set m7_pitch                10.368
-set mesh_width              1.6
+# M8 and M9 carry only power, so their straps take the largest width that
+# the technology allows on M8 (2.0 um).
+set mesh_width              2.0
 
 # ============================================================================
 # Placement, scan and routing
