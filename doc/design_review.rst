@@ -151,7 +151,7 @@ showed later, each with its changed rule.
        rail stand at most 50 um apart and are modelled over their pad
        footprint.
      - sign-off power and ir of each level
-     - run 09: 1.92% and 1.93% fed at pin shapes, open; bumps now configured
+     - slice 0.36% and 0.34% against 0.3% (run 13), open; top: see run 13
    * - SR-1
      - With ``THRESHOLD`` 1 and one lane sending to destinations 0, 1, 2 in
        turn right after reset, a chunk could count as closed and be read from
@@ -210,7 +210,7 @@ showed later, each with its changed rule.
        within 30 ps by the sign-off clocks check. The pass-through hops and
        the egress output paths are timed at sign-off with the tree built.
      - sign-off timing and clocks of a2a_top
-     - run 09: port registers 35.1 ps from the mean; flat timing (run 11) misses 77.7 ps on egress outputs because the mean over both levels lies about 80 ps after the top's port registers, open
+     - run 13: the slices' registers are clocked at the top's mean, port registers within 13.8 ps of the top's mean and 15.3 ps of the mean over both levels, flat setup +0.5 ps at SS (run 11 had missed 77.7 ps)
    * - IR-1
      - At ``EXPECTED_COUNT`` 1 every return is a result. A completing return
        held a result credit from its acceptance until its packet was read,

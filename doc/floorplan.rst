@@ -33,10 +33,10 @@ Item                 x (um)       y (um)       Derivation
 ==================== ============ ============ ==============================
 West, east margin    6.912        --           section 4.3
 South, north margin  --           13.440       section 4.2
-Slice outline        138.240      207.360      slice abstract LEF
+Slice outline        141.696      216.000      slice abstract LEF
 Spine                60.480       --           section 3
 Channel              --           14.976       section 4.1
-Die                  350.784      456.576      sum of the above
+Die                  357.696      473.856      sum of the above
 ==================== ============ ============ ==============================
 
 The core is the die less 1.728 um on the west and east and 1.08 um on the
@@ -55,9 +55,9 @@ stage fails if any signal pin of the slice is off its east edge.
 Instance   Place       x (um)      y (um)      Orientation
 ========== =========== =========== =========== ==============
 u_slice0   south-west  6.912       13.440      R0
-u_slice1   north-west  6.912       235.776     R0
-u_slice2   south-east  205.632     13.440      MY
-u_slice3   north-east  205.632     235.776     MY
+u_slice1   north-west  6.912       244.416     R0
+u_slice2   south-east  209.088     13.440      MY
+u_slice3   north-east  209.088     244.416     MY
 ========== =========== =========== =========== ==============
 
 The slices are placed with a halo of 0.864 um (x) and 0.54 um (y), which
@@ -67,11 +67,11 @@ keeps rows and tap cells clear of their edges.
 ========
 
 The spine runs the full height of the core between the slice columns,
-from x = 145.152 um to 205.632 um. Its width is the larger of two figures.
+from x = 148.608 um to 209.088 um. Its width is the larger of two figures.
 
-* Cells. The synthesized top has 30,513 cells in 5,321 um2. At a starting
-  utilization of 40% over the 443.7 um of the core's height, they need a
-  spine of 30 um.
+* Cells. The synthesized top has 5,421 um2 of cells. At a starting
+  utilization of 40% over the 471.7 um of the core's height, they need a
+  spine of 29 um.
 * Routing. The worst horizontal cut lies between the south slices' write
   ports and the die centre. The bits that cross it are listed in the table
   below.
@@ -92,10 +92,10 @@ The spine offers 27.8 M3, 20.8 M5 and 15.6 M7 tracks per um of width. After
 the router's reserve, the M5 and M7 power straps, and half of M3 for pin
 access in the cell rows, about 35 tracks per um remain, so the cut needs
 about 56 um. The spine is 35 grid steps (60.480 um) wide. Its cells fill
-19.4% of it after synthesis and 25.9% after placement, so routing, not
+19.0% of it after synthesis and 25.9% after placement, so routing, not
 area, sets its width.
 
-Cell rows (1,643 rows of 1,120 sites) exist in the spine only. Hard
+Cell rows (1,747 rows of 1,120 sites) exist in the spine only. Hard
 placement blockages cover everything outside it.
 
 4. Channel and margins
@@ -183,8 +183,8 @@ corridor's bits are centred on the corridor, as listed below.
 Corridor  Bits                                   Count  y (um)
 ========= ====================================== ====== ======================
 South     ``data[127:0]``                        128    0.64 to 12.83
-Channel   ``data[383:128]``, ``ctrl[15:0]``      272    215.29 to 241.31
-North     ``data[511:384]``                      128    443.77 to 455.96
+Channel   ``data[383:128]``, ``ctrl[15:0]``      272    223.93 to 249.95
+North     ``data[511:384]``                      128    461.05 to 473.24
 ========= ====================================== ====== ======================
 
 6. Pass-through stations
@@ -203,12 +203,12 @@ run are listed below.
 ========= ============= =========== ============ ============
 Corridor  Station       x (um)      y (um)       Size (um)
 ========= ============= =========== ============ ============
-South     1             145.152     1.080        7.72 x 12.15
-Channel   1             145.152     220.860      13.39 x 14.85
-North     1             145.152     443.340      7.72 x 12.15
-South     2             197.910     1.080        7.72 x 12.15
-Channel   2             192.240     220.860      13.39 x 14.85
-North     2             197.910     443.340      7.72 x 12.15
+South     1             148.608     1.080        7.72 x 12.15
+Channel   1             148.608     229.500      13.39 x 14.85
+North     1             148.608     460.620      7.72 x 12.15
+South     2             201.366     1.080        7.72 x 12.15
+Channel   2             195.696     229.500      13.39 x 14.85
+North     2             201.366     460.620      7.72 x 12.15
 ========= ============= =========== ============ ============
 
 6.2 Hops
@@ -308,8 +308,8 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The floorplan, power grid, placement and global route of this run gave
-the figures below. They rest on the slice's abstract and Liberty views, so
+The floorplan, power grid, placement and global route of run 04, on the
+slice abstract of that time (138.24 x 207.36 um), gave the figures below. They rest on the slice's abstract and Liberty views, so
 they are estimates. Slack is at SS with 5% OCV, ideal clocks, and the
 slices' views derated by 10%.
 
@@ -343,3 +343,23 @@ placed slack was +15.9 ps, global-route slack -13.6 ps (TNS -49.7 ps) and
 the overflow 39 edges, most of them at the spine's north and south ends,
 where the margin fences meet the edge pins. Clock tree, detailed routing
 and the IR analysis were not run at this level.
+
+11. Outline at RTL freeze
+=========================
+
+The RTL was frozen at commit ac6e57b. At that commit the slice's first
+synthesis gives 10,574 um2 of standard cells, which with the 7,865 um2 of
+macros at 62% starting utilization and an aspect of 1.5 ask for about
+29,740 um2. The macro columns and the logic band (GOETHITE-A2A specification,
+section 9.3) fit in that area, so the outline is set by the
+utilization alone, rounded up to the grid steps.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Slice outline                   141.696 x 216.000 um (30,606 um2)
+Slice starting utilization      60.2% (cells and macros over the outline)
+Top-level die                   357.696 x 473.856 um (0.1695 mm2)
+Spine                           60.480 um wide, x = 148.608 to 209.088 um
+Channel                         14.976 um
+=============================== ==========================================

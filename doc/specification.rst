@@ -539,10 +539,13 @@ confirmed by flat timing.
 
 The top's ``clk`` tree runs from the south-edge pin up the spine, to the
 four slices' clock pins and the spine's registers. Each slice's tree starts
-at its clock pin. The top tree is balanced against the slices' insertion
-delay taken from their timing views, so that slice and spine registers see
-the same mean arrival. The four slices share one view and have equal
-insertion delays.
+at its clock pin. Each slice's clock pin is clocked so that its registers,
+at the pin's arrival plus the slice's mean insertion delay, see the same
+mean arrival as the spine's registers. The four slices share one view and
+have equal insertion delays. The tree buffers are SLVT at both levels.
+Port budgets count from the mean arrival, and a path that counts from it
+carries 5% OCV on most of the latency, so the latency is kept low (about
+400 ps at SS over both levels).
 
 The SRAM clock pins hang on the register tree of their slice, not on a
 separate macro tree. The skew between a macro and the registers at its pins

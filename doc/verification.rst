@@ -247,9 +247,9 @@ bankconflict   The flush timer window just after reset. Every write and read
                results of one destination after which returns to that lane
                are still taken. Three rings of one lane with full runs,
                which must take turns. The flush timer window at three
-               settings and on a ring written three times, no close before
-               a timer of 300 on all 256 rings at once, and a timer of 0
-               that never closes a run.
+               settings, on a ring written three times and on every ring of
+               slice 0 written twice, no close before a timer of 300 on all
+               256 rings at once, and a timer of 0 that never closes a run.
 ============== ==============================================================
 
 Each reset case also checks an access in the first cycle after the reset ends:
@@ -460,6 +460,12 @@ The bench has the following known limits.
   one extra cycle as written. A copy of the design built with four lanes
   takes such returns at 500 milli-returns per cycle, where the check
   expects 333, because a return there already takes two cycles.
+* The sign-off mutant check names two survivors in the queue manager: a
+  flush stamp reloaded on every write and a run length kept at
+  ``THRESHOLD`` after a grant, each in the logic of one ring. The same
+  faults on every ring fail the bench, but a copy with the stamp reload on
+  ring 17 alone still passes the bankconflict run, so the one-ring forms
+  are not caught.
 * Each run follows one random sequence, and the two simulators draw
   different ones. The all-to-all workload figure depends on the sequence.
 * The checks were seen to fail on bad input: the workload run with an
