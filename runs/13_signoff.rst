@@ -74,8 +74,12 @@ simulation, power, macros and routing. It missed in four places:
 
 * The slice's rows stop one row short of its south and north edges, so
   the outermost rails and their vias lie inside the outline.
-* The spine's M5 straps stand 2.7 um apart, and the top's M8 and M9
-  straps are 2.0 um wide, the most that M8 allows, in place of 1.6 um.
+* The top's M8 and M9 straps are 2.0 um wide, the most that M8 allows,
+  in place of 1.6 um.
+* Spine M5 straps 2.7 um apart were tried too (build root exp10). The
+  routed top then missed setup by 2.2 ps in the flow's report and flat
+  timing by 20.5 ps at SS, on a pass-through output hop, so the spine
+  keeps its straps 5.4 um apart.
 
 The pass-through input hop is left as it is: the channel and the margins
 hold no cell rows (review finding DR-11), and an input buffer at the pin
