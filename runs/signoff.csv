@@ -1,0 +1,24 @@
+name,figure,value
+a2a_slice,bench_combine_lanes,8
+a2a_slice,bench_combine_milli_beats_per_cycle,1000
+a2a_slice,bench_cycles,12573
+a2a_slice,bench_dispatch_milli_beats_per_cycle,4000
+a2a_slice,bench_dispatch_random_milli_beats_per_cycle,3805
+a2a_slice,bench_dispatch_shuffled_milli_beats_per_cycle,4000
+a2a_slice,bench_passthrough_latency_cycles,2
+a2a_slice,bench_read_latency_cycles,8
+a2a_slice,bench_read_latency_spread_cycles,0
+a2a_slice,bench_write_latency_cycles,7
+a2a_slice,bench_write_latency_spread_cycles,0
+a2a_slice,cell_area_um2,13501.4
+a2a_slice,core_area_um2,30529.8
+a2a_slice,die_area_um2,30606.3
+a2a_slice,excepted_endpoints,0
+a2a_slice,exceptions,2
+a2a_slice,hold_slack_ns,0.012728
+a2a_slice,period_ns,0.64
+a2a_slice,power_mw,148.296
+a2a_slice,setup_slack_ns,0.008747
+a2a_slice,synth_cells,67023
+a2a_slice,timed_endpoints,79318
+a2a_slice,wire_length_um,631065
