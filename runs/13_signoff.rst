@@ -49,6 +49,13 @@ has no test yet. Both stay listed as weaknesses.
 2. Top
 ======
 
+The top's own final report gave +5.9 ps setup, +10.2 ps hold and port
+registers within 13.8 ps of the mean, and flat timing across both levels
+gave +0.5 ps setup at SS, +10.2 ps hold at FF and port registers within
+15.3 ps of the mean over both levels. The run was stopped after its
+drop check, once the LVS fault was known, to free the machine for the
+rebuild of run 14; its DRC, clocks and SDC checks were not reached.
+
 The top's run passed lock, design, bench, coverage, crossings,
 equivalence, RTL match, parasitics, corners, placement, grid, gate
 simulation, power, macros and routing. It missed in four places:
@@ -64,7 +71,12 @@ simulation, power, macros and routing. It missed in four places:
   (0.32), the first cell after the same hop.
 * lvs: ``a2a_slice is not drawn as in its library``. The slice's
   outermost rails lay on its south and north edges, and their via stacks
-  to M5 stood 23 nm outside the outline that the abstract gives.
+  to M5 stood 23 nm outside the outline that the abstract gives. That was
+  taken for the cause. Run 14 shows the refusal again with the slice
+  inside its outline: the top's LVS takes a slice of one's own from a
+  slice run whose DRC and LVS passed on the same GDS file, and here the
+  slice's run had judged another build root's GDS (exp6, where the top
+  used exp8's).
 * ir: VDD 1.74% and VSS 2.08% against 1.7%, worst at
   ``clkbuf_leaf_172_clk`` (199.2, 2.2) on VSS, at the spine's south end,
   and at (207.8, 228.7) on VDD. The spine's M5 straps stood 5.4 um apart.

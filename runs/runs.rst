@@ -12,6 +12,11 @@ WNS in ps and TNS in ns. Overflow counts global-route edges over the
 adjusted capacity. Area is the standard-cell area in um2, without macros.
 The record of each run is in the file named in the last column.
 
+The RTL is frozen at commit ac6e57b, the last RTL change (port registers
+on the slice's threshold, flush timer and destination map inputs, which
+run 12 called for). Runs from 12 on use that RTL. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
 Commit  Level    Stage    WNS         TNS            Hold     Overflow   DRC   Area     Record
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
@@ -34,4 +39,16 @@ e3ff883 slice    final    -14.5       -0.270         +14.6    n/a        0     1
 e3ff883 top      final    -28.0       -3.47          -4.4     n/a        0     8,599    08_closure
 e3ff883 slice    signoff  -8.9        n/a            n/a      n/a        n/a   13,724   10_partial_signoff
 d1b93c9 flat     STA      -77.7       n/a            -43.7    n/a        n/a   n/a      11_flat_timing
+2f9e165 slice    final    -14.5       -0.270         +14.6    n/a        0     13,724   12_clock_latency
+2f9e165 top      final    -28.0       -3.47          -4.4     n/a        0     8,599    12_clock_latency
+aa5c75b slice    final    +0.5        0              +12.6    n/a        0     13,597   12_clock_latency
+aa5c75b slice    signoff  +5.3        0              +12.4    n/a        0     13,597   13_signoff
+0514321 top      final    +5.9        0              +10.2    n/a        0     8,195    13_signoff
+0514321 flat     STA      +0.5        n/a            +10.2    n/a        n/a   n/a      13_signoff
+0514321 top      signoff  -18.6       -0.039         n/a      n/a        n/a   8,195    13_signoff
+2da7ea4 slice    final    +1.1        0              +13.2    n/a        0     13,501   14_final_signoff
+2da7ea4 slice    signoff  +8.7        0              +12.7    n/a        0     13,501   14_final_signoff
+2da7ea4 top      final    +4.3        0              +3.8     n/a        0     8,029    14_final_signoff
+2da7ea4 flat     STA      -15.4       n/a            +5.4     n/a        n/a   n/a      14_final_signoff
+2da7ea4 top      signoff  -15.0       -0.036         pass     n/a        n/a   8,029    14_final_signoff
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
