@@ -52,11 +52,15 @@ the drop.
 3. Top sign-off
 ===============
 
-The top's run (with ``-j 4``, alone after a first attempt that the
-machine's memory limit stopped beside a CI rehearsal) passed lock, size,
+The top's run (with ``-j 4``, after a first attempt that the machine's
+memory limit stopped while a CI rehearsal ran beside it) passed lock, size,
 structure, design, crossings, RTL match, parasitics, corners, placement,
-coverage, grid, power, bench, equivalence, macros, routing and gate
-simulation. Clocks, constraints, exceptions and SDC passed; clocks failed only on its own pending row, which now goes. The DRC check was still running when the session ended, 106 of its 346 windows in, so DRC, the mutant draw, levels and record were not judged on this layout, and the top has no row in ``runs/signoff.csv``. It missed in four places:
+coverage, grid, power, bench, equivalence, macros, routing, gate
+simulation, clocks, constraints, exceptions and SDC; clocks failed only on
+its own pending row, which now goes. The run was stopped in its DRC check,
+106 of 346 windows in, for lack of time, so DRC, the mutant draw, levels
+and record were not judged on this layout, and the top has no row in
+``runs/signoff.csv``. It missed in four places:
 
 * slack: setup -15.0 ps at SS from ``pt_in_data[320]`` into the west
   station, 6 of 26,694 endpoints, -36.2 ps in all; hold passes. The flow's

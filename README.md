@@ -49,9 +49,10 @@ typical-only views are estimates.
 
 The design is **not signed off**. Both levels have been built to GDS and
 judged by whole runs of the sign-off command; the slice's run ends SIGNOFF
-OPEN with only its static drop open, and the top's run was stopped in its DRC check when the session ended, with slack, electrical, drop and LVS open. Every miss stands
-in `signoff/pending` with its figure, and the run records in `runs/` give
-the causes. What is closed and what is open at commit 2da7ea4:
+OPEN with only its static drop open, and the top's run was stopped in its
+DRC check, with slack, electrical, drop and LVS open. Every miss stands in
+`signoff/pending` with its figure, and the run records in `runs/` give the
+causes. What is closed and what is open at commit 2da7ea4:
 
 * Closed: the RTL at full size with `COMBINE_LANES` = 8, the bench's
   twelve runs and all goals, coverage (now in CI) and mutants at both
