@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.019]
+
+# Outline at RTL freeze: 141.696 x 216.000 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30607

@@ -112,3 +112,8 @@ max = 0
 figure = "bench_passthrough_latency_cycles"
 min = 2
 max = 2
+
+# Die at RTL freeze: 357.696 x 473.856 um around four slices of that outline
+[[goal]]
+figure = "die_area_um2"
+max = 169497
