@@ -16,6 +16,7 @@ include tools/tools.mk
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/config.mk))
 include tools/equiv.mk
 include tools/sim.mk
+include flow/handoff.mk
 
 .PHONY: all synth place grt route final gds abstract clean FORCE
 all: place
