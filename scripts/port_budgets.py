@@ -18,6 +18,7 @@ MODES = ("func", "shift")
 
 # Tables that state the budgets
 SPECIFICATION = ("doc/specification.rst", "10.2", "GOETHITE-A2A specification, section 10.2")
+INTEGRATION = ("doc/integration.rst", "4.1", "GOETHITE-A2A integration notes, section 4.1")
 LAYOUT_FLOW = ("flow/README.rst", "4.2", "GOETHITE-A2A layout flow, section 4.2")
 
 
@@ -470,10 +471,28 @@ def compare_row(recorder, where, names, directions, outside, inside, clock_name,
     return faults, claimed
 
 
-def check_specification(recorders):
-    path, number_, title = SPECIFICATION
+def check_environment(recorder, where, names, driver, load):
+    """Driving cell of a row's inputs and load of its outputs."""
+    faults = []
+    drivers = {bit: cell for cell, _, bits in recorder.drivers for bit in bits}
+    loads = {bit: value for value, bits in recorder.loads for bit in bits}
+    for bit in row_bits(recorder, names, {"in"}):
+        if bit not in recorder.case and drivers.get(bit) != driver:
+            faults.append(f"{where}: {bit} driven by {driver} in the document, by {drivers.get(bit)} in the SDC")
+            break
+    for bit in row_bits(recorder, names, {"out"}):
+        if loads.get(bit) != load:
+            faults.append(f"{where}: {bit} loaded with {number(load)} fF in the document, "
+                          f"{loads.get(bit)} fF in the SDC")
+            break
+    return faults
+
+
+def check_top_table(recorders, table):
+    path, number_, title = table
     header, rows = simple_table(section_lines(path, number_), title)
-    if [cell.lower() for cell in header[:4]] != ["ports", "clock", "outside", "inside"]:
+    columns = [cell.lower() for cell in header]
+    if columns[:4] != ["ports", "clock", "outside", "inside"]:
         raise BudgetError(f"{title}: table header {header} not read")
     faults = []
     for row in rows:
@@ -485,7 +504,21 @@ def check_specification(recorders):
                                     picoseconds(row[2], where), picoseconds(row[3], where),
                                     None if mode == "shift" else clock_text, "after_uncertainty")
         faults += row_faults
+        if "driver" in columns and "load" in columns:
+            load = re.fullmatch(r"([\d.]+)\s*fF", row[columns.index("load")])
+            if not load:
+                raise BudgetError(f"{where}: load {row[columns.index('load')]!r} not read")
+            faults += check_environment(recorders[("a2a_top", mode)], where, names,
+                                        row[columns.index("driver")].strip("`"), float(load.group(1)))
     return faults, len(rows)
+
+
+def check_specification(recorders):
+    return check_top_table(recorders, SPECIFICATION)
+
+
+def check_integration(recorders):
+    return check_top_table(recorders, INTEGRATION)
 
 
 def check_layout_flow(recorders):
@@ -526,7 +559,7 @@ def check(sdc_dir):
                 raise BudgetError(f"no budget SDC {path}")
             recorders[(level, mode)] = Recorder(level).read(path)
     faults = []
-    for table in (check_specification, check_layout_flow):
+    for table in (check_specification, check_integration, check_layout_flow):
         table_faults, rows = table(recorders)
         faults += table_faults
         print(f"{table.__name__.replace('check_', '')}: {rows} rows, {len(table_faults)} faults")
