@@ -53,6 +53,10 @@ $(foreach level,a2a_top a2a_slice, \
   $(eval $(call handoff_view,netlist/$(level).v,$(HANDOFF_FROM)/$(level)/final.v,$(HANDOFF_FROM)/$(level)/final.odb,$(HANDOFF_FROM)/$(level)/stamps/final.sum)) \
   $(eval $(call handoff_view,spef/$(level).spef,$(HANDOFF_FROM)/$(level)/final.spef,$(HANDOFF_FROM)/$(level)/final.odb,$(HANDOFF_FROM)/$(level)/stamps/final.sum)))
 
+# Chain order and length, as stitched
+$(foreach level,a2a_top a2a_slice, \
+  $(eval $(call handoff_view,scan/$(level).chains,$(HANDOFF_FROM)/$(level)/scan_chains.txt,$(HANDOFF_FROM)/$(level)/stitch.odb,$(HANDOFF_FROM)/$(level)/stamps/stitch.sum)))
+
 $(foreach level,a2a_top a2a_slice,$(foreach mode,$(handoff_modes), \
   $(eval $(call handoff_view,sdc/$(level).$(mode).sdc,constraints/$(level)/$(mode).sdc,constraints/$(level)/$(mode).sdc,checkout))))
 
@@ -92,7 +96,8 @@ $(HANDOFF_DIR)/checks/abstract.rpt: $(HANDOFF_DIR)/lef/a2a_slice.lef $(top_from)
 # ============================================================================
 
 handoff_budgets := $(patsubst $(HANDOFF_DIR)/%,%,$(call budget_files,$(HANDOFF_DIR)/budgets))
-handoff_inputs  := rtl/a2a_pkg.sv rtl/a2a_top.sv rtl/a2a_slice.sv doc/specification.rst flow/README.rst doc/floorplan.rst
+handoff_inputs  := rtl/a2a_pkg.sv rtl/a2a_top.sv rtl/a2a_slice.sv doc/specification.rst flow/README.rst \
+                   doc/integration.rst doc/floorplan.rst
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(handoff_views) $(handoff_budgets) checks/abstract.rpt)
 	python3 scripts/port_budgets.py check --sdc-dir $(HANDOFF_DIR)/budgets
