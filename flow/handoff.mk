@@ -82,7 +82,7 @@ budget-check: $(call budget_files,$(BUDGET_DIR))
 # Abstract in R0 and MY
 # ============================================================================
 
-abstract-check: $(slice_from)/abstract/a2a_slice.lef $(top_from)/final.def
+abstract-check: $(slice_from)/abstract/a2a_slice.lef $(top_from)/final.odb
 	python3 scripts/check_abstract.py --lef $(slice_from)/abstract/a2a_slice.lef --top-def $(top_from)/final.def
 
 # The top's DEF comes with its final database.
