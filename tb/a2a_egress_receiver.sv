@@ -85,6 +85,8 @@ module a2a_egress_receiver #(
     note_egress_beat(LANE, dest, src, kind, slot, data);
     receiver_beats[LANE]++;
     if (eop) begin
+      if (packet_log_on)
+        packet_length_log[LANE].push_back({5'(packet_length), packet_src, packet_dest});
       packet_open = 1'b0;
       receiver_open_length[LANE] = 0;
     end

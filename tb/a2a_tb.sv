@@ -1546,6 +1546,45 @@ module a2a_tb;
     receiver_in_reset[lane] = 1'b0;
   endtask
 
+  // Waits until every chunk sent so far has left
+  task automatic wait_chunks_left(int timeout, output bit ok);
+    int waited;
+    waited = 0;
+    while (chunks_pending != 0 && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    ok = (chunks_pending == 0);
+  endtask
+
+  task automatic hold_all_egress_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      receiver_in_reset[lane] = 1'b1;
+      receiver_credit_hold[lane] = 1'b1;
+      receiver_credit_release[lane] = 0;
+    end
+    cycles(20);
+    for (int lane = 0; lane < 4; lane++)
+      receiver_in_reset[lane] = 1'b0;
+  endtask
+
+  // A ring's logged packets on its lane must be one full run and then the remainder
+  function automatic void check_run_lengths(int lane, int slice, int dest, int remainder);
+    int lengths[$];
+    foreach (packet_length_log[lane][index])
+      if (packet_length_log[lane][index][7:6] == 2'(slice) &&
+          packet_length_log[lane][index][5:0] == 6'(dest))
+        lengths.push_back(int'(packet_length_log[lane][index][12:8]));
+    if (lengths.size() != 2 || lengths[0] != 4 || lengths[1] != remainder)
+      fail($sformatf("ring %0d of slice %0d left in packets of %p beats, expected 4 then %0d",
+                     dest, slice, lengths, remainder));
+  endfunction
+
+  // Trickle length in rounds over all rings, and the egress queueing allowed
+  // on top of the timer window
+  localparam int TRICKLE_ROUNDS = 4;
+  localparam int TRICKLE_QUEUE  = 128;
+
   task automatic test_bankconflict();
     int unsigned end_to_end;
     int unsigned count_before;
@@ -1555,6 +1594,7 @@ module a2a_tb;
     int unsigned early_latency;
     bit ok;
     bit early_ok;
+    int remainder;
     int timers[3] = '{100, 37, 300};
 
     // Flush timer within its first period after reset
@@ -1725,23 +1765,83 @@ module a2a_tb;
 
     // The same on every ring of slice 0. Each ring is written twice, 180
     // cycles apart, and every first chunk must leave within the window of
-    // its own write, plus the queueing of 64 short packets at egress.
-    count_before = chunks_received;
+    // its own write, plus the queueing of 64 short packets at egress. The
+    // later chunks of ring 30 are still in flight, so the wait is on the
+    // scoreboard and not on a count of arrivals.
+    wait_chunks_left(500, ok);
     longest_chunk_latency = 0;
     for (int dest = 0; dest < destination_count; dest++)
       enqueue_dispatch(0, dest);
     cycles(180);
     for (int dest = 0; dest < destination_count; dest++)
       enqueue_dispatch(0, dest);
-    started = cycle;
-    while (chunks_received - count_before < 2 * destination_count && cycle - started < 1000)
-      @(posedge clk);
+    wait_chunks_left(1000, ok);
     delay = longest_chunk_latency - (end_to_end - 1);
-    if (chunks_received - count_before < 2 * destination_count)
+    if (!ok)
       fail("rings written twice did not all close");
     else if (delay > 264 + 64)
       fail($sformatf("a ring written twice closed %0d cycles after its oldest chunk", delay));
     $display("bankconflict: rings written twice leave their oldest chunk within %0d cycles", delay);
+
+    // Steady trickle on every ring of every slice. Each ring gets a chunk
+    // every 192 cycles, under a timer of 256 and far from THRESHOLD 16, so
+    // every run closes by the timer of its oldest chunk. A stamp taken from
+    // a later chunk would hold its ring open for as long as the trickle
+    // lasts.
+    set_threshold(16);
+    set_flush_timer(256);
+    longest_chunk_latency = 0;
+    for (int step = 0; step < TRICKLE_ROUNDS * destination_count; step++) begin
+      for (int lane = 0; lane < 4; lane++)
+        enqueue_dispatch(lane, (step + 16 * lane) % destination_count);
+      cycles(3);
+    end
+    wait_chunks_left(1000, ok);
+    delay = longest_chunk_latency - (end_to_end - 1);
+    if (!ok)
+      fail("a trickle of chunks did not close on every ring");
+    else if (delay > 256 + 64 + TRICKLE_QUEUE)
+      fail($sformatf("under a trickle a ring closed %0d cycles after its oldest chunk", delay));
+    $display("bankconflict: a trickle on 256 rings leaves every oldest chunk within %0d cycles",
+             delay);
+
+    // Run length after a grant, on every ring of every slice. In each round
+    // every slice holds THRESHOLD plus k closed chunks, k from 1 to 3 and
+    // closed by the timer, in one ring of each egress lane, and the lanes
+    // then get exactly the credits of those beats. Each such ring is the
+    // only one of its lane with a run, so its remainder is offered right
+    // after the grant and must leave as a packet of exactly k beats.
+    set_threshold(4);
+    set_flush_timer(32);
+    hold_all_egress_lanes();
+    for (int round = 0; round < destination_count / 4; round++) begin
+      remainder = 1 + round % 3;
+      for (int lane = 0; lane < 4; lane++)
+        for (int egress = 0; egress < 4; egress++)
+          for (int chunk = 0; chunk < 4 + remainder; chunk++)
+            enqueue_dispatch(lane, 4 * round + egress);
+      wait_senders_idle(200);
+      cycles(32 + 64 + 16);
+      for (int egress = 0; egress < 4; egress++)
+        packet_length_log[egress].delete();
+      packet_log_on = 1'b1;
+      for (int egress = 0; egress < 4; egress++)
+        receiver_credit_release[egress] = 4 * (4 + remainder);
+      wait_chunks_left(300, ok);
+      packet_log_on = 1'b0;
+      if (!ok) begin
+        fail($sformatf("run length round %0d: chunks did not leave with the credits of their beats",
+                       round));
+        break;
+      end
+      for (int egress = 0; egress < 4; egress++)
+        for (int slice = 0; slice < 4; slice++)
+          check_run_lengths(egress, slice, 4 * round + egress, remainder);
+    end
+    for (int egress = 0; egress < 4; egress++)
+      receiver_credit_hold[egress] = 1'b0;
+    $display("bankconflict: packet after a grant checked on 256 rings in 16 rounds");
+    set_threshold(8);
 
     // A timer of 0 never closes a run
     set_flush_timer(0);

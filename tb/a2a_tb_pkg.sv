@@ -67,9 +67,11 @@ package a2a_tb_pkg;
   int unsigned   receiver_first_sop_cycle[4];
   int            receiver_open_length[4];
 
-  // Source and destination of every packet while logging is on
+  // Source and destination of every packet while logging is on, and its
+  // length, source and destination once it ends
   bit            packet_log_on;
   logic [7:0]    packet_log[4][$];
+  logic [12:0]   packet_length_log[4][$];
 
   // ===========================================================================
   // AXI operations, served in order by the AXI master
