@@ -5,6 +5,9 @@
 SYNTH         := gatesyn
 PNR           := laypnr
 VIEWER        := openroad
+# The router's own extraction reads long single runs faster than sign-off
+# does, so the routed wires are extracted by OpenROAD.
+EXTRACTOR     := openroad
 SIMULATOR     := poppy
 EQUIVALENCE   := eqcheck
 
@@ -24,7 +27,7 @@ endef
 # $(1) level, $(2) stage, $(3) previous stage, $(4) log name, $(5) extra environment
 define run_stage
 	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) BUILD_ROOT=$(BUILD) BUILD_DIR=$(BUILD)/$(1) FLOW_THREADS=$(PNR_THREADS) \
-	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" $(5) \
+	LEVEL_MACROS="$($(1).MACROS)" LEVEL_BLOCKS="$($(1).BLOCKS)" EXTRACTOR="$(EXTRACTOR)" $(5) \
 	$(PNR) -exit -no_splash -threads $(PNR_THREADS) flow/common/$(2).tcl \
 	  > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
