@@ -44,7 +44,9 @@ level_files.pdn       := pdn.tcl bumps.tcl
 
 # Shared scripts that a stage sources besides setup.tcl
 stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl
-stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl
+stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
+                         flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
+stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
 
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)

@@ -7,6 +7,7 @@ source flow/common/setup.tcl
 source flow/common/arrival.tcl
 source flow/common/port_leaves.tcl
 source flow/common/block_clocks.tcl
+source flow/common/signoff_rc.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -21,11 +22,7 @@ set round_figures {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Extracted wires
 
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco_before.spef
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/eco_before.spef
-    }
+    extract_signoff_rc $build_dir/eco_before.spef
 
     set hold_corner [lindex $corners end]
     report_checks -path_delay max -group_path_count 20 -corner $setup_corner > $report_dir/eco_before_setup_$round.rpt

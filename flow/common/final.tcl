@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/common/setup.tcl
+source flow/common/signoff_rc.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -157,12 +158,8 @@ if {[info exists power_layer_rc]} {
 }
 
 set hold_corner [lindex $corners end]
-# The timer takes the extracted wires through SPEF, read for each corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+# The wires are extracted as sign-off extracts them, and read for each corner.
+extract_signoff_rc $build_dir/final.spef
 
 # The mode's constraints are read again on the extracted design, so that
 # the register nearest the mean arrival is chosen on real wires.
