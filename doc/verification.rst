@@ -247,9 +247,11 @@ bankconflict   The flush timer window just after reset. Every write and read
                results of one destination after which returns to that lane
                are still taken. Three rings of one lane with full runs,
                which must take turns. The flush timer window at three
-               settings, on a ring written three times and on every ring of
-               slice 0 written twice, no close before a timer of 300 on all
-               256 rings at once, and a timer of 0 that never closes a run.
+               settings, on a ring written three times, on every ring of
+               slice 0 written twice and on all 256 rings under a steady
+               trickle, no close before a timer of 300 on all 256 rings at
+               once, the packet that follows a grant on all 256 rings, and
+               a timer of 0 that never closes a run (section 4.4).
 ============== ==============================================================
 
 Each reset case also checks an access in the first cycle after the reset ends:
@@ -377,6 +379,37 @@ returns taken and the results sent in 300 cycles, without a bound. A slice
 offers one packet per lane at a time and a new offer needs a few cycles, so
 one slice's one-beat results cannot fill a lane on their own.
 
+4.4 Flush timer and run length
+------------------------------
+
+The interface specification measures the flush timer from the oldest chunk
+of a run that is not yet closed (section 5.3). The bankconflict run checks
+this on every ring of every slice with a steady trickle. ``FLUSH_TIMER`` is
+256 and ``THRESHOLD`` 16, and each ingress lane sends one chunk every 3
+cycles to destinations in turn, for 4 rounds of 64, lane n starting at
+destination 16 n. Every ring then gets a chunk every 192 cycles, so each
+run closes by its timer after one or two chunks and never at the threshold.
+The delay of a chunk is its end-to-end time minus that of a lone chunk at
+``THRESHOLD`` 1, plus one, as in the other timer checks. Once every chunk
+has left, the largest delay must not exceed 256 + 64 + 128 cycles. The 128
+cycles allow for the egress queue of the packets that close in the same
+scan round. The design reads 349 to 359 over six seeds. A ring that took
+its stamp from its newest chunk would stay open as long as the trickle
+lasts, and its oldest chunk would leave about 880 cycles after its write.
+
+The length of the packet that follows a grant is checked in 16 rounds with
+``THRESHOLD`` 4 and ``FLUSH_TIMER`` 32, while the egress receivers hold
+their credits. In round r every slice receives 4 + k chunks for each of
+destinations 4r to 4r + 3, one destination on each egress lane, with
+k = 1 + (r mod 3). Four chunks close at the threshold and k close by the
+timer. Each egress lane then gets exactly the credits of the round's beats,
+4 x (4 + k). The ring is the only one of its lane in the slice that holds
+chunks, so the slice builds its next offer on that lane from the ring's
+remainder right after the grant. Each ring must leave as a packet of 4
+beats followed by one of exactly k beats. A packet that kept the length of
+the one before would carry entries past the ring's tail, which the
+scoreboard also reports as unexpected beats.
+
 5. Four-state reset check
 =========================
 
@@ -460,12 +493,16 @@ The bench has the following known limits.
   one extra cycle as written. A copy of the design built with four lanes
   takes such returns at 500 milli-returns per cycle, where the check
   expects 333, because a return there already takes two cycles.
-* The sign-off mutant check names two survivors in the queue manager: a
-  flush stamp reloaded on every write and a run length kept at
-  ``THRESHOLD`` after a grant, each in the logic of one ring. The same
-  faults on every ring fail the bench, but a copy with the stamp reload on
-  ring 17 alone still passes the bankconflict run, so the one-ring forms
-  are not caught.
+* The trickle check allows 128 cycles of egress queueing beyond the timer
+  window, which the specification does not bound. A stamp that is late by
+  less than that is caught only by the rings written twice, with their
+  allowance of 64 cycles, and only in slice 0.
+* The packet after a grant is checked at ``THRESHOLD`` 4 with remainders
+  of 1 to 3, each ring with one remainder, and only where the ring is the
+  only one of its lane that holds chunks.
+* The sign-off mutant draw of the slice leaves one survivor in control
+  logic, the clock-gate enable of a combine lane's product register stuck
+  at 1, with 19 of 20 caught.
 * Each run follows one random sequence, and the two simulators draw
   different ones. The all-to-all workload figure depends on the sequence.
 * The checks were seen to fail on bad input: the workload run with an
@@ -481,4 +518,10 @@ The bench has the following known limits.
   a bank read with no beat, a round-robin pointer that moves while its lane
   waits, a flush stamp reloaded on every write, a run length kept at
   ``THRESHOLD`` after a grant, a ring head bit stuck at 1 in one slice's
-  offers to one lane, and bit 8 of one ring's flush stamp inverted).
+  offers to one lane, and bit 8 of one ring's flush stamp inverted). The
+  stamp reload and the kept run length on one ring alone fail the
+  bankconflict run on each of the 64 rings in turn, the stamp in both the
+  trickle and the rings written twice, and the run length in the packet
+  after a grant. The packet lengths after a grant were also seen to differ
+  on the design itself when each lane got 16 credits more than a round's
+  beats, so that full runs left before logging began.
