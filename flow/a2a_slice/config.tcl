@@ -43,7 +43,7 @@ set m5_width        0.312
 set m5_pitch        1.728
 set m6_width        0.288
 set m6_pitch        5.4
-set macro_m5_width  0.12
+set macro_m5_width  0.216
 set macro_m5_pitch  1.35
 set m5_m6_cut_pitch 0.058
 
