@@ -54,4 +54,5 @@ aa5c75b slice    signoff  +5.3        0              +12.4    n/a        0     1
 2acab8d top      final    -17.0       -0.063         +8.8     n/a        n/a   8,029    17_flow_correlation
 a1fa3cb slice    mutants  n/a         n/a            n/a      n/a        n/a   n/a      20_mutant_rings
 304f238 slice    equiv    n/a         n/a            n/a      n/a        n/a   n/a      19_slice_equivalence
+2da7ea4 both     final    n/a         n/a            n/a      n/a        n/a   n/a      18_cell_count
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
