@@ -53,9 +53,9 @@ $(foreach level,a2a_top a2a_slice, \
   $(eval $(call handoff_view,netlist/$(level).v,$(HANDOFF_FROM)/$(level)/final.v,$(HANDOFF_FROM)/$(level)/final.odb,$(HANDOFF_FROM)/$(level)/stamps/final.sum)) \
   $(eval $(call handoff_view,spef/$(level).spef,$(HANDOFF_FROM)/$(level)/final.spef,$(HANDOFF_FROM)/$(level)/final.odb,$(HANDOFF_FROM)/$(level)/stamps/final.sum)))
 
-# Chain order and length, as stitched
+# Chain order, as the tree stage reordered it
 $(foreach level,a2a_top a2a_slice, \
-  $(eval $(call handoff_view,scan/$(level).chains,$(HANDOFF_FROM)/$(level)/scan_chains.txt,$(HANDOFF_FROM)/$(level)/stitch.odb,$(HANDOFF_FROM)/$(level)/stamps/stitch.sum)))
+  $(eval $(call handoff_view,scan/$(level).chains,$(HANDOFF_FROM)/$(level)/scan_chains.txt,$(HANDOFF_FROM)/$(level)/cts.odb,$(HANDOFF_FROM)/$(level)/stamps/cts.sum)))
 
 $(foreach level,a2a_top a2a_slice,$(foreach mode,$(handoff_modes), \
   $(eval $(call handoff_view,sdc/$(level).$(mode).sdc,constraints/$(level)/$(mode).sdc,constraints/$(level)/$(mode).sdc,checkout))))

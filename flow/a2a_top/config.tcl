@@ -26,7 +26,12 @@ set slice_halo              {0.864 0.54}
 
 set station_west            u_passthrough_west
 set station_east            u_passthrough_east
-set station_density         0.50
+set station_density         0.40
+set station_bit_cells       {SDFHx1_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R}
+set station_registers       {pt_in_data data_out pt_in_ctrl control_out}
+set passthrough_repeater    BUFx12f_ASAP7_75t_R
+set kept_cells              {*_launch_west* *_repeater_west* *_repeater_east*}
+set release_fences          1
 
 # ============================================================================
 # Pins

@@ -109,65 +109,24 @@ if {$slice_count != [llength $slice_names]} {
 }
 
 # ============================================================================
-# Rows
+# Pass-through station boxes
 # ============================================================================
 
-# Cell rows stand in the spine alone, so the channel and the margins hold
-# wires only.
-set rows [$block getRows]
-set row_site   [[lindex $rows 0] getSite]
-set site_width_dbu [$row_site getWidth]
-set site_width [expr {$site_width_dbu / double($dbu)}]
-set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set spine_sites [expr {int(round(($spine_right - $spine_left) * $dbu / $site_width_dbu))}]
-set spine_left_dbu [expr {int(round($spine_left * $dbu))}]
-set index 0
-foreach row $rows {
-    set origin [$row getOrigin]
-    set orientation [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block spine_row_$index $row_site $spine_left_dbu [lindex $origin 1] \
-        $orientation HORIZONTAL $spine_sites $site_width_dbu
-    incr index
+# Each station stands by its own pins: station 1 in the west margin and
+# station 2 in the east margin, one box per corridor, so that the port hops
+# are a few um long and the long run across the slices and the spine falls
+# in the middle hop, which has the whole cycle. A box is as wide as the
+# margin between the core edge and the slices' halo, centred on its
+# corridor's pin window, and as tall as its bits need at the station
+# density. Each bit takes a flop (SDFHx1 after the scan swap) and its port
+# buffer. The channel itself keeps no rows.
+set dbu_site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set bit_area 0.0
+foreach master_name $station_bit_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    set bit_area [expr {$bit_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-
-# ============================================================================
-# Blockages
-# ============================================================================
-
-# Hard blockages cover the margins and the channel, so that no cell or
-# buffer lands between the slices or beside them.
-set blockages [list \
-    0            0                           $spine_left  $die_height \
-    $spine_right 0                           $die_width   $die_height]
-foreach {x0 y0 x1 y1} $blockages {
-    create_blockage -region [list $x0 $y0 $x1 $y1]
-}
-
-# M2 is closed outside the spine, so that the pass-through bus crosses the
-# channel and the margins on M4 and M6. M2 has twice the resistance of M4,
-# and the router would otherwise fill the empty channel with it.
-set m2 [[$block getTech] findLayer M2]
-foreach {x0 y0 x1 y1} $blockages {
-    odb::dbObstruction_create $block $m2 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-}
-
-# The slices' halo keeps rows and taps clear of their edges.
-set macro_halo $slice_halo
-
-# ============================================================================
-# Pass-through stations
-# ============================================================================
-
-# Each station is fenced into one box per corridor, against the spine's west
-# edge for station 1 and its east edge for station 2, so that a hop crosses
-# the slices' width once and the spine once. A box is as tall as its
-# corridor's pin window, at most as tall as the corridor itself, and holds
-# that corridor's flops, which are SDFHx1 after the scan swap, at the
-# station density.
-set flop_area [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth] * \
-                     [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getHeight] / double($dbu) / $dbu}]
 proc range_bits {ranges} {
     set bits 0
     foreach {bus first last} $ranges {
@@ -176,41 +135,262 @@ proc range_bits {ranges} {
     return $bits
 }
 set corridor_bits [list \
-    [expr {$margin_south / 2}]                                    $margin_south   [range_bits $passthrough_south] \
-    [expr {$margin_south + $slice_height + $channel_height / 2}] $channel_height [range_bits $passthrough_channel] \
-    [expr {$die_height - $margin_south / 2}]                      $margin_south   [range_bits $passthrough_north]]
+    south   [expr {$margin_south / 2}]                                    [range_bits $passthrough_south] \
+    channel [expr {$margin_south + $slice_height + $channel_height / 2}] [range_bits $passthrough_channel] \
+    north   [expr {$die_height - $margin_south / 2}]                      [range_bits $passthrough_north]]
 
+set box_width [expr {$margin_west - [lindex $slice_halo 0] - $inset_x}]
+set station_boxes {}
 foreach {station side} [list $station_west west $station_east east] {
-    set region [odb::dbRegion_create $block ${station}_fence]
-    foreach {centre corridor bits} $corridor_bits {
-        set area   [expr {$bits * $flop_area / $station_density}]
-        set height [expr {floor(min($bits * $passthrough_pitch, $corridor) / $row_height) * $row_height}]
-        set width  [snap_up [expr {$area / $height}] $site_width]
+    if {$side eq "west"} {
+        set x0 $inset_x
+    } else {
+        set x0 [expr {$die_width - $inset_x - $box_width}]
+    }
+    foreach {corridor centre bits} $corridor_bits {
+        set rows_needed [expr {int(ceil($bits * $bit_area / $station_density / $box_width / $row_height))}]
+        set height [expr {$rows_needed * $row_height}]
         set y0 [expr {max($inset_y, min($die_height - $inset_y - $height, $centre - $height / 2))}]
         set y0 [expr {$inset_y + round(($y0 - $inset_y) / $row_height) * $row_height}]
-        if {$side eq "west"} {
-            set x0 $spine_left
-        } else {
-            set x0 [expr {$spine_right - $width}]
-        }
-        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round(($x0 + $width) * $dbu)}] [expr {round(($y0 + $height) * $dbu)}]
-        lappend placements [format "%-22s fence x %8.3f y %8.3f  %6.3f x %6.3f" \
-                                $station $x0 $y0 $width $height]
+        lappend station_boxes [list $station $side $x0 $y0 [expr {$x0 + $box_width}] [expr {$y0 + $height}] \
+                                   $bits $corridor]
     }
-    set group [odb::dbGroup_create $region ${station}_group]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match "${station}\[/._\]*" [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    if {$members == 0} {
-        error "floorplan: no instance of $station found"
-    }
-    lappend placements [format "%-22s %5d cells" $station $members]
 }
+
+# ============================================================================
+# Rows
+# ============================================================================
+
+# Cell rows stand in the spine and in the station boxes, so that the
+# channel and the rest of the margins hold wires only.
+set rows [$block getRows]
+set row_site   [[lindex $rows 0] getSite]
+set site_width_dbu [$row_site getWidth]
+set site_width [expr {$site_width_dbu / double($dbu)}]
+set spine_sites [expr {int(round(($spine_right - $spine_left) * $dbu / $site_width_dbu))}]
+set spine_left_dbu [expr {int(round($spine_left * $dbu))}]
+set box_sites [expr {int(round($box_width * $dbu / $site_width_dbu))}]
+set index 0
+foreach row $rows {
+    set origin [$row getOrigin]
+    set orientation [$row getOrient]
+    set row_y [lindex $origin 1]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block spine_row_$index $row_site $spine_left_dbu $row_y \
+        $orientation HORIZONTAL $spine_sites $site_width_dbu
+    foreach box $station_boxes {
+        lassign $box station side x0 y0 x1 y1
+        if {$row_y >= round($y0 * $dbu) && $row_y < round($y1 * $dbu) - 1} {
+            odb::dbRow_create $block ${side}_row_$index $row_site [expr {int(round($x0 * $dbu))}] $row_y \
+                $orientation HORIZONTAL $box_sites $site_width_dbu
+        }
+    }
+    incr index
+}
+
+# ============================================================================
+# Blockages
+# ============================================================================
+
+# Hard blockages cover the margins and the channel outside the station
+# boxes, so that no cell or buffer lands between the slices or beside them.
+# Each side is cut into strips around its boxes.
+set blockages {}
+foreach {side x_low x_high} [list west 0 $spine_left east $spine_right $die_width] {
+    set boxes [lsort -real -index 3 [lmap box $station_boxes {
+        if {[lindex $box 1] ne $side} continue
+        set box
+    }]]
+    lassign [lindex $boxes 0] - - bx0 - bx1
+    lappend blockages $x_low 0 $bx0 $die_height  $bx1 0 $x_high $die_height
+    set y_low 0
+    foreach box $boxes {
+        lassign $box - - - y0 - y1
+        if {$y0 > $y_low} {
+            lappend blockages $bx0 $y_low $bx1 $y0
+        }
+        set y_low $y1
+    }
+    if {$y_low < $die_height} {
+        lappend blockages $bx0 $y_low $bx1 $die_height
+    }
+}
+foreach {x0 y0 x1 y1} $blockages {
+    if {$x1 > $x0 && $y1 > $y0} {
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# M2 is closed outside the spine and the station boxes, so that the
+# pass-through bus crosses the channel and the margins on M4 and M6. M2 has
+# twice the resistance of M4, and the router would otherwise fill the empty
+# channel with it.
+# The strips between the station boxes stay open, because the boxes'
+# outermost rails run on their edges and get no via under an obstruction.
+set m2 [[$block getTech] findLayer M2]
+foreach {x0 y0 x1 y1} $blockages {
+    if {$x1 > $x0 && $y1 > $y0 && ($x1 - $x0) > $box_width + 0.001} {
+        odb::dbObstruction_create $block $m2 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+}
+
+# The slices' halo keeps rows and taps clear of their edges.
+set macro_halo $slice_halo
+
+# ============================================================================
+# Station fences and spine repeaters
+# ============================================================================
+
+# Each corridor's station registers are fenced into that corridor's box.
+# The register of pt_in_data[i] is data_out[i] in both stations.
+proc corridor_of {bus bit} {
+    foreach {corridor ranges} [list south $::passthrough_south channel $::passthrough_channel \
+                                   north $::passthrough_north] {
+        foreach {range_bus first last} $ranges {
+            if {$range_bus eq $bus && $bit >= $first && $bit <= $last} {
+                return $corridor
+            }
+        }
+    }
+    error "floorplan: $bus\[$bit\] lies in no pass-through corridor"
+}
+
+proc fence_group {name boxes} {
+    set region [odb::dbRegion_create [ord::get_db_block] ${name}_fence]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+            [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    }
+    return [odb::dbGroup_create $region ${name}_group]
+}
+
+# The middle hop crosses a slice, the spine and the other slice. Each
+# crossing of a slice is one wire, so a repeater stands at each of the
+# spine's edges, fenced beside the corridor.
+set repeater_area [expr {double([[[ord::get_db] findMaster $passthrough_repeater] getWidth]) * \
+                         [[[ord::get_db] findMaster $passthrough_repeater] getHeight] / $dbu / $dbu}]
+set groups {}
+foreach box $station_boxes {
+    lassign $box station side x0 y0 x1 y1 bits corridor
+    dict set groups $station $corridor [fence_group ${station}_$corridor [list [list $x0 $y0 $x1 $y1]]]
+    set depth [snap_up [expr {$bits * $repeater_area / $station_density / ($y1 - $y0)}] $site_width]
+    if {$side eq "west"} {
+        set repeater_box [list $spine_left $y0 [expr {$spine_left + $depth}] $y1]
+    } else {
+        set repeater_box [list [expr {$spine_right - $depth}] $y0 $spine_right $y1]
+    }
+    dict set groups repeater_$side $corridor [fence_group passthrough_repeaters_${side}_$corridor [list $repeater_box]]
+    lappend placements [format "%-22s fence x %8.3f y %8.3f  %6.3f x %6.3f  %3d bits  %s" \
+                            $station $x0 $y0 [expr {$x1 - $x0}] [expr {$y1 - $y0}] $bits $corridor]
+    lappend placements [format "%-22s fence x %8.3f y %8.3f  %6.3f x %6.3f" \
+                            "repeaters $side" {*}[lrange $repeater_box 0 1] $depth [expr {$y1 - $y0}]]
+}
+
+# Single-input cells on the way from a register pin to its port
+proc port_path_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set next ""
+        if {[$iterm isInputSignal]} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set next [$other getInst]
+                }
+            }
+        } else {
+            set loads [lmap other [$net getITerms] {
+                if {![$other isInputSignal]} continue
+                set other
+            }]
+            if {[llength $loads] == 1} {
+                set next [[lindex $loads 0] getInst]
+            }
+        }
+        if {$next eq "" || ![regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
+            break
+        }
+        lappend cells $next
+        foreach other [$next getITerms] {
+            if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL" || [$other getNet] eq $net} {
+                continue
+            }
+            set iterm $other
+        }
+        set net [$iterm getNet]
+    }
+    return $cells
+}
+
+# A repeater inserted after the driver of a net, which then drives the
+# net's loads
+proc insert_repeater {net name} {
+    insert_buffer -buffer_cell $::passthrough_repeater -net [get_nets [$net getName]] \
+        -buffer_name $name -net_name ${name}_input
+    foreach iterm [$net getITerms] {
+        if {[string match ${name}* [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "floorplan: no repeater $name found on [$net getName]"
+}
+
+set members {}
+set repeaters 0
+foreach {station side} [list $station_west west $station_east east] {
+    foreach inst [$block getInsts] {
+        if {![string match "${station}\[/._\]*" [$inst getName]]} {
+            continue
+        }
+        set found 0
+        foreach {bus register} $station_registers {
+            if {[regexp "^${station}\[/.\]${register}\\\\?\\\[(\[0-9\]+)\\\\?\\\]" [$inst getName] -> bit]} {
+                set corridor [corridor_of $bus $bit]
+                [dict get $groups $station $corridor] addInst $inst
+                dict incr members $station
+                set found 1
+
+                # Inverters and buffers between the register and its port
+                # join the fence, or the placer may leave them in the spine.
+                set port_pin [expr {$side eq "west" ? "D" : ([$inst findITerm QN] ne "NULL" ? "QN" : "Q")}]
+                foreach cell [port_path_cells [$inst findITerm $port_pin]] {
+                    [dict get $groups $station $corridor] addInst $cell
+                }
+
+                # Repeaters on the hop's side of the register. Station 1's
+                # register drives a launch repeater beside it in its box,
+                # which drives the west crossing.
+                if {$side eq "west"} {
+                    set net [[$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]] getNet]
+                } else {
+                    set net [[$inst findITerm D] getNet]
+                }
+                set label [string map {[ _ ] {}} ${bus}_$bit]
+                if {$side eq "west"} {
+                    set launch [insert_repeater $net ${label}_launch_west]
+                    [dict get $groups $station $corridor] addInst $launch
+                    incr repeaters
+                }
+                set repeater [insert_repeater $net ${label}_repeater_$side]
+                [dict get $groups repeater_$side $corridor] addInst $repeater
+                incr repeaters
+            }
+        }
+        if {!$found} {
+            error "floorplan: [$inst getName] is no station register"
+        }
+    }
+}
+foreach station [list $station_west $station_east] {
+    if {![dict exists $members $station]} {
+        error "floorplan: no register of $station found"
+    }
+    lappend placements [format "%-22s %5d registers" $station [dict get $members $station]]
+}
+lappend placements [format "%-22s %5d" "spine repeaters" $repeaters]
 
 # ============================================================================
 # Outline report

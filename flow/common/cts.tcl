@@ -6,6 +6,7 @@ source flow/common/setup.tcl
 source flow/common/arrival.tcl
 source flow/common/port_leaves.tcl
 source flow/common/block_clocks.tcl
+source flow/common/restitch.tcl
 
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
@@ -316,6 +317,12 @@ close $channel
 # ============================================================================
 
 balance_port_leaves $macro_pins $report_dir/cts_port_leaves.rpt 1
+
+# ============================================================================
+# Scan chains by leaf
+# ============================================================================
+
+restitch_by_leaf $build_dir/scan_chains_stitch.txt $build_dir/scan_chains.txt $report_dir/cts_restitch.rpt
 
 # ============================================================================
 # Constraints on the built tree

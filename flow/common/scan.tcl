@@ -45,8 +45,17 @@ foreach inst [$block getInsts] {
 
     set inst_name [$inst getName]
     set nets {}
+    set kept_nets {}
     foreach pin {D CLK QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
+        set net [[$inst findITerm $pin] getNet]
+        dict set nets $pin $net
+
+        # A kept net refuses the swap's new connections, so its keep is
+        # lifted while the flop is swapped.
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
     }
     set dont_touch [$inst isDoNotTouch]
     set group [$inst getGroup]
@@ -61,6 +70,9 @@ foreach inst [$block getInsts] {
     }
     [$scan_inst findITerm SE] connect $enable_net
     $scan_inst setDoNotTouch $dont_touch
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
 
     # A flop inside a fence keeps its group, or the fence is left empty.
     if {$group ne "NULL"} {

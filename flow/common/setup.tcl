@@ -74,6 +74,39 @@ if {$previous ne "synth"} {
 }
 
 # ============================================================================
+# Kept cells
+# ============================================================================
+
+# Cells that a level inserts itself are kept, with their nets, from the
+# stage after the floorplan on, so that no repair buffers those nets.
+if {[info exists kept_cells] && $stage ne "floorplan"} {
+    set kept [get_cells -quiet $kept_cells]
+    if {![llength $kept]} {
+        error "setup: no cell matches kept_cells ($kept_cells)"
+    }
+    set_dont_touch $kept
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $kept]]
+}
+
+# ============================================================================
+# Fences
+# ============================================================================
+
+# A level's fences serve its global placement alone. The legalizer keeps
+# every cell that joins no group out of a fence, so port, clock and hold
+# buffers would leave the fenced boxes, and the fences are taken down once
+# the cells stand in them.
+if {[info exists release_fences] && $release_fences && $stage ni {floorplan pdn scan gplace}} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# ============================================================================
 # Scan enable
 # ============================================================================
 

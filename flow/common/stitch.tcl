@@ -193,7 +193,23 @@ foreach chain $chains {
     set length 0.0
     set previous_place ""
     foreach inst $members {
+        # A kept net takes no scan wire. The next scan input hangs on a
+        # buffer beside the flop that drives the kept net, and the keep is
+        # lifted while the buffer joins it.
+        if {[$previous_net isDoNotTouch] && $previous_place ne ""} {
+            set tap_name [regsub -all {[^A-Za-z0-9]+} [$previous_inst getName] _]_scan_tap
+            set tap [odb::dbInst_create $block $out_buffer $tap_name]
+            $previous_net setDoNotTouch 0
+            [$tap findITerm A] connect $previous_net
+            $previous_net setDoNotTouch 1
+            set tap_net [odb::dbNet_create $block ${tap_name}_net]
+            [$tap findITerm Y] connect $tap_net
+            $tap setLocation {*}$previous_place
+            $tap setPlacementStatus PLACED
+            set previous_net $tap_net
+        }
         [$inst findITerm SI] connect $previous_net
+        set previous_inst $inst
         set previous_net [net_of $block [$inst findITerm QN] "[$inst getName]_scan_q"]
         set box [$inst getBBox]
         set place [list [$box xCenter] [$box yCenter]]
@@ -214,7 +230,10 @@ foreach chain $chains {
     set port_net [odb::dbNet_create $block "scan_out_$index\_port"]
     $scan_out connect $port_net
     set buffer [odb::dbInst_create $block $out_buffer "scan_out_$index\_buffer"]
+    set kept [$previous_net isDoNotTouch]
+    $previous_net setDoNotTouch 0
     [$buffer findITerm A] connect $previous_net
+    $previous_net setDoNotTouch $kept
     [$buffer findITerm Y] connect $port_net
     set pin_box [$scan_out getBBox]
     $buffer setLocation [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]
@@ -231,9 +250,13 @@ foreach chain $chains {
 set channel [open $report_dir/scan_chains.rpt w]
 puts $channel [join $report \n]
 close $channel
-set channel [open $build_dir/scan_chains.txt w]
-puts $channel [join $listing \n]
-close $channel
+# The tree stage reorders the chains and writes scan_chains.txt anew from
+# this order.
+foreach file [list $build_dir/scan_chains.txt $build_dir/scan_chains_stitch.txt] {
+    set channel [open $file w]
+    puts $channel [join $listing \n]
+    close $channel
+}
 puts [join $report \n]
 
 estimate_parasitics -placement
