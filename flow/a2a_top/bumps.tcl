@@ -2,10 +2,10 @@
 # bumps.tcl : bump lattice and IR feed points of a2a_top
 # ============================================================================
 
-# Bumps stand on a square lattice centred on the die, alternating VDD and
-# VSS like a chessboard, so each rail's bumps are 43.2 um apart along a row
-# and 30.5 um apart on the diagonal. Each pad is modelled as five feed
-# points along the M9 strap of its rail under the pad.
+# Bumps stand on a square lattice, alternating VDD and VSS like a
+# chessboard, so each rail's bumps are 43.2 um apart along a row and
+# 30.5 um apart on the diagonal. Each pad is modelled as five feed points
+# along the M9 strap of its rail under the pad.
 set bump_lattice      21.6
 set bump_pad          16.0
 set bump_strap_offset 3.6
@@ -21,21 +21,35 @@ set bump_rails {
 # Lattice over this die
 # ============================================================================
 
+# The lattice covers the whole die. It takes as many columns and rows as
+# fit with every pad inside the die, centred, so the outermost bumps stand
+# the same distance from opposite edges. The south-west bump is VDD.
 set bump_block [ord::get_db_block]
 set bump_dbu   [[$bump_block getTech] getDbUnitsPerMicron]
 set bump_die   [$bump_block getDieArea]
 set bump_width  [expr {[$bump_die xMax] / double($bump_dbu)}]
 set bump_height [expr {[$bump_die yMax] / double($bump_dbu)}]
 
-set columns [expr {int(floor(($bump_width / 2 - $bump_pad / 2) / $bump_lattice))}]
-set rows    [expr {int(floor(($bump_height / 2 - $bump_pad / 2) / $bump_lattice))}]
+proc lattice_lines {span pad_reach} {
+    set count [expr {int(floor(($span - 2 * $pad_reach) / $::bump_lattice + 1e-9)) + 1}]
+    set first [expr {($span - ($count - 1) * $::bump_lattice) / 2}]
+    set lines {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend lines [expr {$first + $index * $::bump_lattice}]
+    }
+    return $lines
+}
+# A pad reaches half its width from its strap, which stands beside the
+# column, so columns keep the strap offset more from the edges than rows.
+set bump_columns [lattice_lines $bump_width  [expr {$bump_pad / 2 + $bump_strap_offset}]]
+set bump_rows    [lattice_lines $bump_height [expr {$bump_pad / 2}]]
 
 set bump_sites   {}
 set bump_sources {}
-for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
-    for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
-        set x [expr {$bump_width / 2 + $column * $bump_lattice}]
-        set y [expr {$bump_height / 2 + $row * $bump_lattice}]
+for {set row 0} {$row < [llength $bump_rows]} {incr row} {
+    set y [lindex $bump_rows $row]
+    for {set column 0} {$column < [llength $bump_columns]} {incr column} {
+        set x [lindex $bump_columns $column]
         foreach {rail parity offset} $bump_rails {
             if {($row + $column) % 2 == $parity} {
                 lappend bump_sites [list $rail [format %.3f $x] [format %.3f $y]]

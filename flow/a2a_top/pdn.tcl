@@ -41,6 +41,25 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
     -number_of_straps $m5_count -starts_with POWER
+# The station rows in the west and east margins get one VDD and one VSS
+# M5 strap each, a quarter of the row from either end, mirrored about the
+# die's centre line. They take the rails up to the corridors' M6 straps.
+set box_width   [expr {$margin_west - [lindex $slice_halo 0] - $core_x}]
+set box_spacing [expr {$box_width / 2 - $m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
+    -offset [expr {$box_width / 4}] -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
+    -offset [expr {$die_width - 2 * $core_x - 3 * $box_width / 4}] -number_of_straps 1 -starts_with GROUND
+
+# The core's M7 straps stop short of the margins, so each box side gets an
+# M7 pair over its M5 pair, which takes the margin's M6 straps up to the
+# mesh every 5.4 um of the box.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$box_width / 2 - $m7_width}] \
+    -pitch [expr {2 * $box_width}] -offset [expr {$box_width / 4}] -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$box_width / 2 - $m7_width}] \
+    -pitch [expr {2 * $box_width}] -offset [expr {$die_width - 2 * $core_x - 3 * $box_width / 4}] \
+    -number_of_straps 1 -starts_with GROUND
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
@@ -55,7 +74,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m
 source flow/a2a_top/bumps.tcl
 
 set mesh_spacing [expr {2 * $bump_strap_offset - $mesh_width}]
-set m9_offset [strap_offset [expr {$die_width / 2 - $bump_strap_offset}]  $bump_lattice $core_x]
+set m9_offset [strap_offset [expr {[lindex $bump_columns 0] - $bump_strap_offset}] $bump_lattice $core_x]
 set m8_offset [strap_offset [expr {$die_height / 2}] [expr {$bump_lattice / 2}] $core_y]
 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_lattice / 4 - $mesh_width}] \
