@@ -12,6 +12,9 @@ related_clocks = [["clk", "axi_clk"]]
 # Build root of the layout under judgement; -D build=FOLDER picks another
 [vars]
 build = "build"
+# Whole run of the slice on the same GDS, which the levels and lvs checks
+# take; -D slice_run=FOLDER names a run kept in a folder of its own
+slice_run = "build/signoff/a2a_slice"
 
 [files]
 synth = "$build/a2a_top/synth/netlist.v"
@@ -35,6 +38,7 @@ name = "a2a_slice"
 lef  = "$build/a2a_slice/abstract/a2a_slice.lef"
 gds  = "$build/a2a_slice/final.gds"
 lib  = { slow = "$build/a2a_slice/abstract/a2a_slice_ss.lib", typical = "$build/a2a_slice/abstract/a2a_slice_tt.lib", fast = "$build/a2a_slice/abstract/a2a_slice_ff.lib" }
+report = "$slice_run/report.json"
 
 # ============================================================================
 # Port budgets beyond the specification's

@@ -80,9 +80,12 @@ set clock_balance_tolerance 10
 set clock_balance_buffers   60
 set port_leaf_tolerance     15
 set port_leaf_passes        3
-set setup_margin            5
+# Placement estimates read long wires faster than the extracted wires of
+# the ECO, which lost up to 90 ps on them (run 16), so the tree stage
+# repairs to a wider margin and the ECO takes up to four rounds.
+set setup_margin            15
 set hold_margin             15
-set eco_rounds              2
+set eco_rounds              4
 
 # ============================================================================
 # Route
