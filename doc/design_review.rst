@@ -11,7 +11,11 @@ requirements and the plan, and who worked concrete failing cases through it
 step by step. The plan was then fixed, and each case is kept in the table
 below, with the DR rows from the first review and the SR rows from a second
 review of the fixed plan. The IR rows are faults that integration runs
-showed later, each with its changed rule.
+showed later, each with its changed rule. The LR rows are faults found by
+reading the runs of the first full pass against the plan (LR-01 to LR-03),
+and by a review of the changed floorplan (the floorplan note, sections 4.3,
+6, 7 and 8) by a reviewer who had only the requirements and those sections
+(LR-04 to LR-09).
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +255,94 @@ showed later, each with its changed rule.
        hides the refresh, and every lane is busy every cycle.
      - test=onebeat (information line)
      - open, listed
+   * - LR-01
+     - With both stations at the spine's edges and no cell in the channel or
+       margins, each port hop was about 145 um of wire inside 333 ps. The
+       input hop from ``pt_in_data[320]`` read -15.0 ps at sign-off with a
+       0.324 ns slew at its first cell, and the output hop to
+       ``pt_out_data[341]`` missed flat setup by 15.4 ps behind a taper of
+       six buffers.
+     - high
+     - Each station stands by its own pins in the west and east margins, so
+       the long run lies in the middle hop, which has the whole cycle. The
+       middle hop has a launch repeater beside station 1's register and a
+       repeater at each spine edge, so no register drives a crossing.
+     - run 15, top sign-off slack and electrical, flat timing
+     - see the README
+   * - LR-02
+     - The same input hop read +4.3 ps in the flow's final report and
+       -15.0 ps at sign-off, because the router's extraction splits a long
+       run into short resistors, where sign-off's keeps it as one.
+     - medium
+     - The ECO and final stages extract with sign-off's extractor. Output
+       ports still read worse in the flow than at sign-off, because the
+       flow picks its mean-arrival reference with three corners loaded.
+     - run 17
+     - closed for wires
+   * - LR-03
+     - The bump lattice's outermost rows lay 12 um and 30 um inside the
+       south and north edges, and the top's drop was 1.90% and 2.01%, worst
+       at the spine's ends beyond those rows.
+     - medium
+     - The lattice covers the whole die with as many rows and columns as fit
+       the pads, centred (floorplan note, section 8).
+     - run 16, top sign-off power and IR
+     - see the README
+   * - LR-04
+     - The core's M7 straps stop short of the margins, so the station rows
+       were fed through one 0.12 um M5 strap a net, about 5.5 ohm/um, from
+       the corridors' M6 straps alone. Up to 29 um of M5 under 115 bits gave
+       an estimated 47 to 73 mV.
+     - high
+     - Each margin gets an M7 pair over its M5 pair, which meets the
+       margin's M6 straps every 5.4 um and the M8 mesh above.
+     - run 16, top sign-off power and IR
+     - closed in the flow's grid
+   * - LR-05
+     - The stations' clock reaches the margins only across a slice, so with
+       a minimum input delay of 0 ps the input hop's hold needs the station
+       leaves on the mean arrival, or delay cells in every bit.
+     - high
+     - The tree's port-leaf balance puts the station leaves within the
+       tolerance of the mean, hold repair takes the rest, and the boxes are
+       sized for it. The hold buffers that remain are counted in run 18.
+     - run 15, flow hold and sign-off hold
+     - see the README
+   * - LR-06
+     - The boxes were sized for the register and its port buffer alone. With
+       ``SDFHx4``, the inverter and taps, a box stood at 54.5% against the
+       placer's target of 55%.
+     - medium
+     - Each bit is sized as ``SDFHx4``, ``BUFx2`` and ``INVx1`` at 40%.
+     - run 15, floorplan report
+     - closed
+   * - LR-07
+     - The note read as if an inverter after station 1's register drove the
+       west crossing.
+     - medium
+     - The inverter that restores the polarity stands between the two spine
+       repeaters, and a ``BUFx12f`` launch repeater beside station 1's
+       register drives the west crossing, after the routed register missed
+       the slew limit there (run 16). Station 2's inverter stands in its
+       box before the port buffer. The note now says so.
+     - run 15, worst middle-hop path
+     - closed
+   * - LR-08
+     - With the repeater strips only as tall as the channel, 162 of the 272
+       channel repeaters would stand up to 27 um off the channel, and the
+       middle hop would be up to 453 um, not 350 to 395 um.
+     - low
+     - The repeater strips are as tall as their station boxes, and the note
+       gives the hop's length from the routed layout.
+     - run 15, routed figures
+     - closed
+   * - LR-09
+     - Per rail, the outermost bump of a row stands 38.4 um from an edge,
+       beyond half the rail pitch, and two corners have no VDD bump within
+       21.6 um.
+     - low
+     - A chessboard cannot put both rails within half a rail pitch of every
+       edge. The rule applies to the lattice sites, and the drop at the
+       corner boxes is read from the sign-off map.
+     - run 16, top sign-off IR
+     - see the README

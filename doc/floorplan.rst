@@ -134,12 +134,14 @@ for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
 4.3 West and east margins
 -------------------------
 
-These margins carry the vertical jogs from the pins into the corridors.
-The channel's pin window is 26.1 um tall, so 58 bits on each side of the
-channel jog by up to 5.6 um. The margins' own windows lie inside their
-corridors and need no jog. A margin of four x steps (6.912 um) has 192 M3,
-144 M5 and 108 M7 tracks and no power strap, or about 320 after the
-reserve, of which the jogs use 18%.
+These margins carry the vertical jogs from the pins into the corridors and
+the pass-through stations (section 6). The channel's pin window is 26.1 um
+tall, so 58 bits on each side of the channel jog by up to 5.6 um. The
+margins' own windows lie inside their corridors and need no jog. A margin
+of four x steps (6.912 um) has 192 M3, 144 M5 and 108 M7 tracks. Its cell
+rows stand between the core edge (1.728 um) and the slices' halo
+(6.048 um), 4.320 um or 80 sites wide, and only inside the station boxes.
+Each side has one VDD and one VSS M5 strap for those rows (section 7).
 
 5. Pins
 =======
@@ -190,50 +192,98 @@ North     ``data[511:384]``                      128    461.05 to 473.24
 6. Pass-through stations
 ========================
 
-6.1 Fences
-----------
+6.1 Hop budgets
+---------------
 
-Station 1 (``u_passthrough_west``) is fenced against the spine's west edge
-and station 2 (``u_passthrough_east``) against its east edge, one box per
-corridor. Each box is as tall as its corridor's pin window but no taller
-than the corridor, and holds that corridor's flops (``SDFHx1``, 0.365 um2)
-at 50% density. The boxes of this
-run are listed below.
+The bus is registered twice, in station 1 (``u_passthrough_west``) and
+station 2 (``u_passthrough_east``), so it crosses the block in three hops.
+Each hop's budget follows from the 640 ps period, the 19 ps setup
+uncertainty and the 288 ps that the port budgets give to the neighbour
+outside each port (GOETHITE-A2A specification, section 10.2). The budgets
+are listed below, before the register's setup time (about 20 to 40 ps
+for ``SDFHx1`` at SS with a sharp edge) or clock-to-output delay (about
+60 ps).
+
+========= ==================================== ============ =============
+Hop       From, to                             Budget (ps)  Length (um)
+========= ==================================== ============ =============
+Input     ``pt_in_*`` pin, station 1 register  333          at most 50
+Middle    station 1, station 2                 621          350 to 440
+Output    station 2 register, ``pt_out_*`` pin 333          at most 50
+========= ==================================== ============ =============
+
+With the stations at the spine's edges, each port hop was about 145 um of
+wire inside 333 ps, on the drive of the budget's ``BUFx4`` at the input,
+and the middle hop was 53 um inside 621 ps. Sign-off then read -15.0 ps on
+an input hop, and flat timing -15.4 ps on an output hop (run 14). The
+stations therefore stand by their own pins, and the long run lies in the
+middle hop, which has the whole cycle. A 145 um crossing of a slice takes
+about 80 ps of wire behind a strong driver at SS on the extracted wires
+(run 17), so two crossings, the spine and the jogs fit the middle hop with
+more than 200 ps to spare.
+
+6.2 Station boxes
+-----------------
+
+Each station is fenced into one box per corridor, in the west margin for
+station 1 and the east margin for station 2. A box is 4.320 um wide,
+centred on its corridor's pin window, and as tall as its bits need at 40%
+density, so that the placer's own target of 55% leaves room for clock,
+hold and scan buffers. Each bit takes its register (``SDFHx1``), its launch
+repeater (``BUFx12f``, station 1 only), its port buffer (``BUFx2``) and
+the inverter (``INVx1``) that the register's inverted output needs. The registers of a corridor are fenced
+into that corridor's box, by bit number, and so are the inverters and
+buffers between each register and its pin. The channel has no rows. The
+boxes of this run are listed below.
 
 ========= ============= =========== ============ ============
 Corridor  Station       x (um)      y (um)       Size (um)
 ========= ============= =========== ============ ============
-South     1             148.608     1.080        7.72 x 12.15
-Channel   1             148.608     229.500      13.39 x 14.85
-North     1             148.608     460.620      7.72 x 12.15
-South     2             201.366     1.080        7.72 x 12.15
-Channel   2             195.696     229.500      13.39 x 14.85
-North     2             201.366     460.620      7.72 x 12.15
+South     1             1.728       1.080        4.32 x 42.12
+Channel   1             1.728       192.240      4.32 x 89.64
+North     1             1.728       430.650      4.32 x 42.12
+South     2             351.648     1.080        4.32 x 42.12
+Channel   2             351.648     192.240      4.32 x 89.64
+North     2             351.648     430.650      4.32 x 42.12
 ========= ============= =========== ============ ============
 
-6.2 Hops
---------
+6.3 Spine repeaters
+-------------------
 
-The input hop runs from the west edge across a west slice's width and
-margin to station 1 (about 145 um), the middle hop across the spine
-(about 53 um), and the output hop from station 2 across an east slice to
-the east edge (about 145 um). No cell stands in the channel or the
-margins, so each outer hop is one wire from the port buffer in the spine.
+No cell can stand over a slice or in the channel, so each crossing of a
+slice is one wire. The middle hop of every bit has three ``BUFx12f``
+repeaters, inserted at the floorplan. The launch repeater stands in
+station 1's box beside its register and drives the west crossing. The west
+repeater stands at the spine's west edge and drives the spine, where the
+inverter that restores the polarity of the register's inverted output
+stands, and the east repeater at the spine's east edge drives the east
+crossing into station 2. The spine repeaters are fenced in strips of the
+spine as tall as their corridor's station boxes and about 2 um wide.
+Station 2's inverter stands in its box ahead of the port buffer. The
+repeaters and their nets are kept from the flow's repair, which would
+otherwise drop buffers over the slices that the legalizer then moves to
+the nearest rows. A scan input that follows a station 1 register hangs on
+a buffer beside it, so that no scan wire loads a crossing. The fences
+serve the first global placement and are then taken down, because the
+legalizer keeps every cell outside a group out of a fence and would move
+the port, clock and hold buffers to the spine. The pass-through latency
+stays exactly two cycles, since the repeaters are buffers.
 
-6.3 Routing layer of the hops
+6.4 Routing layer of the hops
 -----------------------------
 
 With M2 open, global routing laid one output hop (``pt_out_ctrl[5]``) on
 about 136 um of M2, 42 um of M3 and 90 um of M4 to M7. Its wire took 284 ps and
-the path missed by 154 ps. With M2 closed outside the spine, the output
-hops met at placement and missed by at most 1 ps at global route, which
-the flow's later repair can take up.
+the path missed by 154 ps. M2 is therefore closed outside the spine and the
+station boxes, so the crossings run on M4 and M6.
 
 7. Power grid
 =============
 
-``flow/a2a_top/pdn.tcl`` builds the grid as listed below. The rails and
-the M5 straps stand in the spine only. M6 straps cross the die wherever no
+``flow/a2a_top/pdn.tcl`` builds the grid as listed below. The rails stand
+in the spine and the station boxes, and so do the M5 straps, one pair on
+each side for the boxes, a quarter of the box width in from either end.
+M6 straps cross the die wherever no
 slice is, M7 straps cross the whole core, and M8 and M9 form the mesh. VDD
 lies on the die's centre lines on M6, M7 and M8. The slice's M6 straps are
 its supply pins and run across its whole width, so the top's M7 straps
@@ -242,12 +292,13 @@ meet them in R0 and MY alike, with a via array at every crossing.
 ====== ====== ======= ================= ==================================
 Layer  Dir    Width   Pitch, each net   Extent
 ====== ====== ======= ================= ==================================
-M1, M2 H      0.018   0.54              spine rows
+M1, M2 H      0.018   0.54              spine and station box rows
 M5     V      0.120   5.40              spine, 11 straps a net
+M5     V      0.120   --                west and east margins, 1 a net
 M6     H      0.288   5.40              die less the slices
 M7     V      0.544   10.368            core, 33 straps a net
-M8     H      1.600   10.80             core, VDD and VSS 5.4 um apart
-M9     V      1.600   21.60             core, VDD and VSS 7.2 um apart
+M8     H      2.000   10.80             core, VDD and VSS 5.4 um apart
+M9     V      2.000   21.60             core, VDD and VSS 7.2 um apart
 ====== ====== ======= ================= ==================================
 
 The via arrays from M6 to M7 use a cut pitch of 0.078 um and those from M8
@@ -258,25 +309,29 @@ checks that every shape of VDD and VSS is connected.
 8. Bump map
 ===========
 
-The static IR budget is 0.3% inside the slice and 1.7% at the top. The top
-is fed from a bump lattice of 21.6 um, centred on the die, whose sites
-alternate VDD and VSS like a chessboard. Each rail's bumps are 43.2 um apart
-along a row or column and 30.5 um apart on the diagonal. The lattice
-columns and rows of this die are listed below.
+The static IR budget is 0.3% inside the slice and 1.7% at the top, 2% per
+rail for the sum. The top is fed from a square bump lattice of 21.6 um
+whose sites alternate VDD and VSS like a chessboard, so each rail's bumps
+are 43.2 um apart along a row or column (the rail pitch) and 30.5 um apart
+on the diagonal. Each pad (16 um) lies over one M9 strap of its own rail,
+3.6 um west of its column for VDD and 3.6 um east for VSS.
 
-======== ====== ======================================================
-Axis     Count  Centres (um)
-======== ====== ======================================================
-Columns  15     24.192 + 21.6 k, k = 0 to 14 (24.192 to 326.592)
-Rows     21     12.288 + 21.6 k, k = 0 to 20 (12.288 to 444.288)
-======== ====== ======================================================
+The lattice is uniform over the whole die. It has as many columns and rows
+as fit with every pad inside the die, and is centred, so its outermost
+bumps stand the same distance from opposite edges, which is less than half
+the rail pitch (21.6 um). The lattice of this die is listed below.
 
-The bump at the die centre (175.392, 228.288) is VDD. A bump is VDD when its
-column and row lie an even number of steps, added together, from the
-centre, and VSS otherwise, which gives 157 VDD and 158 VSS bumps. Each pad
-(16 um) lies over one M9 strap of its own rail, 3.6 um west of the column
-for VDD and 3.6 um east for VSS. For the IR analysis each bump is modelled
-as five feed points on that strap, at 0, 3.5 and 7 um above and below the
+======== ====== ========================= ===============================
+Axis     Count  Centres (um)              Outermost bump to the die edge
+======== ====== ========================= ===============================
+Columns  16     16.848 + 21.6 k           16.848 um, west and east
+Rows     22     10.128 + 21.6 k           10.128 um, south and north
+======== ====== ========================= ===============================
+
+The south-west bump is VDD, and a bump is VDD when its column and row
+numbers, counted from 0 at the south-west, add up to an even number, which
+gives 176 bumps of each rail. For the IR analysis each bump is modelled as
+five feed points on its strap, at 0, 3.5 and 7 um above and below the
 bump's centre, as listed below.
 
 ====== ========================= ==========================================
@@ -288,10 +343,11 @@ VSS    column + 3.6 um           row + {-7.0, -3.5, 0, 3.5, 7.0} um
 
 ``flow/a2a_top/bumps.tcl`` holds the lattice as a small table and, sourced
 in a session on the placed database, expands it into ``bump_sources`` (a
-dict of rail to ``{M9 x y}`` points, 1,575 in all) and writes
+dict of rail to ``{M9 x y}`` points, 1,760 in all) and writes
 ``reports/bumps.tsv``. Once the grid exists it fails if any feed point
-misses an M9 strap of its rail. On the grid of this run all 1,575 points
-lie on their straps.
+misses an M9 strap of its rail. The sign-off configuration takes the same
+points from ``signoff/a2a_top_bumps.toml``, which ``scripts/bump_sources.py``
+generates from that report.
 
 9. Macros inside the slice
 ==========================
