@@ -7,7 +7,8 @@
 # of the two leaves' own branches, and hold repair then buffers it. Once the
 # tree is built, each chain keeps its registers and ends, and is reordered
 # so that the registers of one leaf follow each other. The leaves keep the
-# order in which the chain first reached them.
+# order in which the chain first reached them, but the leaf of the chain's
+# last register comes last.
 proc restitch_by_leaf {stitch_file chain_file report_file} {
     global sync_first_stage
     set block [ord::get_db_block]
@@ -77,34 +78,26 @@ proc restitch_by_leaf {stitch_file chain_file report_file} {
         }
         # Within a leaf, each register is followed by the nearest one left,
         # starting from the one nearest the previous leaf's last register.
+        # The last leaf is walked back from the chain's old last register,
+        # which the stitch put beside the scan_out pin, so the chain still
+        # ends there.
         set order {}
         set here ""
+        set last_inst [lindex $insts end]
+        set last_leaf [[[$last_inst findITerm CLK] getNet] getName]
         dict for {leaf group} $leaves {
-            set left {}
-            foreach inst $group {
-                set box [$inst getBBox]
-                lappend left [list $inst [$box xCenter] [$box yCenter]]
+            if {$leaf eq $last_leaf} {
+                continue
             }
-            if {$here eq ""} {
-                set here [lrange [lindex $left 0] 1 2]
-            }
-            while {[llength $left]} {
-                set best 0
-                set best_distance ""
-                for {set position 0} {$position < [llength $left]} {incr position} {
-                    lassign [lindex $left $position] - x y
-                    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-                    if {$best_distance eq "" || $distance < $best_distance} {
-                        set best $position
-                        set best_distance $distance
-                    }
-                }
-                lassign [lindex $left $best] inst x y
-                lappend order $inst
-                set here [list $x $y]
-                set left [lreplace $left $best $best]
-            }
+            set walk [nearest_walk $group $here]
+            lappend order {*}$walk
+            set box [[lindex $walk end] getBBox]
+            set here [list [$box xCenter] [$box yCenter]]
         }
+        set group [dict get $leaves $last_leaf]
+        set start [lsearch -exact $group $last_inst]
+        set group [concat [list $last_inst] [lreplace $group $start $start]]
+        lappend order {*}[lreverse [nearest_walk $group {}]]
 
         # A chain never ends on a synchronizer's first stage.
         set tail [expr {[llength $order] - 1}]
@@ -212,4 +205,35 @@ proc chain_length {insts} {
         set previous [list [$box xCenter] [$box yCenter]]
     }
     return [expr {$length / $dbu}]
+}
+
+# Registers in nearest-neighbour order from a place, or from the first
+# register where the place is empty
+proc nearest_walk {group here} {
+    set left {}
+    foreach inst $group {
+        set box [$inst getBBox]
+        lappend left [list $inst [$box xCenter] [$box yCenter]]
+    }
+    if {[llength $here] != 2} {
+        set here [lrange [lindex $left 0] 1 2]
+    }
+    set walk {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance ""
+        for {set position 0} {$position < [llength $left]} {incr position} {
+            lassign [lindex $left $position] - x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $position
+                set best_distance $distance
+            }
+        }
+        lassign [lindex $left $best] inst x y
+        lappend walk $inst
+        set here [list $x $y]
+        set left [lreplace $left $best $best]
+    }
+    return $walk
 }
