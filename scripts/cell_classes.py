@@ -23,6 +23,7 @@ CLASSES = [
     "clock tree buffers",
     "repair buffers",
     "hold buffers",
+    "pass-through repeaters",
     "tap cells",
     "fill and decap",
     "macros",
@@ -56,6 +57,9 @@ REPAIR_NAME = re.compile(
     r"|scan_out_\d+_buffer)$")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|delaybuf|clknet_)|_clock\d*$|_delay_\d+$|_tree_root$")
 REMAP_NAME = re.compile(r"^remap\d+$")
+# Repeaters of the pass-through hops, inserted at the floorplan, and the
+# scan taps that keep scan wires off them
+REPEATER_NAME = re.compile(r"^pt_in_(data|ctrl)_\d+_(launch_west|repeater_west|repeater_east)\d*$|_scan_tap$")
 SYNTH_NAME = re.compile(r"^(_\d+_|\\?u_.*|\\.*)$")
 
 DRIVER_PINS = {"Y", "GCLK"}
@@ -188,6 +192,8 @@ def classify(name, master, clock_drivers, macros):
             return "clock tree buffers", clock_part(short)
         if REPAIR_NAME.match(short):
             return "repair buffers", re.sub(r"\d+", "", short)
+        if REPEATER_NAME.search(short):
+            return "pass-through repeaters", "scan tap" if short.endswith("_scan_tap") else "repeater"
         if SYNTH_NAME.match(short):
             return "logic", "synthesis " + family.lower()
         if REMAP_NAME.match(short):
