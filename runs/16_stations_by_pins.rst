@@ -88,11 +88,11 @@ Slack is at SS on the extracted wires, hold at the worst corner.
 =============================== ============ ============ ============ ============
 Figure                          Slice, 14    Slice, 21    Top, 14      Top, 21
 =============================== ============ ============ ============ ============
-Setup (ps)                      +1.1         +2.2         +4.3         +0.3   
-Hold (ps)                       +13.2        +10.9        +3.8         +4.5    
-Cells (placed, as sign-off)     85,166       79,534       50,540       47,610   
-Hold buffers                    12,005       6,267        10,301       5,729 
-Router markers                  0            0            0            0      
+Setup (ps)                      +1.1         +2.2         +4.3         +0.3
+Hold (ps)                       +13.2        +10.9        +3.8         +4.5
+Cells (placed, as sign-off)     85,166       79,534       50,540       47,610
+Hold buffers                    12,005       6,267        10,301       5,729
+Router markers                  0            0            0            0
 =============================== ============ ============ ============ ============
 
 Run 14's flow read its wires with the router's own extraction, and run 21
