@@ -122,7 +122,7 @@ $(1).route: $(BUILD)/$(1)/reports/route.png
 
 $(BUILD)/$(1)/stamps/abstract.sum: FORCE $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum
 	$$(call write_sum,$$@,$(call common_inputs,$(1)) flow/common/abstract.tcl flow/common/arrival.tcl \
-	  $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum)
+	  flow/common/signoff_rc.tcl flow/common/extract_rc.tcl $(BUILD)/$(1)/stamps/$(ABSTRACT_FROM).sum)
 
 # One session for each corner, because a session with several corners
 # loaded writes the slow clock-to-output into every view.

@@ -21,7 +21,9 @@ puts $channel [join $kept \n]
 close $channel
 
 # A view of a stage after the tree times the built tree and counts the
-# port budgets from its mean arrival. A routed stage is extracted.
+# port budgets from its mean arrival. A routed stage is extracted as
+# sign-off extracts it, so that the view's internal paths, which set its
+# minimum period, read as the final stage reads them.
 set routed [expr {$::env(PREVIOUS) in {route eco final}}]
 if {$::env(PREVIOUS) in {cts route eco final}} {
     set ::clock_tree_built 1
@@ -33,10 +35,9 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source flow/common/signoff_rc.tcl
     set spef_file [file join [file dirname $view_dir] abstract_$corner.spef]
-    write_spef $spef_file
-    read_spef -corner $corner $spef_file
+    extract_signoff_rc $spef_file
     file delete $spef_file
 } else {
     estimate_parasitics -placement
