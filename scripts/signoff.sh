@@ -41,6 +41,7 @@ for level in a2a_slice a2a_top; do
     step "$level scan shift"          make $level.scanshift
 done
 step "four-state reset check"         make xcheck
+step "port budgets against the documents" make budget-check
 step "flat timing across both levels" make flat-check
 
 if [ "$failed" -gt 0 ]; then
