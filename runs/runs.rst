@@ -55,4 +55,8 @@ aa5c75b slice    signoff  +5.3        0              +12.4    n/a        0     1
 a1fa3cb slice    mutants  n/a         n/a            n/a      n/a        n/a   n/a      20_mutant_rings
 304f238 slice    equiv    n/a         n/a            n/a      n/a        n/a   n/a      19_slice_equivalence
 2da7ea4 both     final    n/a         n/a            n/a      n/a        n/a   n/a      18_cell_count
+c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   13,587   15_slice_drop
+62f1e07 slice    final    +2.2        0              +10.9    n/a        0     13,078   16_stations_by_pins
+62f1e07 top      final    +0.3        0              +4.5     n/a        0     8,049    16_stations_by_pins
+62f1e07 flat     STA      -6.7        n/a            +7.4     n/a        n/a   n/a      16_stations_by_pins
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
