@@ -10,15 +10,40 @@ a2a_slice,bench_read_latency_cycles,8
 a2a_slice,bench_read_latency_spread_cycles,0
 a2a_slice,bench_write_latency_cycles,7
 a2a_slice,bench_write_latency_spread_cycles,0
-a2a_slice,cell_area_um2,13501.4
+a2a_slice,cell_area_um2,13078.3
 a2a_slice,core_area_um2,30529.8
 a2a_slice,die_area_um2,30606.3
 a2a_slice,excepted_endpoints,0
 a2a_slice,exceptions,2
-a2a_slice,hold_slack_ns,0.012728
+a2a_slice,hold_slack_ns,0.011323
 a2a_slice,period_ns,0.64
-a2a_slice,power_mw,148.296
-a2a_slice,setup_slack_ns,0.008747
+a2a_slice,power_mw,149.132
+a2a_slice,setup_slack_ns,0.004987
 a2a_slice,synth_cells,67023
 a2a_slice,timed_endpoints,79318
-a2a_slice,wire_length_um,631065
+a2a_slice,wire_length_um,657111
+a2a_top,bench_combine_lanes,8
+a2a_top,bench_combine_milli_beats_per_cycle,1000
+a2a_top,bench_cycles,12573
+a2a_top,bench_dispatch_milli_beats_per_cycle,4000
+a2a_top,bench_dispatch_random_milli_beats_per_cycle,3805
+a2a_top,bench_dispatch_shuffled_milli_beats_per_cycle,4000
+a2a_top,bench_passthrough_latency_cycles,2
+a2a_top,bench_read_latency_cycles,8
+a2a_top,bench_read_latency_spread_cycles,0
+a2a_top,bench_write_latency_cycles,7
+a2a_top,bench_write_latency_spread_cycles,0
+a2a_top,cell_area_um2,8048.63
+a2a_top,combine_rate_margin,0
+a2a_top,core_area_um2,167091
+a2a_top,die_area_um2,169496
+a2a_top,excepted_endpoints,8
+a2a_top,exceptions,10
+a2a_top,hold_slack_ns,0.00385
+a2a_top,max_delays_ns,0.64
+a2a_top,period_ns,0.64
+a2a_top,power_mw,58.4817
+a2a_top,setup_slack_ns,0.000387
+a2a_top,synth_cells,31091
+a2a_top,timed_endpoints,55826
+a2a_top,wire_length_um,1.02614e+06
