@@ -525,3 +525,15 @@ The bench has the following known limits.
   after a grant. The packet lengths after a grant were also seen to differ
   on the design itself when each lane got 16 credits more than a round's
   beats, so that full runs left before logging began.
+* The top's sign-off mutant check passes at 90% of its draw (control 95%)
+  and names four survivors that the bench does not kill: a dispatch FIFO
+  store stuck at 1 in ``rtl/write_port_fifo.sv`` (line 142), a
+  round-robin arbiter's ``behind_request`` bit stuck at 1 in
+  ``rtl/round_robin_arbiter.sv`` (line 27), a read path's ``beat_bank``
+  bit stuck at 1 in ``rtl/read_path.sv`` (line 134) and a queue manager's
+  ``offer_lane`` clear stuck at 0 in ``rtl/queue_manager.sv`` (line 260),
+  all drawn in slice 0 or 1 or the allocator (run 21). The slice's own
+  check names the control survivor 109, a combine lane's clock-gate
+  enable stuck at 1, which changes power only. No test has been added
+  for them yet.
+

@@ -59,4 +59,7 @@ c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   1
 62f1e07 slice    final    +2.2        0              +10.9    n/a        0     13,078   16_stations_by_pins
 62f1e07 top      final    +0.3        0              +4.5     n/a        0     8,049    16_stations_by_pins
 62f1e07 flat     STA      -6.7        n/a            +7.4     n/a        n/a   n/a      16_stations_by_pins
+62f1e07 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   21_signoff
+62f1e07 top      signoff  +0.4        0              +3.9     n/a        11210 8,049    21_signoff
+45ef3ec top      final    +1.2        0              +10.0    n/a        0     n/a      21_signoff
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
