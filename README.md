@@ -143,7 +143,8 @@ which also says which tool runs each step.
 | [doc/specification.rst](doc/specification.rst) | the block specification, floorplan and clocking |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and behaviour at the pins |
 | [doc/slice_boundary.rst](doc/slice_boundary.rst) | the slice's ports and edges |
-| [doc/floorplan.rst](doc/floorplan.rst) | floorplan note: macros, channels, pins, power grid, outline at RTL freeze |
+| [doc/floorplan.rst](doc/floorplan.rst) | floorplan note: macros, channels, pins, stations and hop budgets, power grid, bump lattice, outline at RTL freeze |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the chip team: clocks, resets, port budgets, pins, supply, scan, hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [doc/verification.rst](doc/verification.rst) | the bench, its runs and figures |
 | [flow/README.rst](flow/README.rst) | the layout flow and its stages |
