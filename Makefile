@@ -253,3 +253,15 @@ flat-check: flat-timing
 	python3 scripts/check_final.py --flat --level ff --report $(BUILD)/flat/flat_ff.rpt
 	python3 scripts/check_final.py --flat --level ss-shift --report $(BUILD)/flat/flat_ss_shift.rpt
 	python3 scripts/check_final.py --flat --level ff-shift --report $(BUILD)/flat/flat_ff_shift.rpt
+
+# ============================================================================
+# Macro-grid vias on the SRAMs' supply bars
+# ============================================================================
+
+# The top's DRC takes the SRAMs inside the slice as empty, so this check
+# stands in for the merge of each via enclosure into its SRAM's bar.
+.PHONY: macro-vias-check
+macro-vias-check: $(BUILD)/a2a_slice/stamps/gds.sum
+	$(PYTHON_EXE) scripts/check_macro_vias.py --gds $(BUILD)/a2a_slice/final.gds \
+	  --def $(BUILD)/a2a_slice/final.def \
+	  $(foreach macro,$(a2a_slice.MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)

@@ -91,9 +91,13 @@ The lines below are from the run's log::
   SRAMs have no layout), merges each enclosure into its bar, and passes;
   the top's run takes the SRAMs inside the slice as empty, so each
   enclosure stands alone. The row in ``signoff/pending`` therefore starts
-  with 'tool:'. No own check of the merged shapes was written, and the
-  way round that needs no argument about the tool is a strap of 0.12 um
-  at a pitch that keeps the slice's drop within 0.3%.
+  with 'tool:'. ``make macro-vias-check`` (``scripts/check_macro_vias.py``)
+  stands in: it places each SRAM's M4 supply bars from its LEF at its
+  placement in the slice's DEF and finds all 14,736 enclosures of the
+  slice inside them. It was seen to fail on a LEF copy with the VDD bars
+  moved up by 0.048 um (2,112 pieces outside). The way round that needs no
+  argument about the tool is a strap of 0.12 um at a pitch that keeps the
+  slice's drop within 0.3%.
 * levels. The check finds no run of the slice on this GDS, although the
   slice's whole run judged the same ``final.gds`` file and passed. A run
   of levels alone, with the slice's run also placed under the build root's

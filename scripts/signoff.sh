@@ -42,6 +42,7 @@ for level in a2a_slice a2a_top; do
 done
 step "four-state reset check"         make xcheck
 step "port budgets against the documents" make budget-check
+step "macro-grid vias on the SRAM bars" make macro-vias-check
 step "flat timing across both levels" make flat-check
 
 if [ "$failed" -gt 0 ]; then

@@ -81,9 +81,10 @@ the causes. What is closed and what is open at the layouts of commit
   of a V4 array that joins the slices' 0.216 um macro straps to an SRAM's
   supply bar: the slice's own run draws the SRAMs' LEF pins and merges
   the enclosures into them, while the top's run takes the SRAMs inside
-  the slice as empty, so the row starts with 'tool:'; no own check of the
-  merged shapes stands in yet, and the 0.12 um straps of run 14 made no
-  such via. The top's levels check reads 'no run of its own has judged
+  the slice as empty, so the row starts with 'tool:', and
+  `make macro-vias-check` stands in: it finds all 14,736 enclosures of a
+  slice inside its SRAMs' M4 supply bars. The 0.12 um straps of run 14
+  made no such via. The top's levels check reads 'no run of its own has judged
   this GDS' although the slice's passing run judged the same file; its
   cause was not found. A rebuild at the last commit lays the top out
   against the slice's new views and clocks 42 of station 1's north
