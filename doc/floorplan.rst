@@ -364,41 +364,33 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The floorplan, power grid, placement and global route of run 04, on the
-slice abstract of that time (138.24 x 207.36 um), gave the figures below. They rest on the slice's abstract and Liberty views, so
-they are estimates. Slack is at SS with 5% OCV, ideal clocks, and the
-slices' views derated by 10%.
+The layouts of run 16 (build root exp21), judged in run 21, gave the
+figures below. Figures that rest on the slice's views or the SRAMs'
+typical-only views are estimates.
 
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
-Die                             350.784 x 456.576 um (0.160 mm2)
-Cells after placement           38,578 (6,938 um2)
-Spine utilization               19.4% synthesized, 25.9% placed
-Placed WNS, TNS                 +10.9 ps, 0 ps
-Global-route WNS, TNS           -0.5 ps, -0.5 ps (one endpoint)
-Global-route overflow           17 gcell edges, all in the spine: 10
-                                where the south corridor crosses it, 3
-                                at the channel's height, 4 beside the
-                                slices; none in the channel or margins
+Die                             357.696 x 473.856 um (0.1695 mm2), as at
+                                RTL freeze
+Placed cells, top               47,610 (8,049 um2), 2,112 of them
+                                pass-through repeaters and scan taps
+Placed cells, design            365,746 with four slices, 48 SRAMs
+Sign-off setup, hold (top)      +0.4 ps, +3.9 ps
+Middle hop, worst               passes setup at sign-off
+Slew at the west crossings      up to 0.363 ns at SS at 5 of 528
+Static drop at the bumps        1.54% VDD, 1.91% VSS
+Router markers                  0
 =============================== ==========================================
 
-The worst placed path runs from an ingress buffer's entry count to the
-lane's credit state (+10.9 ps), and the next from the lane buffers' read
-pointers through the crossbar's return mux (+23.5 ps), whose select fans
-out to 172 bits. At global route the one failing endpoint is an output hop
-of the pass-through bus (``pt_out_data[369]``, -0.5 ps), on the resistance
-of its 145 um wire from the port buffer in the spine.
+The worst VSS point is the spine's south-west corner on its bottom row,
+where the ingress port buffers stand, 23 um from the nearest VSS bump of
+the lattice's lowest row. The five slews lie at the far ends of west
+crossings whose nets run along the channel's 89.6 um station box before
+they cross.
 
-The stations' fences were empty in this run, because the scan stage makes
-every scan flop anew and does not keep its group. The station flops were
-then placed by wire length alone, and 125 flops of station 1 lie east of
-the spine's centre line and 78 of station 2 west of it. With the group
-kept through the swap, every flop lay in its station's half and fence,
-placed slack was +15.9 ps, global-route slack -13.6 ps (TNS -49.7 ps) and
-the overflow 39 edges, most of them at the spine's north and south ends,
-where the margin fences meet the edge pins. Clock tree, detailed routing
-and the IR analysis were not run at this level.
+The results of run 04, before the stations moved to the margins, are kept
+in its record.
 
 11. Outline at RTL freeze
 =========================
