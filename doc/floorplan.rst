@@ -95,6 +95,30 @@ about 56 um. The spine is 35 grid steps (60.480 um) wide. Its cells fill
 19.0% of it after synthesis and 25.9% after placement, so routing, not
 area, sets its width.
 
+The layout of run 21 (build root exp21) was counted at three horizontal
+cuts across the spine, at the middle of the south slices, of the channel
+and of the north slices, as described in section 4.1. The cut beside the
+south slices is crossed by 1,637 wires of 1,570 nets, fewer than the 1,934
+bits counted above. The counts are listed below. M1 carries no routed wire
+at the top and is left out.
+
+============== ====== ======= ====== ====== ====== ======
+Cut            Layer  Tracks  Power  Free   Wires  Use
+============== ====== ======= ====== ====== ====== ======
+South slices   M3     1,680   0      1,680  654    38.9%
+South slices   M5     1,260   126    1,134  573    50.5%
+South slices   M7     945     121    824    410    49.8%
+South slices   All    3,885   247    3,638  1,637  45.0%
+Channel        M3     1,680   0      1,680  417    24.8%
+Channel        M5     1,260   126    1,134  494    43.6%
+Channel        M7     945     121    824    500    60.7%
+Channel        All    3,885   247    3,638  1,411  38.8%
+North slices   M3     1,680   0      1,680  161    9.6%
+North slices   M5     1,260   126    1,134  249    22.0%
+North slices   M7     945     121    824    243    29.5%
+North slices   All    3,885   247    3,638  653    17.9%
+============== ====== ======= ====== ====== ====== ======
+
 Cell rows (1,747 rows of 1,120 sites) exist in the spine only. Hard
 placement blockages cover everything outside it.
 
@@ -122,6 +146,36 @@ Total                546                     387
 The channel carries 272 bits of the pass-through bus, 70% of its usable
 tracks.
 
+The routed channel of the layout of run 21 (build root exp21) is listed
+below. ``scripts/channel_use.py`` counts it from the routed DEF at a
+vertical cut through the middle of the west slices (x = 77.760 um) and one
+through the middle of the east slices (x = 279.936 um). A track counts
+when a minimum-width wire on it lies between the slices, and a power strap
+takes every track whose wire would come within the strap's spacing. A wide
+M6 wire needs 0.072 um to its neighbour, so the five M6 straps take 36
+tracks, seven or eight each, rather than the 30 above. Every wire that
+crosses the cut takes one track, and the use is the wires over the free
+tracks. All 388 M2 tracks of the channel lie under the routing obstruction
+and carry no wire.
+
+====== ====== ======= ====== ===== ====== ======
+Cut    Layer  Tracks  Power  Free  Wires  Use
+====== ====== ======= ====== ===== ====== ======
+West   M4     312     0      312   132    42.3%
+West   M6     234     36     198   165    83.3%
+West   Both   546     36     510   297    58.2%
+East   M4     312     0      312   124    39.7%
+East   M6     234     36     198   172    86.9%
+East   Both   546     36     510   296    58.0%
+====== ====== ======= ====== ===== ====== ======
+
+Each cut is crossed by 297 or 296 nets, one wire each. Of these, 272 are
+the bus's crossings. At the west cut the other 25 are one clock net and
+24 nets between buffers of the timing repair, three of which end at scan
+inputs of station 1. The router laid more than half of the crossings on
+M6, which is then used beyond the 75% that the reserve allows, while M4 is
+less than half used.
+
 4.2 North and south margins
 ---------------------------
 
@@ -130,6 +184,30 @@ the pin pitch of section 5.2, 128 bits need a window of 12.2 um on the west
 and east edges. With 0.6 um to the die edge and to the slice, the margin is
 70 steps of the y grid (13.440 um). It has 280 M4 and 210 M6 tracks, less 30
 for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
+
+The routed margins of the layout of run 21 are listed below, counted as
+in section 4.1 at the same two vertical cuts. At these cuts the south
+margin has four M6 straps and the north margin five.
+
+============ ====== ======= ====== ===== ====== ======
+Cut          Layer  Tracks  Power  Free  Wires  Use
+============ ====== ======= ====== ===== ====== ======
+South, west  M4     280     0      280   56     20.0%
+South, west  M6     210     28     182   88     48.4%
+South, west  Both   490     28     462   144    31.2%
+South, east  M4     280     0      280   51     18.2%
+South, east  M6     210     28     182   91     50.0%
+South, east  Both   490     28     462   142    30.7%
+North, west  M4     280     0      280   61     21.8%
+North, west  M6     210     36     174   81     46.6%
+North, west  Both   490     36     454   142    31.3%
+North, east  M4     280     0      280   66     23.6%
+North, east  M6     210     36     174   77     44.3%
+North, east  Both   490     36     454   143    31.5%
+============ ====== ======= ====== ===== ====== ======
+
+Each cut is crossed by 142 to 144 nets, one wire each, of which 128 are
+the bus's crossings. As in the channel, M6 takes most of them.
 
 4.3 West and east margins
 -------------------------
@@ -142,6 +220,36 @@ of four x steps (6.912 um) has 192 M3, 144 M5 and 108 M7 tracks. Its cell
 rows stand between the core edge (1.728 um) and the slices' halo
 (6.048 um), 4.320 um or 80 sites wide, and only inside the station boxes.
 Each side has one VDD and one VSS M5 strap for those rows (section 7).
+
+The routed margins of the layout of run 21 are listed below, counted as
+in section 4.1 at horizontal cuts across each margin at the channel's
+south and north edges (y = 229.440 and 244.416 um), which the jogs from
+the channel's pin window cross. These cuts pass through the channel's station boxes, so their
+wires include the stations' own connections. At the middle of the slices
+the west margin is crossed by two M7 wires and the east margin by none.
+
+================= ====== ======= ====== ===== ====== ======
+Cut               Layer  Tracks  Power  Free  Wires  Use
+================= ====== ======= ====== ===== ====== ======
+West, south edge  M3     192     0      192   111    57.8%
+West, south edge  M5     144     12     132   91     68.9%
+West, south edge  M7     108     22     86    62     72.1%
+West, south edge  All    444     34     410   264    64.4%
+West, north edge  M3     192     0      192   108    56.2%
+West, north edge  M5     144     12     132   95     72.0%
+West, north edge  M7     108     22     86    64     74.4%
+West, north edge  All    444     34     410   267    65.1%
+East, south edge  M3     192     0      192   60     31.2%
+East, south edge  M5     144     12     132   80     60.6%
+East, south edge  M7     108     22     86    62     72.1%
+East, south edge  All    444     34     410   202    49.3%
+East, north edge  M3     192     0      192   70     36.5%
+East, north edge  M5     144     12     132   84     63.6%
+East, north edge  M7     108     22     86    59     68.6%
+East, north edge  All    444     34     410   213    52.0%
+================= ====== ======= ====== ===== ====== ======
+
+M7 is the fullest layer at every edge, at 69% to 74% of its free tracks.
 
 5. Pins
 =======
