@@ -201,8 +201,9 @@ combine        The model's vectors, bit-exact. Then the return rates of each
                alternating and one slot back to back. Then returns from every
                lane spread over every slice, reporting the rate per slice.
 latency        Write and read latency at every bank of every slice, the write
-               at four phases, and the pass-through delay over random data,
-               across a core reset and an AXI reset.
+               at four phases and beside a read of every other bank of its
+               slice, and the pass-through delay over random data, across a
+               core reset and an AXI reset.
 onebeat        A uniform backlog of one-beat dispatch packets, and then a
                backlog of one-beat results (expected count 1) spread over
                all four lanes, must each keep every egress lane busy in
@@ -355,6 +356,19 @@ fresh rings of destinations 4 to 19, and the pause after each chunk grows
 by one cycle from round to round. The write then meets the idle slice in
 every phase of a four-cycle pattern, and all 64 write latencies must be
 equal.
+
+A read and a write of different banks do not contend, so both latencies
+must also hold when they meet in one cycle. For every slice and every
+ordered pair of different banks, a one-beat packet whose chunk lies in the
+read bank waits for a credit, and a chunk for the write bank follows on the
+same ingress lane. The packet's credit is released one, two or three cycles
+after the chunk is queued, and in the second of these trials the bank read
+falls in the cycle in which the write is arbitrated. ``DEST_MAP`` gives
+destination d the egress lane (d / 4) mod 4 during this check, so that the
+two packets leave on different lanes. The chunk's end-to-end time must equal
+the lone value of its bank from the write latency measurement, and the
+packet's read latency must equal that of its bank. The run checks 144 such
+pairs.
 
 The pass-through delay is the number of cycles by which ``pt_out_data`` and
 ``pt_out_ctrl`` follow random values on ``pt_in_data`` and ``pt_in_ctrl``.

@@ -967,8 +967,91 @@ module a2a_tb;
     end
   endtask
 
+  // First ring of a slice whose next entry lies in the given bank, on a lane other than avoid_lane
+  function automatic int ring_in_bank(int slice, int bank, int avoid_lane);
+    for (int dest = 0; dest < destination_count; dest++)
+      if ((ring_entries[slice][dest] + dest) % 4 == bank && lane_of(6'(dest)) != avoid_lane)
+        return dest;
+    return -1;
+  endfunction
+
+  // A write must keep its latency while the slice reads another bank in the
+  // same cycle, because the two accesses do not contend. The read is a
+  // one-beat packet held for a credit, and its credit is released at several
+  // offsets around the write, so that the read meets the write's bank
+  // arbitration in one of them.
+  task automatic write_beside_read(input int lone_latency[4][4], input int read_latency[4][4]);
+    localparam int OFFSETS = 3;
+    int read_dest;
+    int write_dest;
+    int read_lane;
+    int write_lane;
+    int unsigned count_before;
+    int write_end_to_end;
+    int read_measured;
+    int checked;
+
+    // Lane by bits 3:2 of the destination, so that rings of every bank lie on every lane
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, 32'hFFAA_5500);
+    hold_egress_credits();
+    checked = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int write_bank = 0; write_bank < 4; write_bank++)
+        for (int read_bank = 0; read_bank < 4; read_bank++)
+          for (int offset = 0; offset < OFFSETS; offset++) begin
+            if (read_bank == write_bank)
+              continue;
+            read_dest = ring_in_bank(slice, read_bank, -1);
+            read_lane = read_dest < 0 ? -1 : lane_of(6'(read_dest));
+            write_dest = ring_in_bank(slice, write_bank, read_lane);
+            if (read_dest < 0 || write_dest < 0) begin
+              fail($sformatf("latency: slice %0d has no ring pair for banks %0d and %0d", slice,
+                             read_bank, write_bank));
+              return;
+            end
+            write_lane = lane_of(6'(write_dest));
+
+            // Read packet closed and waiting, one credit ready for the write's packet
+            count_before = chunks_received;
+            enqueue_dispatch(slice, read_dest);
+            receiver_credit_release[write_lane] = 1;
+            cycles(16);
+
+            enqueue_dispatch(slice, write_dest);
+            cycles(offset + 1);
+            receiver_credit_release[read_lane] = 1;
+            for (int waited = 0; chunks_received < count_before + 2 && waited < 100; waited++)
+              @(posedge clk);
+            if (chunks_received < count_before + 2) begin
+              fail($sformatf("latency: slice %0d write to bank %0d beside a read of bank %0d never left",
+                             slice, write_bank, read_bank));
+              return;
+            end
+            write_end_to_end = int'(receiver_first_sop_cycle[write_lane] - last_sent_cycle[slice]);
+            read_measured = int'(receiver_first_sop_cycle[read_lane] -
+                                 receiver_last_credit_cycle[read_lane]) - 2;
+            if (write_end_to_end != lone_latency[slice][write_bank])
+              fail($sformatf("latency: slice %0d write to bank %0d beside a read of bank %0d takes %0d cycles end to end, %0d alone",
+                             slice, write_bank, read_bank, write_end_to_end,
+                             lone_latency[slice][write_bank]));
+            if (read_measured != read_latency[slice][read_bank])
+              fail($sformatf("latency: slice %0d read of bank %0d beside a write to bank %0d takes %0d cycles, %0d alone",
+                             slice, read_bank, write_bank, read_measured,
+                             read_latency[slice][read_bank]));
+            checked++;
+            cycles(4);
+          end
+    $display("latency: %0d writes checked beside a read of another bank of their slice", checked);
+    for (int lane = 0; lane < 4; lane++)
+      receiver_credit_hold[lane] = 1'b0;
+    for (int word = 0; word < 4; word++)
+      set_dest_map(word, 32'hE4E4_E4E4);
+  endtask
+
   task automatic test_latency();
     int read_latency[4][4];
+    int lone_latency[4][4];
     int write_latency[4][4][4];
     int read_max;
     int read_min;
@@ -1029,11 +1112,12 @@ module a2a_tb;
           // Closed one cycle after the write, granted three later, then the read path
           write_latency[phase][slice][bank] = int'(last_chunk_latency) - 4 -
                                               read_latency[slice][bank];
-          if (phase == 0)
+          if (phase == 0) begin
+            lone_latency[slice][bank] = int'(last_chunk_latency);
             $display("latency: slice %0d bank %0d end-to-end %0d, read %0d, write %0d", slice,
                      bank, last_chunk_latency, read_latency[slice][bank],
                      write_latency[phase][slice][bank]);
-          else if (write_latency[phase][slice][bank] != write_latency[0][slice][bank])
+          end else if (write_latency[phase][slice][bank] != write_latency[0][slice][bank])
             $display("latency: slice %0d bank %0d write %0d at phase %0d", slice, bank,
                      write_latency[phase][slice][bank], phase);
           cycles(4 + phase);
@@ -1063,6 +1147,7 @@ module a2a_tb;
       fail($sformatf("read latency %0d to %0d cycles, bound 9", read_min, read_max));
     if (write_max != write_min || read_max != read_min)
       fail("latency differs between banks");
+    write_beside_read(lone_latency, read_latency);
     drain(1000);
     check_counters("latency");
 
