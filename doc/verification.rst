@@ -200,6 +200,8 @@ combine        The model's vectors, bit-exact. Then the return rates of each
                slice at eight returns a slot: all slots different, two slots
                alternating and one slot back to back. Then returns from every
                lane spread over every slice, reporting the rate per slice.
+               Last, a lane that must pass its own returns to a busy slice
+               with its dispatch chunks (section 4.1).
 latency        Write and read latency at every bank of every slice, the write
                at four phases and beside a read of every other bank of its
                slice, and the pass-through delay over random data, across a
@@ -330,6 +332,17 @@ package, which is part of the design's file list. It must lie between 2 and
 and the two streams, and must be at least 125 times the lane count.
 Back-to-back returns to one slot must be accepted at 1,000 L / (8 + L)
 milli-returns per cycle within 10, that is one cycle later than otherwise.
+
+The combine run ends with an oversubscribed return port. Lanes 1 to 3 send
+only returns to slice 1, each lane over eight slots of its own. Lane 0 sends
+one return to slice 1 in every eight beats and dispatch chunks to
+destinations in turn otherwise. A return of lane 0 then often loses the
+output stage of slice 1's port to another lane, and the allocator's second
+iteration must move one of the lane's dispatch chunks in that cycle instead.
+Lane 0 must therefore take a beat in every cycle of a window of 1,000
+cycles after 300 cycles of warm-up. The other lanes are not bounded. The
+design reads 1,000 on lane 0 and 285 to 289 on each of the others over seven
+seeds.
 
 4.2 Latency
 -----------
@@ -499,7 +512,8 @@ The bench has the following known limits.
   but not bounded, because the specification bounds only the all-to-all
   rate and the write latency without contention.
 * A lane's rate is not bounded while several lanes send returns to one
-  slice, because no figure is specified for it. With 20% returns to
+  slice, because no figure is specified for it, except for the lane whose
+  dispatch chunks must pass its returns (section 4.1). With 20% returns to
   slice 1, 30% dropped beats and the rest dispatch chunks on every lane, the
   lanes reached between 991 and 1,000 milli-beats per cycle over six random
   sequences, so an exact bound would fail on the design itself.

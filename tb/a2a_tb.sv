@@ -380,6 +380,7 @@ module a2a_tb;
   localparam int KIND_RET_SPREAD   = 5;
   localparam int KIND_BANK_ZERO    = 6;
   localparam int KIND_ALL_TO_ALL   = 7;
+  localparam int KIND_RET_CONTEND  = 8;
 
   bit          traffic_on[4];
   int          traffic_kind[4];
@@ -504,6 +505,15 @@ module a2a_tb;
         slice = 2'($urandom_range(3));
         enqueue_return(lane, {slice, 6'($urandom_range(63)), 2'(lane)},
                        dest_for_lane($urandom_range(3)));
+      end
+      // Lane 0 mixes one return in eight with in-order chunks, the other lanes send returns only, all to slice 1
+      KIND_RET_CONTEND: begin
+        if (lane != 0)
+          enqueue_return(lane, {2'd1, 8'(8 * lane + step % 8)}, dest_for_lane(step % 4));
+        else if (step % 8 == 7)
+          enqueue_return(lane, {2'd1, 8'((step / 8) % 8)}, dest_for_lane(step % 4));
+        else
+          enqueue_dispatch(lane, (step - step / 8) % 64);
       end
       KIND_BANK_ZERO: begin
         dest = $urandom_range(63);
@@ -947,6 +957,20 @@ module a2a_tb;
              milli(window_slice[2], WINDOW), milli(window_slice[3], WINDOW));
     drain(6000);
     check_counters("combine rates");
+
+    // A return that loses slice 1's port to another lane must not hold up
+    // the dispatch chunks behind it, which the allocator's second iteration
+    // moves in the same cycle. Lane 0 must then take a beat in every cycle.
+    traffic_all(KIND_RET_CONTEND);
+    measure(300, WINDOW);
+    $display("combine: lanes 0 to 3 beside a busy return port take %0d %0d %0d %0d milli-beats per cycle",
+             milli(window_sent[0], WINDOW), milli(window_sent[1], WINDOW),
+             milli(window_sent[2], WINDOW), milli(window_sent[3], WINDOW));
+    if (window_sent[0] != WINDOW)
+      fail($sformatf("combine: lane 0 takes %0d milli-beats per cycle beside a busy return port, expected 1000",
+                     milli(window_sent[0], WINDOW)));
+    drain(6000);
+    check_counters("combine contended port");
   endtask
 
   // ===========================================================================
