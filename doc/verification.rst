@@ -530,7 +530,9 @@ The bench has the following known limits.
   only one of its lane that holds chunks.
 * The sign-off mutant draw of the slice leaves one survivor in control
   logic, the clock-gate enable of a combine lane's product register stuck
-  at 1, with 19 of 20 caught.
+  at 1, with 19 of 20 caught. The operand register reads the product
+  register only at the edge after its load, so the extra loads change
+  power only.
 * Each run follows one random sequence, and the two simulators draw
   different ones. The all-to-all workload figure depends on the sequence.
 * The checks were seen to fail on bad input: the workload run with an
@@ -553,15 +555,62 @@ The bench has the following known limits.
   after a grant. The packet lengths after a grant were also seen to differ
   on the design itself when each lane got 16 credits more than a round's
   beats, so that full runs left before logging began.
-* The top's sign-off mutant check passes at 90% of its draw (control 95%)
-  and names four survivors that the bench does not kill: a dispatch FIFO
-  store stuck at 1 in ``rtl/write_port_fifo.sv`` (line 142), a
-  round-robin arbiter's ``behind_request`` bit stuck at 1 in
-  ``rtl/round_robin_arbiter.sv`` (line 27), a read path's ``beat_bank``
-  bit stuck at 1 in ``rtl/read_path.sv`` (line 134) and a queue manager's
-  ``offer_lane`` clear stuck at 0 in ``rtl/queue_manager.sv`` (line 260),
-  all drawn in slice 0 or 1 or the allocator (run 21). The slice's own
-  check names the control survivor 109, a combine lane's clock-gate
-  enable stuck at 1, which changes power only. No test has been added
-  for them yet.
+* The top's sign-off mutant check of run 21 leaves two survivors that no
+  test can kill, because neither changes the ports under any legal traffic
+  (section 6.1). They are a dispatch FIFO's ``store`` stuck at 1 in the key
+  taken with the head (``rtl/write_port_fifo.sv``, line 142) and a queue
+  manager's reset clear of ``offer_lane`` removed
+  (``rtl/queue_manager.sv``, line 260).
 
+6.1 Mutant survivors
+--------------------
+
+The top's sign-off mutant check of run 21 passed at 90% of its draw
+(control 95%) and named four survivors. Each was written by hand into a copy
+of the RTL and armed in the named instance alone. Every bench run was made
+on each copy in both simulators, in the sign-off's with the random start
+state of its mutant runs. Before the checks of sections 4.1 and 4.2 were
+added, every run passed on all four copies. The results with the present
+bench are listed below.
+
+=========================================== ==================================
+Fault in the copy                           Result
+=========================================== ==================================
+``beat_bank[1]`` stuck at 1 in bank 3's     latency fails in its second trial:
+read of ``u_slice0.u_read_path``            slice 0's write to bank 3 beside a
+(``rtl/read_path.sv``, line 134)            read of bank 1 takes 20 cycles end
+                                            to end, 19 alone
+``behind_request[1]`` stuck at 1 at         combine fails: lane 0 takes 805
+position 0 of ``u_allocator``               to 813 milli-beats per cycle
+``.g_second_input[0]``                      beside the busy return port
+(``rtl/round_robin_arbiter.sv``, line 27)
+``store`` stuck at 1 in ``key_if_take`` of  every run passes
+``u_slice0.u_dispatch_fifo``
+(``rtl/write_port_fifo.sv``, line 142)
+reset clear of ``offer_lane`` removed in    every run passes
+``u_slice1.u_queue_manager``
+(``rtl/queue_manager.sv``, line 260)
+=========================================== ==================================
+
+The first fault reads bank 3 whenever bank 1 is read, which delays a write
+to bank 3 in that cycle by one cycle. The second stops lane 0 from moving a
+dispatch chunk in the second iteration whenever its input priority is off
+the dispatch queue, so the lane idles in every cycle in which its return
+loses the output stage.
+
+The two faults that survive are equivalent. The dispatch FIFO's fault
+changes the head key register only when the last stored entry is taken with
+no arrival behind it. The FIFO is then empty, its key output comes from the
+input register, and the key register is loaded again from the first arrival
+that is stored, so the wrong value never reaches ``head_key``. An induction
+proof of the FIFO with the design's and the fault's key registers side by
+side found no difference at ``head_key``, under the rule that a full FIFO
+takes no arrival.
+
+The queue manager reads a ring's ``offer_lane`` only for a grant of the
+ring's offer and for the length of the offer that follows it. Both are used
+only while the ring is offered, and ``offered``, which reset clears, is set
+at the edge that loads ``offer_lane``. The earliest grant of an offer
+reaches the queue manager two edges after that, when the length has been
+computed from the new lane, so a lane kept from before a reset is never
+used.
