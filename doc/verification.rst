@@ -555,8 +555,8 @@ The bench has the following known limits.
   after a grant. The packet lengths after a grant were also seen to differ
   on the design itself when each lane got 16 credits more than a round's
   beats, so that full runs left before logging began.
-* The top's sign-off mutant check of run 21 leaves two survivors that no
-  test can kill, because neither changes the ports under any legal traffic
+* The top's sign-off mutant check leaves two survivors that no test can
+  kill, because neither changes the ports under any legal traffic
   (section 6.1). They are a dispatch FIFO's ``store`` stuck at 1 in the key
   taken with the head (``rtl/write_port_fifo.sv``, line 142) and a queue
   manager's reset clear of ``offer_lane`` removed
@@ -597,6 +597,14 @@ to bank 3 in that cycle by one cycle. The second stops lane 0 from moving a
 dispatch chunk in the second iteration whenever its input priority is off
 the dispatch queue, so the lane idles in every cycle in which its return
 loses the output stage.
+
+The sign-off's bench, coverage and mutant checks were then run on the RTL
+of run 21 with the present bench. The mutant check catches 29 of the 30
+drawn (96.7%, was 90%) and 19 of 20 in control logic, and names only the
+two equivalent faults below as survivors. Line and branch coverage stay at
+99.1% and 98.6%. The twelve runs take 12.6 s together in the sign-off's
+simulator against 13.0 s in run 21, with the latency run at 1.8 s (was
+1.0 s) and the combine run at 1.9 s (was 1.8 s).
 
 The two faults that survive are equivalent. The dispatch FIFO's fault
 changes the head key register only when the last stored entry is taken with
