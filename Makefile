@@ -40,7 +40,7 @@ previous.final     := $(if $(filter 1,$(ECO)),eco,route)
 
 # Level files that a stage reads besides its own script
 level_files.floorplan := floorplan.tcl pins.tcl
-level_files.pdn       := pdn.tcl bumps.tcl
+level_files.pdn       := pdn.tcl bumps.tcl repeaters.tcl
 
 # Shared scripts that a stage sources besides setup.tcl
 stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
@@ -222,6 +222,17 @@ $(1).final-check: $(BUILD)/$(1)/final.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# Routing tracks against use at the top's cuts, from the routed layout
+.PHONY: channel-use
+channel-use: $(BUILD)/a2a_top/reports/channel_use.rpt
+
+$(BUILD)/a2a_top/reports/channel_use.rpt: $(BUILD)/a2a_top/final.odb $(BUILD)/a2a_slice/abstract/a2a_slice.lef \
+    scripts/channel_use.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/channel_use.py --def $(BUILD)/a2a_top/final.def \
+	  --slice-lef $(BUILD)/a2a_slice/abstract/a2a_slice.lef \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef -o $@
 
 # ============================================================================
 # Picture

@@ -58,6 +58,7 @@ set passthrough_length      0.192
 set rail_width              0.018
 set m5_width                0.12
 set m5_pitch                5.4
+set m5_edge_inset           1.08
 set m6_width                0.288
 set m6_pitch                5.4
 set m7_width                0.544
@@ -103,7 +104,12 @@ set setup_margin            5
 # timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the
 # margin that flat timing needs over each level alone.
 set hold_margin             10
+# Each ECO round buffers the long scan links out of the margins for slew
+# again and routes them anew. Four rounds strung 14 buffers on one link
+# and lost 32 ps there (run 22).
 set eco_rounds              2
+# The last round's routing left one input hop 2.5 ps short (run 22).
+set eco_swaps               1
 
 # ============================================================================
 # Route

@@ -267,26 +267,12 @@ proc fence_group {name boxes} {
     return [odb::dbGroup_create $region ${name}_group]
 }
 
-# The middle hop crosses a slice, the spine and the other slice. Each
-# crossing of a slice is one wire, so a repeater stands at each of the
-# spine's edges, fenced beside the corridor.
-set repeater_area [expr {double([[[ord::get_db] findMaster $passthrough_repeater] getWidth]) * \
-                         [[[ord::get_db] findMaster $passthrough_repeater] getHeight] / $dbu / $dbu}]
 set groups {}
 foreach box $station_boxes {
     lassign $box station side x0 y0 x1 y1 bits corridor
     dict set groups $station $corridor [fence_group ${station}_$corridor [list [list $x0 $y0 $x1 $y1]]]
-    set depth [snap_up [expr {$bits * $repeater_area / $station_density / ($y1 - $y0)}] $site_width]
-    if {$side eq "west"} {
-        set repeater_box [list $spine_left $y0 [expr {$spine_left + $depth}] $y1]
-    } else {
-        set repeater_box [list [expr {$spine_right - $depth}] $y0 $spine_right $y1]
-    }
-    dict set groups repeater_$side $corridor [fence_group passthrough_repeaters_${side}_$corridor [list $repeater_box]]
     lappend placements [format "%-22s fence x %8.3f y %8.3f  %6.3f x %6.3f  %3d bits  %s" \
                             $station $x0 $y0 [expr {$x1 - $x0}] [expr {$y1 - $y0}] $bits $corridor]
-    lappend placements [format "%-22s fence x %8.3f y %8.3f  %6.3f x %6.3f" \
-                            "repeaters $side" {*}[lrange $repeater_box 0 1] $depth [expr {$y1 - $y0}]]
 }
 
 # Single-input cells on the way from a register pin to its port
@@ -360,9 +346,11 @@ foreach {station side} [list $station_west west $station_east east] {
                     [dict get $groups $station $corridor] addInst $cell
                 }
 
-                # Repeaters on the hop's side of the register. Station 1's
-                # register drives a launch repeater beside it in its box,
-                # which drives the west crossing.
+                # Repeaters on the hop's side of the register: station 1's
+                # register drives a launch repeater, which drives the west
+                # crossing, and each station has a repeater at its spine
+                # edge. repeaters.tcl gives them fixed places once the tap
+                # cells stand.
                 if {$side eq "west"} {
                     set net [[$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]] getNet]
                 } else {
@@ -370,12 +358,10 @@ foreach {station side} [list $station_west west $station_east east] {
                 }
                 set label [string map {[ _ ] {}} ${bus}_$bit]
                 if {$side eq "west"} {
-                    set launch [insert_repeater $net ${label}_launch_west]
-                    [dict get $groups $station $corridor] addInst $launch
+                    insert_repeater $net ${label}_launch_west
                     incr repeaters
                 }
-                set repeater [insert_repeater $net ${label}_repeater_$side]
-                [dict get $groups repeater_$side $corridor] addInst $repeater
+                insert_repeater $net ${label}_repeater_$side
                 incr repeaters
             }
         }
@@ -390,7 +376,7 @@ foreach station [list $station_west $station_east] {
     }
     lappend placements [format "%-22s %5d registers" $station [dict get $members $station]]
 }
-lappend placements [format "%-22s %5d" "spine repeaters" $repeaters]
+lappend placements [format "%-22s %5d" "crossing repeaters" $repeaters]
 
 # ============================================================================
 # Outline report

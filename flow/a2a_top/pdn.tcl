@@ -2,6 +2,10 @@
 # pdn.tcl : a2a_top power grid, spine rails to M9 mesh
 # ============================================================================
 
+# The crossing repeaters take their fixed places first, clear of the tap
+# cells that the floorplan put down.
+source flow/a2a_top/repeaters.tcl
+
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
@@ -31,9 +35,21 @@ proc strap_offset {centre pitch origin} {
 set m5_count  [expr {int(floor(($spine_right - $spine_left) / $m5_pitch))}]
 set m5_offset [expr {$spine_left + $m5_pitch / 2 - $core_x}]
 
+# First strap of an alternating VDD/VSS pattern with VDD on the centre
+# line, nearest the core's edge: its offset from the core and its net. The
+# pattern then reaches both edges of the core alike, so the rows at the
+# die's south and north edges have a strap of each net as near as those
+# inside (run 21 had VSS 7.4 um from the south edge on M6 and 15.5 um on
+# M8, and read the worst drop of each net on the spine's bottom rows).
+proc first_strap {centre pitch origin half_width} {
+    set half  [expr {$pitch / 2}]
+    set steps [expr {int(floor(($centre - $origin - $half_width) / $half))}]
+    list [expr {$centre - $steps * $half - $origin}] [expr {$steps % 2 ? "GROUND" : "POWER"}]
+}
+
 # M6 and M7 straps put VDD on the die's centre lines, as the slice does, so
 # the pattern is the same on both sides of the spine.
-set m6_offset [strap_offset [expr {$die_height / 2}] $m6_pitch $core_y]
+lassign [first_strap [expr {$die_height / 2}] $m6_pitch $core_y [expr {$m6_width / 2}]] m6_offset m6_first
 set m7_offset [strap_offset [expr {$die_width / 2}]  $m7_pitch $core_x]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -41,9 +57,21 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
     -number_of_straps $m5_count -starts_with POWER
+# That pattern leaves VSS 5.4 um inside the spine's west edge and VDD
+# 3.8 um inside its east edge, and the cells in those columns fed through
+# their thin rails (run 21: VSS 13.4 mV at the spine's south-west corner,
+# VDD 10.8 mV at its south-east corner). One more strap at each edge takes
+# the missing net to within 2.2 um of it.
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+    -offset [expr {$spine_left + $m5_edge_inset - $core_x}] -number_of_straps 1 -starts_with GROUND -nets VSS
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+    -offset [expr {$spine_right - 2 * $m5_edge_inset - $core_x}] -number_of_straps 1 -starts_with POWER -nets VDD
+
 # The station rows in the west and east margins get one VDD and one VSS
 # M5 strap each, a quarter of the row from either end, mirrored about the
 # die's centre line. They take the rails up to the corridors' M6 straps.
+# A second pair took so many tracks in the boxes that the ECO's routing
+# did not converge (run 22).
 set box_width   [expr {$margin_west - [lindex $slice_halo 0] - $core_x}]
 set box_spacing [expr {$box_width / 2 - $m5_width}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
@@ -60,7 +88,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$box_width 
     -pitch [expr {2 * $box_width}] -offset [expr {$die_width - 2 * $core_x - 3 * $box_width / 4}] \
     -number_of_straps 1 -starts_with GROUND
 
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with $m6_first
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER
 
 # ============================================================================
@@ -75,10 +103,11 @@ source flow/a2a_top/bumps.tcl
 
 set mesh_spacing [expr {2 * $bump_strap_offset - $mesh_width}]
 set m9_offset [strap_offset [expr {[lindex $bump_columns 0] - $bump_strap_offset}] $bump_lattice $core_x]
-set m8_offset [strap_offset [expr {$die_height / 2}] [expr {$bump_lattice / 2}] $core_y]
+lassign [first_strap [expr {$die_height / 2}] [expr {$bump_lattice / 2}] $core_y \
+             [expr {$mesh_width / 2}]] m8_offset m8_first
 
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_lattice / 4 - $mesh_width}] \
-    -pitch [expr {$bump_lattice / 2}] -offset $m8_offset -starts_with POWER
+    -pitch [expr {$bump_lattice / 2}] -offset $m8_offset -starts_with $m8_first
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $bump_lattice -offset $m9_offset -starts_with POWER
 

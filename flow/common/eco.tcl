@@ -120,6 +120,51 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # ============================================================================
+# Closing swaps
+# ============================================================================
+
+# The last round's routing can leave a few endpoints short, and no round is
+# left to see them. Each capture register still short at the setup corner
+# takes the next faster threshold flavor of its own cell, which has the same
+# footprint and pins, so no wire changes. A swap that breaks hold is taken
+# back.
+set swap_figures {}
+if {[info exists eco_swaps] && $eco_swaps} {
+    extract_signoff_rc $build_dir/eco_before.spef
+    set faster {_R _L _L _SL}
+    set swaps 0
+    set kept 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -corner $setup_corner] {
+        set pin  [get_property $path endpoint]
+        set cell [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> stem flavor]} {
+            continue
+        }
+        set other ${stem}[dict get $faster $flavor]
+        set before [get_property $pin slack_max]
+        set hold_before [sta::worst_slack -min]
+        replace_cell $cell $other
+        set hold_after [sta::worst_slack -min]
+        if {[get_property $pin slack_min] < 0 || [get_property $pin slack_max] <= $before ||
+            ($hold_after < 0 && $hold_after < $hold_before)} {
+            replace_cell $cell $master
+            incr kept
+            puts "eco: [get_full_name $cell] kept as $master"
+        } else {
+            incr swaps
+            puts [format "eco: %s %s -> %s, setup %.1f -> %.1f ps" [get_full_name $cell] $master $other \
+                      $before [get_property $pin slack_max]]
+        }
+    }
+    lappend swap_figures [list flavor_swaps $swaps] [list flavor_swaps_taken_back $kept]
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
@@ -142,6 +187,9 @@ foreach entry $round_figures {
     } else {
         puts $channel [format "%-22s %d" ${name}_$round {*}$values]
     }
+}
+foreach entry $swap_figures {
+    puts $channel [format "%-22s %d" {*}$entry]
 }
 puts $channel [format "%-22s %d" drc_markers $markers]
 puts $channel [format "%-22s %d" antenna_violations $antenna_violations]
