@@ -12,7 +12,7 @@ SIMULATOR     := poppy
 EQUIVALENCE   := eqcheck
 
 SYNTH_THREADS ?= 4
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 8
 
 # Synthesis
 # $(1) level
