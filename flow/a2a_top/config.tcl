@@ -108,8 +108,10 @@ set hold_margin             10
 # again and routes them anew. Four rounds strung 14 buffers on one link
 # and lost 32 ps there (run 22).
 set eco_rounds              2
-# The last round's routing left one input hop 2.5 ps short (run 22).
-set eco_swaps               1
+# The last round's routing left one input hop 2.5 ps short (run 22). A
+# margin of 8 ps swapped 32 registers and left flat setup at SS 0.4 ps
+# worse.
+set eco_swap_margin         0
 
 # ============================================================================
 # Route

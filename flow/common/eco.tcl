@@ -124,17 +124,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # ============================================================================
 
 # The last round's routing can leave a few endpoints short, and no round is
-# left to see them. Each capture register still short at the setup corner
-# takes the next faster threshold flavor of its own cell, which has the same
-# footprint and pins, so no wire changes. A swap that breaks hold is taken
-# back.
+# left to see them. Each capture register within the swap margin at the
+# setup corner takes the next faster threshold flavor of its own cell, which
+# has the same footprint and pins, so no wire changes. A swap that breaks
+# hold is taken back.
 set swap_figures {}
-if {[info exists eco_swaps] && $eco_swaps} {
+if {[info exists eco_swap_margin]} {
     extract_signoff_rc $build_dir/eco_before.spef
     set faster {_R _L _L _SL}
     set swaps 0
     set kept 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0 -corner $setup_corner] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $eco_swap_margin -corner $setup_corner] {
         set pin  [get_property $path endpoint]
         set cell [get_cells -of_objects $pin]
         set inst [$block findInst [get_full_name $cell]]
