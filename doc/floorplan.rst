@@ -361,21 +361,42 @@ North     2             351.648     430.650      4.32 x 42.12
 No cell can stand over a slice or in the channel, so each crossing of a
 slice is one wire. The middle hop of every bit has three ``BUFx12f``
 repeaters, inserted at the floorplan. The launch repeater stands in
-station 1's box beside its register and drives the west crossing. The west
-repeater stands at the spine's west edge and drives the spine, where the
-inverter that restores the polarity of the register's inverted output
-stands, and the east repeater at the spine's east edge drives the east
-crossing into station 2. The spine repeaters are fenced in strips of the
-spine as tall as their corridor's station boxes and about 2 um wide.
-Station 2's inverter stands in its box ahead of the port buffer. The
-repeaters and their nets are kept from the flow's repair, which would
+station 1's box and drives the west crossing. The west repeater stands at
+the spine's west edge and drives the spine, where the inverter that
+restores the polarity of the register's inverted output stands, and the
+east repeater at the spine's east edge drives the east crossing into
+station 2. Station 2's inverter stands in its box ahead of the port buffer.
+
+The three repeaters of a bit are placed by the grid stage in one row, FIRM,
+so that neither placer moves them. A corridor's bits take the rows of its
+station box nearest the corridor's centre, two repeaters to a row in each
+box, in the order of their pins, so that no crossing climbs more than
+about 18 um on either side of its corridor and no two crossings of a
+corridor cross each other. The rows used are listed below. When the
+placer chose the places (run 21), a launch repeater followed its register
+anywhere in the box and its west repeater landed anywhere in the strip
+beside the spine, so that some crossings ran 220 um with a slew of up to
+0.363 ns at the west repeater. With fixed rows the worst slew of the
+level is 0.259 ns, at a station 2 register (run 22).
+
+The table below lists the rows of the repeaters.
+
+========= ====== ======================
+Corridor  Bits   Rows, y (um)
+========= ====== ======================
+South     128    1.080 to 18.090
+Channel   272    218.700 to 255.150
+North     128    455.490 to 472.500
+========= ====== ======================
+
+The repeaters and their nets are kept from the flow's repair, which would
 otherwise drop buffers over the slices that the legalizer then moves to
 the nearest rows. A scan input that follows a station 1 register hangs on
-a buffer beside it, so that no scan wire loads a crossing. The fences
-serve the first global placement and are then taken down, because the
-legalizer keeps every cell outside a group out of a fence and would move
-the port, clock and hold buffers to the spine. The pass-through latency
-stays exactly two cycles, since the repeaters are buffers.
+a buffer beside it, so that no scan wire loads a crossing. The station
+fences serve the first global placement and are then taken down, because
+the legalizer keeps every cell outside a group out of a fence and would
+move the port, clock and hold buffers to the spine. The pass-through
+latency stays exactly two cycles, since the repeaters are buffers.
 
 6.4 Routing layer of the hops
 -----------------------------
@@ -390,10 +411,14 @@ station boxes, so the crossings run on M4 and M6.
 
 ``flow/a2a_top/pdn.tcl`` builds the grid as listed below. The rails stand
 in the spine and the station boxes, and so do the M5 straps, one pair on
-each side for the boxes, a quarter of the box width in from either end.
-M6 straps cross the die wherever no
-slice is, M7 straps cross the whole core, and M8 and M9 form the mesh. VDD
-lies on the die's centre lines on M6, M7 and M8. The slice's M6 straps are
+each side for the boxes, a quarter of the box width in from either end. M6 straps cross
+the die wherever no slice is, M7 straps cross the whole core, and M8 and
+M9 form the mesh. VDD lies on the die's centre lines on M6, M7 and M8, and
+the M6 and M8 patterns run out to the first strap of either net that fits
+inside the core, so the rows at the south and north edges have both nets
+as near as the rows inside. The spine's M5 pattern leaves VSS 5.4 um
+inside its west edge and VDD 3.8 um inside its east edge, so one more
+strap of that net stands 1.08 um and 2.16 um inside those edges. The slice's M6 straps are
 its supply pins and run across its whole width, so the top's M7 straps
 meet them in R0 and MY alike, with a via array at every crossing.
 
@@ -401,7 +426,8 @@ meet them in R0 and MY alike, with a via array at every crossing.
 Layer  Dir    Width   Pitch, each net   Extent
 ====== ====== ======= ================= ==================================
 M1, M2 H      0.018   0.54              spine and station box rows
-M5     V      0.120   5.40              spine, 11 straps a net
+M5     V      0.120   5.40              spine, 11 straps a net and 1 more
+                                        at the edge for the far net
 M5     V      0.120   --                west and east margins, 1 a net
 M6     H      0.288   5.40              die less the slices
 M7     V      0.544   10.368            core, 33 straps a net

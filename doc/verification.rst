@@ -613,7 +613,8 @@ input register, and the key register is loaded again from the first arrival
 that is stored, so the wrong value never reaches ``head_key``. An induction
 proof of the FIFO with the design's and the fault's key registers side by
 side found no difference at ``head_key``, under the rule that a full FIFO
-takes no arrival.
+takes no arrival. That proof was run on a copy outside the repository and is
+not kept with it, so it cannot be repeated from this checkout.
 
 The queue manager reads a ring's ``offer_lane`` only for a grant of the
 ring's offer and for the length of the offer that follows it. Both are used
