@@ -127,17 +127,21 @@ close $channel
 
 set antenna_violations [check_antennas -report_file $report_dir/final_antenna.rpt]
 
-# Router markers from the route stage's own report
-set markers 0
-if {[file exists $report_dir/route_drc.rpt]} {
-    set channel [open $report_dir/route_drc.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[string match "*violation type*" $line]} {
-            incr markers
-        }
-    }
-    close $channel
+# Router markers from the report of the stage that routed last. Run 23's
+# top counted the route stage's report alone and read 0, while its ECO's
+# last detailed route had left 611.
+set drc_report $report_dir/[expr {$previous eq "eco" ? "eco_drc.rpt" : "route_drc.rpt"}]
+if {![file exists $drc_report]} {
+    error "final: no router report $drc_report"
 }
+set markers 0
+set channel [open $drc_report]
+while {[gets $channel line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    }
+}
+close $channel
 
 # ============================================================================
 # Final views
