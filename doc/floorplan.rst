@@ -498,7 +498,7 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The layouts of run 16 (build root exp21), judged in run 21, gave the
+The layouts of release 1.0 (commit 23b4bda), judged in run 23, gave the
 figures below. Figures that rest on the slice's views or the SRAMs'
 typical-only views are estimates.
 
@@ -507,21 +507,24 @@ Item                            Value
 =============================== ==========================================
 Die                             357.696 x 473.856 um (0.1695 mm2), as at
                                 RTL freeze
-Placed cells, top               47,610 (8,049 um2), 2,112 of them
-                                pass-through repeaters and scan taps
-Placed cells, design            365,746 with four slices, 48 SRAMs
-Sign-off setup, hold (top)      +0.4 ps, +3.9 ps
-Middle hop, worst               passes setup at sign-off
-Slew at the west crossings      up to 0.363 ns at SS at 5 of 528
-Static drop at the bumps        1.54% VDD, 1.91% VSS
-Router markers                  0
+Placed cells, top               50,879 (8,370 um2), 1,584 of them
+                                crossing repeaters
+Placed cells, design            369,015 with four slices, 48 SRAMs
+Sign-off setup, hold (top)      +0.6 ps, +4.4 ps
+Slew, worst                     0.259 ns at a station 2 register
+Static drop at the bumps        1.82% VDD, 2.66% VSS, with the slices'
+                                power
+Router markers, top             734 (sign-off), all in the west margin
+                                beside the channel
 =============================== ==========================================
 
-The worst VSS point is the spine's south-west corner on its bottom row,
-where the ingress port buffers stand, 23 um from the nearest VSS bump of
-the lattice's lowest row. The five slews lie at the far ends of west
-crossings whose nets run along the channel's 89.6 um station box before
-they cross.
+The worst drop and every router marker lie in the west margin beside the
+channel, where the launch repeaters of the channel's 272 bits stand in
+fixed rows (section 6.3) together with the station 1 registers, the hold
+buffers of their input hops and their clock leaves. The margin's single
+M5 pair feeds them through the rails, and a second pair left too few
+tracks for the ECO's routing (run 22). Both are open (runs 22 and 23).
+The track counts of section 4 are those of run 21's layout.
 
 The results of run 04, before the stations moved to the margins, are kept
 in its record.

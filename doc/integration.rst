@@ -18,7 +18,7 @@ The chip places ``a2a_top`` as it is, and reads the slice's views only to
 time or check inside it.
 
 Every figure below is taken from the constraints of this commit or from
-the layout of run 14. A timing figure that rests on the SRAMs'
+the layout of release 1.0 (run 23). A timing figure that rests on the SRAMs'
 typical-only views, or on the slice's Liberty views at the top, is an
 estimate.
 
@@ -52,17 +52,18 @@ The port budgets of section 4 count from the mean clock arrival at the
 block's own registers, not from its clock pins. The chip's tree must
 therefore reach the block's clock pins earlier than the registers on the
 other side of each port, by the block's mean insertion delay. That delay
-is listed below from the final report of run 14.
+is listed below from the final report of run 23.
 
 =========== ========= ========= =========
 Clock       SS        TT        FF
 =========== ========= ========= =========
-``clk``     417.8 ps  327.7 ps  279.4 ps
-``axi_clk`` 421.1 ps  291.5 ps  216.9 ps
+``clk``     444.2 ps  351.9 ps  303.1 ps
+``axi_clk`` 463.0 ps  320.2 ps  237.6 ps
 =========== ========= ========= =========
 
-Every register on a port path lies within 15 ps of that mean at each
-corner. The slice's own mean insertion delay, from its clock pin, is
+Every register on a port path lies within 23.3 ps of that mean at SS and
+29.3 ps at TT. At FF, 18 registers of the pass-through's west station
+beside the channel are up to 33.0 ps late, against 32 ps (section 10). The slice's own mean insertion delay, from its clock pin, is
 written with its Liberty views (section 8) and is balanced inside the
 block.
 
@@ -224,7 +225,7 @@ The reset value of ``THRESHOLD`` is 8.
 
 The block has 40 scan chains, shifted at 100 MHz on both clocks with
 ``scan_en`` high. ``scan_en`` is held low in functional mode. Their
-assignment and the lengths of run 14 are listed below.
+assignment and the lengths of run 23 are listed below.
 
 ================ ============= =========== ===========================
 Chains           Registers     Clock       Length
@@ -277,6 +278,12 @@ View                            How it is made
                                 top-level track, every M6 supply pin met by
                                 the top's M7 straps
 =============================== ===========================================
+
+The abstract holds in both orientations. In run 23 (release 1.0) the
+abstract check placed it in R0 and MY without a fault, and the top's LVS
+traced the merged GDS, with ``u_slice2`` and ``u_slice3`` in MY, to every
+pin of the slices with no open. That run's LVS shorts and router markers
+lie in the top's west margin, away from the slices.
 
 The kit has one set of extraction rules, so the one SPEF of each level
 serves the SS, TT and FF corners alike. The committed constraints measure

@@ -16,7 +16,7 @@ check failed::
 
 Every layout of this run was built with the slice of commit c368681
 (build root exp24) and judged by ``signoff run --only`` into folders of
-its own.
+its own. Layout G is the one that commit 41a17ff builds.
 
 1. Crossing slews
 =================
@@ -97,12 +97,32 @@ margin's overflow at 1,529 after its last incremental route. Both were
 dropped.
 
 The top keeps the margin and rounds of layout A, and its ECO stage now
-ends with closing swaps on the routed database. It extracts once more,
-and each capture register still short at SS takes the faster threshold
-flavor of its own cell (``SDFHx1_ASAP7_75t_L`` to ``_SL``), which has the
-same footprint and pins, so no wire changes. A swap that leaves its own
-input or the level short of hold is taken back. On layout F the pass
-swapped 33 station 1 registers and gained about 4 ps on each.
+ends with closing swaps on the routed database (layout G). It extracts
+once more, and each capture register still short at SS takes the faster
+threshold flavor of its own cell (``SDFHx1_ASAP7_75t_L`` to ``_SL``),
+which has the same footprint and pins, so no wire changes. A swap that
+leaves its own input or the level short of hold is taken back. On layout
+G it swapped the register of ``pt_in_data[208]`` alone::
+
+    eco: u_passthrough_west.data_out[208]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_SL, setup -2.5 -> 1.7 ps
+
+A margin of 8 ps, which swapped 32 registers, left flat setup at SS 0.4 ps
+worse, so the margin stays at zero.
+
+Sign-off then passed setup and hold at the top, and the clocks check
+failed on the port registers at FF::
+
+    setup/func/SS 0.000555 ns (at least 0), pt_in_data[344] to u_passthrough_west.data_out[344]$_DFF_P_/D
+    fail port_skew/func/FF/clk: 0.03305 ns (at most 0.032), u_passthrough_west.data_out[185]$_DFF_P_/CLK at 0.3362, mean 0.3031; 18 of 2384 port registers over
+
+The 18 registers are station 1 registers in the channel's box. Their
+leaves are late at every corner (23.3 ps at SS, 29.3 ps at TT), already
+driven by the tree's largest buffer, and the ECO, which keeps the tree as
+built, leaves them as they are. Run 21 read 30.0 ps there. Taking those leaves to
+``BUFx16f`` and ``BUFx24`` drivers in the ECO (layout H, built from layout
+G's routed database and not kept) made the flow's worst port register
+41.6 ps from the mean at FF and its setup -27.1 ps. The item is open as
+``a2a_top:clocks``.
 
 The tree of layout A reached the slices' clock pins 55 ps later than run
 21's and its registers' mean arrival at SS was 444.2 ps against 396.6 ps.
@@ -111,24 +131,27 @@ The cause was not found.
 5. Results
 ==========
 
-The table below compares the top's figures.
+The table below compares the top's figures. Layout G was judged by
+``--only slack,electrical,clocks`` and ``--only power,ir``, and by the flat
+timing script.
 
 ====================== ====================== ====================== ======================
-Figure                 Run 21                 Layout A               Layout C
+Figure                 Run 21                 Layout A               Layout G
 ====================== ====================== ====================== ======================
-Setup, sign-off SS     +0.4 ps                -2.2 ps                see below
-Hold, sign-off FF      +3.9 ps                +4.4 ps                see below
-Worst slew, SS         0.363 ns, 5 over       0.259 ns, 0 over       see below
-Drop VDD               1.54%                  1.65%                  see below
-Drop VSS               1.91%                  1.75%                  see below
-Flat setup, SS         -6.7 ps                -5.5 ps                see below
-Flat hold, FF          +7.4 ps                +6.1 ps                see below
-Port registers, flat   19.7 ps                20.3 ps SS, 31.2 FF    see below
-Placed cells (flow)    47,610                 50,879                 see below
+Setup, sign-off SS     +0.4 ps                -2.2 ps                +0.6 ps
+Hold, sign-off FF      +3.9 ps                +4.4 ps                +4.4 ps
+Worst slew, SS         0.363 ns, 5 over       0.259 ns, 0 over       0.259 ns, 0 over
+Port registers, FF     30.0 ps                not judged             33.05 ps, 18 over
+Drop VDD               1.54%                  1.65%                  1.65%
+Drop VSS               1.91%                  1.75%                  1.75%
+Flat setup, SS         -6.7 ps                -5.5 ps                -2.7 ps
+Flat hold, FF          +7.4 ps                +6.1 ps                +6.1 ps
+Port registers, flat   19.7 ps                20.3 ps SS, 31.2 FF    20.3 ps SS, 31.2 FF
+Placed cells (flow)    47,610                 50,879                 50,879
 ====================== ====================== ====================== ======================
 
-The drop of layout A is within the 2% per rail of the requirements with
-the slice's share (1.65% + 0.22% VDD, 1.75% + 0.18% VSS) but VSS misses
-the top's 1.7% share. The bump lattice of run 16, the edge straps of this
+The drop of layouts A and G is within the 2% per rail of the requirements
+with the slice's share (1.65% + 0.22% VDD, 1.75% + 0.18% VSS) but VSS
+misses the top's 1.7% share. The bump lattice of run 16, the edge straps of this
 run and the second margin pair are the three attempts at it. The drop
 stays open as ``a2a_top:ir`` with both figures and their sum.

@@ -62,4 +62,11 @@ c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   1
 62f1e07 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   21_signoff
 62f1e07 top      signoff  +0.4        0              +3.9     n/a        11210 8,049    21_signoff
 45ef3ec top      final    +1.2        0              +10.0    n/a        0     n/a      21_signoff
+62f1e07 top      signoff  n/a         n/a            n/a      n/a        11210 8,049    22_crossings_and_edges
+41a17ff top      final    +0.2        0              +4.9     n/a        0     8,370    22_crossings_and_edges
+41a17ff top      signoff  +0.6        0              +4.4     n/a        n/a   8,370    22_crossings_and_edges
+41a17ff flat     STA      -2.7        n/a            +6.1     n/a        n/a   n/a      22_crossings_and_edges
+23b4bda slice    signoff  +5.0        0              +11.3    n/a        0     13,078   23_release
+23b4bda top      signoff  +0.6        0              +4.4     n/a        10037 8,370    23_release
+23b4bda flat     STA      -2.7        n/a            +6.1     n/a        n/a   n/a      23_release
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

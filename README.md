@@ -10,95 +10,101 @@ allocator and crossbar, the egress scheduler, the AXI4-Lite register file
 and two pass-through stations; the hardened slice `a2a_slice` is placed
 four times around it, two mirrored, with 12 SRAMs each.
 
-![Top level after routing: four slices around the spine, M3 to M7](doc/layout.png)
+![Top level of release 1.0 after routing: four slices around the spine, M3 to M7](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the top's merged
-GDS of run 16 (build root exp21): the four slices with their banks and
-slot macros toward the outer edges, the spine down the centre, the
-pass-through stations in the west and east margins beside their pins, and
-the corridors in the channel and the north and south margins.
+GDS of release 1.0 (run 23, commit 23b4bda): the four slices with their
+banks and slot macros toward the outer edges, the spine down the centre,
+the pass-through stations in the west and east margins beside their pins,
+and the corridors in the channel and the north and south margins.
+
+## Release 1.0
+
+Release 1.0 is commit 23b4bda. Its record is `runs/23_release.rst` (run
+23): `make signoff` run once from a clean checkout of that commit, with
+every level built to GDS, the sign-off command run whole on each level and
+the own checks after them. The slice is signed off. The top is not: its
+whole run ends SIGNOFF FAIL. Later commits change the final stage's count
+of router markers, `signoff/pending` and the documents.
 
 ## Targets and results
 
-Figures come from run 21: whole sign-off runs of both levels on the
-layouts of run 16, built from commit 62f1e07 with the slice's timing views
-from commit 45ef3ec, and the flow's reports and the flat timing script on
-the same layouts; `runs/runs.rst` lists every run. Timing is at SS,
-0.63 V, 100 C with 5% OCV and extracted parasitics; figures that rest on
-the SRAMs' typical-only views are estimates.
+Every figure below comes from run 23 on commit 23b4bda, unless another
+run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and extracted
+parasitics. Figures that rest on the SRAMs' typical-only views, or on the
+slice's Liberty views at the top, are estimates.
 
 | Target | Specification | Slice | Top | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks (run 21) | FAIL: drc and levels fail, electrical and ir open; 25 checks pass (run 21) | open at the top |
-| Setup at 640 ps | slack >= 0 at SS | +5.0 ps (sign-off) | +0.4 ps (sign-off); +0.3 ps in the flow's report | met |
-| Hold | slack >= 0 at SS and FF | +11.3 ps (sign-off) | +3.9 ps (sign-off); +4.5 ps in the flow's report | met |
-| Flat timing, both levels | same targets | | setup -6.7 ps at SS on a pass-through input hop, hold +7.4 ps at FF; shift mode met | setup open |
-| Slew | at most 0.32 ns at SS | passes | 0.363 ns at 5 west crossings of the pass-through bus | open at the top |
+| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | FAIL: routing and lvs fail; ir, drc and clocks open; 24 checks pass | open at the top |
+| Setup at 640 ps | slack >= 0 at SS | +5.0 ps | +0.6 ps | met |
+| Hold | slack >= 0 at SS and FF | +11.3 ps | +4.4 ps | met |
+| Flat timing, both levels | same targets | | setup -2.7 ps at SS on a pass-through input hop, hold +6.1 ps at FF; shift mode met | setup open |
+| Slew | at most 0.32 ns at SS | passes | 0.259 ns, passes | met |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
-| Port budgets | ig 256, eg 320, pt and AXI as specified | slice budgets derived | sdc check passes | met (also `make budget-check`) |
-| Port registers near mean | within 30 ps | 9.5 ps (sign-off) | 30.0 ps (sign-off, passes); 29.9 ps at FF in the flow's report | met, with no room at the top |
-| SLVT share | at most 35% of cells | 14% | 14% | met |
-| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.22% / 0.18% | 1.54% / 1.91% at the bumps | VSS open at the top (sum 1.76% / 2.09%) |
+| Port budgets | ig 256, eg 320, pt 288, AXI 640 ps | slice budgets derived | sdc check passes | met (also `make budget-check`) |
+| Port registers near the mean | within 32 ps | 9.5 ps | 23.3 ps at SS, 33.05 ps at FF (18 registers over) | open at the top |
+| SLVT share | at most 35% of cells | 14.2% | 16.8% | met |
+| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.22% / 0.18% | 1.82% / 2.66%, with the slices' power counted for the first time | open (sums 2.04% / 2.84%) |
 | Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
 | Combine throughput | at least 125 x lanes per slice | | 1,000 at 8 lanes | met |
-| Write latency | at most 7 cycles, spread 0 | | 7, spread 0 | met |
+| Write latency | at most 7 cycles to the farthest bank, spread 0 | | 7, spread 0, over all 16 banks | met |
 | Read latency | at most 9 cycles, spread 0 | | 8, spread 0 | met |
 | Pass-through latency | exactly 2 cycles | | 2 | met |
-| Cells | about 270,000 placed and 48 SRAMs | 79,534 placed | 47,610 placed; 365,746 over all levels (391,204 in run 14), 48 SRAMs | recorded (run 16, run 18) |
-| DRC, LVS, routing | clean | pass | LVS and routing pass; DRC fails on 11,210 M4.W.3 markers, all on the M4 enclosures of the slices' V4 arrays onto the SRAMs, which the top judges without the SRAMs' pins | DRC open at the top |
-| Equivalence | netlist equal to RTL | pass (sign-off and own proof, run 19) | pass (sign-off and own proof) | met |
-| Coverage, mutants | 90% lines and branches; mutant draws | 99.0% / 98.6%; mutants pass | 99.1% / 98.6%; mutants pass (90%, control 95%) | met |
+| Cells | about 270,000 placed and 48 SRAMs | 79,534 placed | 50,879 placed; 369,015 over all levels, 48 SRAMs | recorded |
+| DRC, LVS, routing | clean | pass | 734 router markers and 53 LVS shorts in the west margin beside the channel; DRC markers there and on the slices' V4 enclosures (M4.W.3, 'tool:') | open at the top |
+| Equivalence | netlist equal to RTL | pass (sign-off and own proof) | pass (sign-off and own proof) | met |
+| Coverage, mutants | 90% lines and branches; mutant draws | 99.0% / 98.6%; 100% (control 95%) | 99.1% / 98.6%; 96.7% (control 95%) | met |
 
 ## Status
 
 The design is **not signed off**. The slice's whole run of the sign-off
-command ends SIGNOFF PASS. The top's whole run ends SIGNOFF FAIL: its DRC
-and levels checks fail, and its electrical and IR checks are open, while
-its slack, hold, LVS, clocks, equivalence, bench and the rest pass. Every miss stands
-in `signoff/pending` with its figure, and the run records in `runs/` give
-the causes. What is closed and what is open at the layouts of commit
-62f1e07 with the slice's views of commit 45ef3ec (run 21):
+command ends SIGNOFF PASS. The top's whole run ends SIGNOFF FAIL, with its
+setup, hold, slew, levels, equivalence, bench, coverage, mutants and the
+rest passing. Each open item stands in `signoff/pending` with its figure,
+and the run records in `runs/` give the causes:
 
-* Closed: the slice, with SIGNOFF PASS on every check (run 21); the top's
-  sign-off setup and hold, now that each pass-through station stands by
-  its pins (LR-01, run 16); the flow's timing against sign-off on long
-  wires, since the ECO, final and abstract stages extract as sign-off does
-  (LR-02, run 17); the slice's drop (run 15); the slice's own equivalence
-  proof in CI (run 19); the two one-ring mutant survivors of the queue
-  manager (run 20); and the growth of the cell count, cut from 391,204 to
-  365,746 placed cells by reordering the scan chains by clock leaf (runs
-  16 and 18).
-* Open: slews of up to 0.363 ns at SS against 0.32 ns at the far ends of
-  five west crossings of the pass-through bus, whose nets run the height
-  of the channel's station box before they cross; the top's VSS drop,
-  1.91% against 1.7% at the spine's south-west corner on its bottom row
-  (VDD 1.54%), which with the slice's share gives 2.09% against 2% per
-  rail; flat setup across both levels, -6.7 ps at SS on a pass-through
-  input hop whose hold buffers for the fast corner take its time at SS;
-  and the flow's own drop of the slice, whose macro model reads higher
-  than sign-off's. The top's DRC fails on
-  11,210 M4.W.3 markers, every one on the M4 enclosure (0.216 x 0.096 um)
-  of a V4 array that joins the slices' 0.216 um macro straps to an SRAM's
-  supply bar: the slice's own run draws the SRAMs' LEF pins and merges
-  the enclosures into them, while the top's run takes the SRAMs inside
-  the slice as empty, so the row starts with 'tool:', and
-  `make macro-vias-check` stands in: it finds all 14,736 enclosures of a
-  slice inside its SRAMs' M4 supply bars. The 0.12 um straps of run 14
-  made no such via. The top's levels check reads 'no run of its own has judged
-  this GDS' although the slice's passing run judged the same file; its
-  cause was not found. A rebuild at the last commit lays the top out
-  against the slice's new views and clocks 42 of station 1's north
-  registers 42.2 ps from the mean in flat timing (run 21).
-* Weaknesses found: the control mutant 109 (a combine lane's clock-gate
-  enable stuck at 1) survives, since it changes only power. With
-  independent random destinations at full load, dispatch reaches 3,805
-  milli-beats per cycle (the uniform all-to-all order reaches 4,000); see
-  the review table, IR-3.
-* RTL freeze is declared at commit ac6e57b, the last RTL change (port
-  registers on the slice's configuration inputs, which run 12 called
-  for). The floorplan note gives the outline that 62% starting
-  utilization gives for the slice (141.696 x 216.000 um) and the top's die
-  (357.696 x 473.856 um), and the layouts keep both outlines.
+* Routing and LVS at the top (`flow-drc-a2a_top`, `a2a_top:routing`,
+  `a2a_top:lvs`): the ECO's last detailed route stopped with 611 markers,
+  and sign-off finds 734 router markers (150 shorts) and 53 LVS shorts, all
+  in the west margin beside the channel. Run 22 put the channel's 272
+  launch repeaters in fixed rows there, and the station registers, their
+  input hops' hold buffers and clock leaves crowd around them. Run 21's
+  layout, with the repeaters placed freely, routed clean. Until run 23 the
+  final stage counted only the route stage's markers and read 0.
+* Static drop at the top (`a2a_top:ir`): VDD 1.82% and VSS 2.66% against
+  the top's 1.7% share, and 2.04% and 2.84% with the slice's share against
+  2% per rail. Run 23 is the first run that counted the slices' 149 mW
+  each in the top's drop; the earlier top figures (1.54% to 1.91%) left it
+  out.
+* Port registers at FF (`a2a_top:clocks`): 18 station 1 registers beside
+  the channel are 33.05 ps from the mean at FF against 32 ps.
+* Flat setup (`flat-setup-ss`): -2.7 ps at SS on a pass-through input hop,
+  where the hold buffers that the fast corner asks for take the hop's time
+  at SS. The top alone meets setup at sign-off.
+* DRC at the top (`a2a_top:drc`): besides the margin's markers, 9,871
+  M4.W.3 markers in this run's windows, all on the M4 enclosures of the
+  V4 arrays that join the slices' macro straps to the SRAMs' supply bars.
+  The top's run takes the SRAMs inside the slice as empty, so each
+  enclosure stands alone, while the slice's own run merges them into the
+  SRAMs' bars and passes. The row starts with 'tool:', and
+  `make macro-vias-check` stands in.
+* The flow's own drop analysis of the slice (`flow-ir-a2a_slice`) reads
+  higher than sign-off's because of its macro model.
+
+Closed since run 21: the slews of the pass-through crossings (0.363 ns to
+0.259 ns), the levels check (the slice's run must judge a GDS inside the
+project, which a `build/` link to a cache folder hid), the top's setup
+after the ECO (closing threshold swaps), and the top's mutant survivors of
+the read path and the allocator. Weaknesses: the control mutant 109 of
+the slice and the top's survivors 3 and 94 change nothing at the ports;
+with independent random destinations at full load, dispatch reaches 3,805
+milli-beats per cycle (see the review table, IR-3).
+
+RTL freeze is declared at commit ac6e57b. The floorplan note gives the
+outline that 62% starting utilization gives for the slice
+(141.696 x 216.000 um) and the top's die (357.696 x 473.856 um), and the
+layouts keep both outlines.
 
 ## Building and testing
 
@@ -118,6 +124,7 @@ lists is counted apart, as listed.
 | `make a2a_slice.<stage>` | one stage of one level (floorplan, pdn, scan, gplace, stitch, repair, place, grt, cts, route, eco, final, gds) |
 | `make abstract` | the slice's LEF abstract and its SS, TT and FF Liberty views |
 | `make handoff` | every hand-off view in one folder with a manifest (`make budget-check` and `make abstract-check` run its checks alone) |
+| `make channel-use` | routing tracks against use at the top's cuts, from the routed layout |
 | `make ci` | the CI steps above |
 | `make signoff` | every level to GDS, the sign-off command on each level, then the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `signoff run signoff/a2a_top.toml` | the full sign-off of one level |
@@ -128,14 +135,16 @@ constraints in `constraints/<level>/`, and for the slice
 `abstract/a2a_slice.lef` and `abstract/a2a_slice_{ss,tt,ff}.lib`. The
 slice's port budgets are derived in the GOETHITE-A2A specification, section 10.2.
 
-The sign-off runs of run 21 judged a build root other than `build/`
-(`signoff run ... -D build=FOLDER`, with `-D slice_run=FOLDER` naming the
-slice's run for the top), built by `make BUILD=FOLDER` from commit
-62f1e07. The build folder `build/` may be a link to a cache folder; every result is
-rebuilt from the committed files, and a stage reruns only when the content
-of its inputs changes. The sign-off command `signoff` must be installed,
-together with the tools listed in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step.
+Closure runs judge build roots other than `build/` (`signoff run ...
+-D build=FOLDER`, with `-D slice_run=FOLDER` naming the slice's run for
+the top), built by `make BUILD=FOLDER`. The top's levels check and its
+count of the slices' power find the slice's run only when that run read
+its GDS from inside the project, so `build/` must be a plain folder for a
+release run. Every result is rebuilt from the committed files, and a stage
+reruns only when the content of its inputs changes. The sign-off command
+`signoff` must be installed, together with the tools listed in
+[tools/README.rst](tools/README.rst), which also says which tool runs each
+step.
 
 ## Documents
 
