@@ -524,7 +524,13 @@ fixed rows (section 6.3) together with the station 1 registers, the hold
 buffers of their input hops and their clock leaves. The margin's single
 M5 pair feeds them through the rails, and a second pair left too few
 tracks for the ECO's routing (run 22). Both are open (runs 22 and 23).
-The track counts of section 4 are those of run 21's layout.
+The track counts of section 4 are those of run 21's layout. On the
+release layout (``make channel-use``) the channel's M6 is 79.8% and 80.8%
+used at its west and east cuts and its M4 44.6% and 43.6%, the north and
+south margins about 31%, and the spine's cuts 18% to 43%. The west
+margin's cuts at the channel's edges carry 252 and 232 nets (61.5% and
+56.6% of its free tracks), against 161 and 147 in the east margin, which
+holds no launch repeaters.
 
 The results of run 04, before the stations moved to the margins, are kept
 in its record.
