@@ -59,13 +59,24 @@ set rail_width              0.018
 set m5_width                0.12
 set m5_pitch                5.4
 set m5_edge_inset           1.08
+# The station rows in the margins feed their rails to M5 through one stack
+# of cuts per rail crossing, so the margin pair is three times the spine's
+# width: run 23 read 18.6 mV VSS at the west margin's rows, most of it in
+# the stacks, cuts and strap of that pair.
+set margin_m5_width         0.36
 set m6_width                0.288
 set m6_pitch                5.4
 set m7_width                0.544
 set m7_pitch                10.368
-# M8 and M9 carry only power, so their straps take the largest width that
-# the technology allows on M8 (2.0 um).
+# M8 and M9 carry only power, so the M9 straps under the bumps take the
+# largest width that the technology allows (2.0 um). M8 runs at a quarter
+# of the bump lattice, where the 1.0 um spacing of wide straps leaves each
+# 1.6 um, and M9 has one more pair of 1.2 um straps between the pads of
+# each two lattice columns. Run 23, the first that counted the slices'
+# power on this mesh, read 11.4 mV VSS at the slices' own supply pins.
 set mesh_width              2.0
+set m8_width                1.6
+set m9_between_width        1.2
 
 # ============================================================================
 # Placement, scan and routing
@@ -97,6 +108,13 @@ set block_balance_buffers   6
 set block_delay_cells       {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set block_tune_cells        {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set port_leaf_tolerance     15
+# Leaves whose port registers only capture from input ports are balanced
+# 15 ps ahead of the mean (see port_leaves.tcl). Run 23 clocked the station
+# 1 registers 23 ps after it at SS and 33 ps at FF, their input hops took
+# six hold buffers each, 1,602 in the channel's station box alone, and
+# those buffers and their wires are where the ECO's routing did not
+# finish and the margin's drop peaked.
+set port_capture_offset     -15
 set port_leaf_passes        3
 set setup_margin            5
 # The pass-through inputs take hold buffers on the station side of their

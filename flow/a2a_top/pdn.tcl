@@ -73,10 +73,10 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
 # A second pair took so many tracks in the boxes that the ECO's routing
 # did not converge (run 22).
 set box_width   [expr {$margin_west - [lindex $slice_halo 0] - $core_x}]
-set box_spacing [expr {$box_width / 2 - $m5_width}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
+set box_spacing [expr {$box_width / 2 - $margin_m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
     -offset [expr {$box_width / 4}] -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
+add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
     -offset [expr {$die_width - 2 * $core_x - 3 * $box_width / 4}] -number_of_straps 1 -starts_with GROUND
 
 # The core's M7 straps stop short of the margins, so each box side gets an
@@ -97,19 +97,29 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m
 
 # M9 follows the bump lattice. Each lattice column has a VDD strap west of
 # its centre line and a VSS strap east of it, so every pad lies over a strap
-# of its own rail. M8 alternates VDD and VSS at a quarter of the lattice
-# pitch, with VDD on the die's centre line.
+# of its own rail. Between the pads of two columns stands one more pair,
+# VDD then VSS, clear of both pads. M8 alternates VDD and VSS at an eighth
+# of the lattice pitch, with VDD on the die's centre line.
 source flow/a2a_top/bumps.tcl
 
 set mesh_spacing [expr {2 * $bump_strap_offset - $mesh_width}]
 set m9_offset [strap_offset [expr {[lindex $bump_columns 0] - $bump_strap_offset}] $bump_lattice $core_x]
-lassign [first_strap [expr {$die_height / 2}] [expr {$bump_lattice / 2}] $core_y \
-             [expr {$mesh_width / 2}]] m8_offset m8_first
+lassign [first_strap [expr {$die_height / 2}] [expr {$bump_lattice / 4}] $core_y \
+             [expr {$m8_width / 2}]] m8_offset m8_first
 
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_lattice / 4 - $mesh_width}] \
-    -pitch [expr {$bump_lattice / 2}] -offset $m8_offset -starts_with $m8_first
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$bump_lattice / 8 - $m8_width}] \
+    -pitch [expr {$bump_lattice / 4}] -offset $m8_offset -starts_with $m8_first
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $bump_lattice -offset $m9_offset -starts_with POWER
+
+# The gap between the pads of two columns runs from half a pad east of one
+# column to half a pad west of the next; the pair splits it in three equal
+# spaces.
+set between_space [expr {($bump_lattice - $bump_pad - 2 * $m9_between_width) / 3}]
+set m9_between_offset [strap_offset [expr {[lindex $bump_columns 0] + $bump_pad / 2 + $between_space \
+                                               + $m9_between_width / 2}] $bump_lattice $core_x]
+add_pdn_stripe -grid core -layer M9 -width $m9_between_width -spacing $between_space \
+    -pitch $bump_lattice -offset $m9_between_offset -starts_with POWER
 
 # ============================================================================
 # Connections

@@ -39,13 +39,19 @@ proc lift_leaf {driver} {
 }
 
 # The port budgets count from the mean clock arrival, and sign-off holds
-# every register on a port path within 30 ps of it. A leaf whose port
-# registers are early by more than port_leaf_tolerance gets a delay buffer
-# ahead of its driver, which moves the whole leaf later. A late leaf gets
-# the largest tree buffer as its driver, and then its driver moves one level
-# up the tree. The macros' own clock buffers are balanced in the same way.
-# Parasitics are estimated from placement before each pass where estimate
-# is 1, and kept as read (extracted) otherwise.
+# every register on a port path within 32 ps of it. Each leaf has a target
+# offset from the mean: port_capture_offset (0 where unset) for a leaf whose
+# port registers only capture from input ports, and 0 for every other leaf.
+# A capture register's hold check on its input hop counts from the mean
+# arrival with no common clock path, so every ps that its clock comes
+# before the mean is a ps of hold buffers fewer, and the input hop's setup
+# budget has room for it. A leaf whose port registers are early by more
+# than port_leaf_tolerance against its target gets a delay buffer ahead of
+# its driver, which moves the whole leaf later. A late leaf gets the
+# largest tree buffer as its driver, and then its driver moves one level up
+# the tree. The macros' own clock buffers are balanced in the same way,
+# against 0. Parasitics are estimated from placement before each pass
+# where estimate is 1, and kept as read (extracted) otherwise.
 proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
     global block dbu setup_corner cts_root_buffer cts_delay_buffer port_leaf_tolerance port_leaf_passes
 
@@ -61,30 +67,50 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
             lappend data_inputs $port
         }
     }
+    # Port registers, each marked capture (1) where it only captures from
+    # input ports and launches to no output
     set port_cells {}
-    foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
         if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
             dict set port_cells [get_full_name $cell] 1
         }
     }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+            dict set port_cells [get_full_name $cell] 0
+        }
+    }
+    set capture_offset [expr {[info exists ::port_capture_offset] ? $::port_capture_offset : 0.0}]
 
     set channel [open $report_file w]
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set leaf_pins {}
+        set leaf_targets {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
                 continue
             }
-            dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+            set leaf_name [get_full_name [get_nets -of_objects $pin]]
+            dict lappend leaf_pins $leaf_name $pin
+            set capture [dict get $port_cells [get_full_name $cell]]
+            if {![dict exists $leaf_targets $leaf_name]} {
+                dict set leaf_targets $leaf_name $capture
+            } elseif {!$capture} {
+                dict set leaf_targets $leaf_name 0
+            }
         }
         dict for {key iterms} $macro_pins {
             foreach iterm $iterms {
                 set pin [get_pins [lindex $key 0]/[[$iterm getMTerm] getName]]
-                dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+                set leaf_name [get_full_name [get_nets -of_objects $pin]]
+                dict lappend leaf_pins $leaf_name $pin
+                dict set leaf_targets $leaf_name 0
             }
+        }
+        dict for {leaf_name capture} $leaf_targets {
+            dict set leaf_targets $leaf_name [expr {$capture ? $capture_offset : 0.0}]
         }
         for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
             if {$estimate} {
@@ -115,6 +141,12 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                     continue
                 }
+                # Offsets count from the leaf's target from here on.
+                set target [dict get $leaf_targets $leaf_name]
+                if {$earliest ne ""} {
+                    set earliest [expr {$earliest - $target}]
+                    set latest   [expr {$latest - $target}]
+                }
                 if {$latest ne "" && $latest > $port_leaf_tolerance} {
                     if {[[[$driver getInst] getMaster] getName] ne $cts_root_buffer} {
                         [$driver getInst] swapMaster [[ord::get_db] findMaster $cts_root_buffer]
@@ -124,7 +156,7 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                     } else {
                         set action kept
                     }
-                    puts $channel [format "%-8s %-36s late  %6.1f ps, %s in pass %d" $clock_name $leaf_name $latest $action $pass]
+                    puts $channel [format "%-8s %-36s late  %6.1f ps from %+5.1f, %s in pass %d" $clock_name $leaf_name $latest $target $action $pass]
                     if {$action ne "kept"} {
                         incr delayed
                     }
@@ -145,7 +177,7 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 insert_buffer -buffer_cell $cts_delay_buffer -load_pins $input \
                     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
                     -buffer_name ${label}_${tag}delay_$pass -net_name ${label}_${tag}delay_$pass
-                puts $channel [format "%-8s %-36s early %6.1f ps, delayed in pass %d" $clock_name $leaf_name $earliest $pass]
+                puts $channel [format "%-8s %-36s early %6.1f ps from %+5.1f, delayed in pass %d" $clock_name $leaf_name $earliest $target $pass]
                 incr delayed
             }
             if {!$delayed} {
