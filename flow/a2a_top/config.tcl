@@ -60,10 +60,11 @@ set m5_width                0.12
 set m5_pitch                5.4
 set m5_edge_inset           1.08
 # The station rows in the margins feed their rails to M5 through one stack
-# of cuts per rail crossing, so the margin pair is three times the spine's
-# width: run 23 read 18.6 mV VSS at the west margin's rows, most of it in
-# the stacks, cuts and strap of that pair.
-set margin_m5_width         0.36
+# of cuts per rail crossing, so the margin pair takes the fourth width of
+# M5's width table, 2.6 times the spine's: run 23 read 18.6 mV VSS at the
+# west margin's rows, much of it in the stacks, cuts and strap of that
+# pair.
+set margin_m5_width         0.312
 set m6_width                0.288
 set m6_pitch                5.4
 set m7_width                0.544
