@@ -38,6 +38,66 @@ proc lift_leaf {driver} {
     return kept
 }
 
+# Latest offset of a leaf's pins from the mean, parasitics estimated anew
+proc leaf_latest {pins clock_name mean} {
+    global setup_corner
+    estimate_parasitics -placement
+    set latest ""
+    foreach pin $pins {
+        set time [pin_arrival $pin $clock_name $setup_corner]
+        if {$time ne "" && ($latest eq "" || $time - $mean > $latest)} {
+            set latest [expr {$time - $mean}]
+        }
+    }
+    return $latest
+}
+
+# A late leaf's driver becomes the largest tree buffer, or else moves one
+# level up the tree. The move is timed and taken back unless the leaf's
+# latest pin comes at least 1 ps nearer its target: a lifted leaf's new wire
+# and the load that it adds to the net above can make up for the buffer
+# that it skips, and a leaf lifted onto a clock gate's output slows every
+# leaf behind that gate (run 24: 74 ps late at the ECO). Returns the
+# action, "kept ..." where no move helped.
+proc checked_leaf_move {driver pins clock_name mean target latest lift} {
+    global cts_root_buffer
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getName] ne $cts_root_buffer} {
+        $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        set after [leaf_latest $pins $clock_name $mean]
+        if {$after ne "" && $after - $target < $latest - 1.0} {
+            return [format "driver %s (%+.1f ps)" $cts_root_buffer [expr {$after - $target}]]
+        }
+        $inst swapMaster $master
+    }
+    if {!$lift} {
+        return "kept, no move helped"
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        }
+    }
+    if {$input eq ""} {
+        return "kept, no input"
+    }
+    set old_net [$input getNet]
+    set action [lift_leaf $driver]
+    if {$action eq "kept"} {
+        return "kept, no buffer above"
+    }
+    set after [leaf_latest $pins $clock_name $mean]
+    if {$after ne "" && $after - $target < $latest - 1.0} {
+        return [format "%s (%+.1f ps)" $action [expr {$after - $target}]]
+    }
+    $input disconnect
+    $input connect $old_net
+    estimate_parasitics -placement
+    return [format "kept, %s gave %+.1f ps" $action [expr {$after eq "" ? 0 : $after - $target}]]
+}
+
 # The port budgets count from the mean clock arrival, and sign-off holds
 # every register on a port path within 32 ps of it. Each leaf has a target
 # offset from the mean: port_capture_offset (0 where unset) for a leaf whose
@@ -81,6 +141,9 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
         }
     }
     set capture_offset [expr {[info exists ::port_capture_offset] ? $::port_capture_offset : 0.0}]
+    # Moves of late leaves are timed one by one where the level asks for
+    # it (port_leaf_checked_moves) and parasitics come from placement.
+    set checked [expr {$estimate && [info exists ::port_leaf_checked_moves] && $::port_leaf_checked_moves}]
 
     set channel [open $report_file w]
     foreach clock [all_clocks] {
@@ -112,6 +175,7 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
         dict for {leaf_name capture} $leaf_targets {
             dict set leaf_targets $leaf_name [expr {$capture ? $capture_offset : 0.0}]
         }
+        set settled {}
         for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
             if {$estimate} {
                 estimate_parasitics -placement
@@ -146,6 +210,21 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 if {$earliest ne ""} {
                     set earliest [expr {$earliest - $target}]
                     set latest   [expr {$latest - $target}]
+                }
+                if {$latest ne "" && $latest > $port_leaf_tolerance && [dict exists $settled $leaf_name]} {
+                    continue
+                }
+                if {$latest ne "" && $latest > $port_leaf_tolerance && $checked} {
+                    # Each move is timed at once and taken back unless it
+                    # brings the leaf at least 1 ps nearer its target.
+                    set action [checked_leaf_move $driver $pins $clock_name $mean $target $latest $lift]
+                    if {[string match "kept*" $action]} {
+                        dict set settled $leaf_name 1
+                    } else {
+                        incr delayed
+                    }
+                    puts $channel [format "%-8s %-36s late  %6.1f ps from %+5.1f, %s in pass %d" $clock_name $leaf_name $latest $target $action $pass]
+                    continue
                 }
                 if {$latest ne "" && $latest > $port_leaf_tolerance} {
                     if {[[[$driver getInst] getMaster] getName] ne $cts_root_buffer} {
