@@ -109,40 +109,20 @@ set block_balance_buffers   6
 set block_delay_cells       {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set block_tune_cells        {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set port_leaf_tolerance     15
-# Leaves whose port registers only capture from input ports are balanced
-# 15 ps ahead of the mean (see port_leaves.tcl). Run 23 clocked the station
-# 1 registers 23 ps after it at SS and 33 ps at FF, their input hops took
-# six hold buffers each, 1,602 in the channel's station box alone, and
-# those buffers and their wires are where the ECO's routing did not
-# finish and the margin's drop peaked.
+# The leaves of station 1's registers, which only capture from the
+# pass-through inputs, are balanced 15 ps ahead of the mean (see
+# port_leaves.tcl). Run 23 clocked them 23 ps after it at SS and 33 ps at
+# FF, their input hops took six hold buffers each, 1,602 in the channel's
+# station box alone, and those buffers and their wires are where the ECO's
+# routing did not finish and the margin's drop peaked.
 set port_capture_offset     -15
+set port_capture_cells      {u_passthrough_west.*}
 # Moves of late leaves are timed and taken back where they do not help. In
 # run 24, leaves behind clock gates were lifted onto the gate's output and
 # ended 74 ps late at the ECO.
 set port_leaf_checked_moves 1
 set port_leaf_passes        3
 set setup_margin            5
-# Hold repair at this level may take the kit's delay cells (HBnxp67, RVT),
-# which the platform's *xp* pattern bars. At FF one HB4xp67 gives about
-# 34 ps, as much as 2.6 BUFx2, in 1.4 times the area. Run 23 put 8,299
-# hold buffers at this level, 1,602 of them in the channel's station box
-# beside the west margin, where the ECO's routing did not finish.
-set hold_delay_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set barred_xp_cells         {}
-foreach lef $cell_lefs {
-    set channel [open $lef]
-    set text [read $channel]
-    close $channel
-    foreach {- name} [regexp -all -inline -line {^MACRO\s+(\S*xp\S*_ASAP7\S*)} $text] {
-        if {$name ni $hold_delay_cells} {
-            lappend barred_xp_cells $name
-        }
-    }
-}
-if {![llength $barred_xp_cells]} {
-    error "config: no *xp* cell found in the cell LEFs"
-}
-set dont_use [concat [lsearch -all -inline -not -exact $dont_use {*xp*_ASAP7*}] $barred_xp_cells]
 # The pass-through inputs take hold buffers on the station side of their
 # long unbuffered hop, and every ps of margin there costs setup. Flat
 # timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the

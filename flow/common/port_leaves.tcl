@@ -101,7 +101,9 @@ proc checked_leaf_move {driver pins clock_name mean target latest lift} {
 # The port budgets count from the mean clock arrival, and sign-off holds
 # every register on a port path within 32 ps of it. Each leaf has a target
 # offset from the mean: port_capture_offset (0 where unset) for a leaf whose
-# port registers only capture from input ports, and 0 for every other leaf.
+# port registers only capture from input ports and match one of the name
+# patterns of port_capture_cells (every register where unset), and 0 for
+# every other leaf.
 # A capture register's hold check on its input hop counts from the mean
 # arrival with no common clock path, so every ps that its clock comes
 # before the mean is a ps of hold buffers fewer, and the input hop's setup
@@ -158,6 +160,14 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
             set leaf_name [get_full_name [get_nets -of_objects $pin]]
             dict lappend leaf_pins $leaf_name $pin
             set capture [dict get $port_cells [get_full_name $cell]]
+            if {$capture && [info exists ::port_capture_cells]} {
+                set capture 0
+                foreach pattern $::port_capture_cells {
+                    if {[string match $pattern [get_full_name $cell]]} {
+                        set capture 1
+                    }
+                }
+            }
             if {![dict exists $leaf_targets $leaf_name]} {
                 dict set leaf_targets $leaf_name $capture
             } elseif {!$capture} {
