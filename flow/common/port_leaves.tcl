@@ -52,24 +52,59 @@ proc leaf_latest {pins clock_name mean} {
     return $latest
 }
 
+# Latest offset from its target over the other port leaves, one pin each
+proc others_worst {leaf_pins leaf_targets skip clock_name mean} {
+    global setup_corner
+    set worst ""
+    dict for {leaf_name pins} $leaf_pins {
+        if {$leaf_name eq $skip} {
+            continue
+        }
+        set time [pin_arrival [lindex $pins 0] $clock_name $setup_corner]
+        if {$time eq ""} {
+            continue
+        }
+        set offset [expr {$time - $mean - [dict get $leaf_targets $leaf_name]}]
+        if {$worst eq "" || $offset > $worst} {
+            set worst $offset
+        }
+    }
+    return [expr {$worst eq "" ? 0.0 : $worst}]
+}
+
+# Is a timed move worth keeping? The leaf must come at least 1 ps nearer
+# its target, and no other port leaf may end later than the latest of them
+# did before, or than the tolerance.
+proc move_helps {after target latest others_before others_after} {
+    global port_leaf_tolerance
+    if {$after eq "" || $after - $target >= $latest - 1.0} {
+        return 0
+    }
+    return [expr {$others_after <= max($others_before, $port_leaf_tolerance) + 0.5}]
+}
+
 # A late leaf's driver becomes the largest tree buffer, or else moves one
-# level up the tree. The move is timed and taken back unless the leaf's
-# latest pin comes at least 1 ps nearer its target: a lifted leaf's new wire
-# and the load that it adds to the net above can make up for the buffer
-# that it skips, and a leaf lifted onto a clock gate's output slows every
-# leaf behind that gate (run 24: 74 ps late at the ECO). Returns the
+# level up the tree. The move is timed and taken back unless it helps (see
+# move_helps): a lifted leaf's new wire and the load that it adds to the
+# net above can make up for the buffer that it skips and slow the other
+# leaves on that net, and a leaf lifted onto a clock gate's output slows
+# every leaf behind that gate (run 24: 74 ps late at the ECO). Returns the
 # action, "kept ..." where no move helped.
-proc checked_leaf_move {driver pins clock_name mean target latest lift} {
+proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name mean target latest lift} {
     global cts_root_buffer
+    set pins [dict get $leaf_pins $leaf_name]
     set inst [$driver getInst]
     set master [$inst getMaster]
+    set others_before [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
     if {[$master getName] ne $cts_root_buffer} {
         $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
         set after [leaf_latest $pins $clock_name $mean]
-        if {$after ne "" && $after - $target < $latest - 1.0} {
+        set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
+        if {[move_helps $after $target $latest $others_before $others_after]} {
             return [format "driver %s (%+.1f ps)" $cts_root_buffer [expr {$after - $target}]]
         }
         $inst swapMaster $master
+        estimate_parasitics -placement
     }
     if {!$lift} {
         return "kept, no move helped"
@@ -89,13 +124,15 @@ proc checked_leaf_move {driver pins clock_name mean target latest lift} {
         return "kept, no buffer above"
     }
     set after [leaf_latest $pins $clock_name $mean]
-    if {$after ne "" && $after - $target < $latest - 1.0} {
+    set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
+    if {[move_helps $after $target $latest $others_before $others_after]} {
         return [format "%s (%+.1f ps)" $action [expr {$after - $target}]]
     }
     $input disconnect
     $input connect $old_net
     estimate_parasitics -placement
-    return [format "kept, %s gave %+.1f ps" $action [expr {$after eq "" ? 0 : $after - $target}]]
+    return [format "kept, %s gave %+.1f ps and others %+.1f ps" $action \
+                [expr {$after eq "" ? 0 : $after - $target}] $others_after]
 }
 
 # The port budgets count from the mean clock arrival, and sign-off holds
@@ -227,7 +264,8 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 if {$latest ne "" && $latest > $port_leaf_tolerance && $checked} {
                     # Each move is timed at once and taken back unless it
                     # brings the leaf at least 1 ps nearer its target.
-                    set action [checked_leaf_move $driver $pins $clock_name $mean $target $latest $lift]
+                    set action [checked_leaf_move $driver $leaf_name $leaf_pins $leaf_targets $clock_name \
+                                    $mean $target $latest $lift]
                     if {[string match "kept*" $action]} {
                         dict set settled $leaf_name 1
                     } else {
