@@ -98,7 +98,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m
 # M9 follows the bump lattice. Each lattice column has a VDD strap west of
 # its centre line and a VSS strap east of it, so every pad lies over a strap
 # of its own rail. Between the pads of two columns stands one more pair,
-# VDD then VSS, clear of both pads. M8 alternates VDD and VSS at an eighth
+# VSS then VDD, clear of both pads, so that the pair west of the first
+# column puts VSS over the west margin, whose station 1 rows read the
+# level's worst VSS drop (run 24: 12.3 mV against 9.2 mV VDD). M8 alternates VDD and VSS at an eighth
 # of the lattice pitch, with VDD on the die's centre line.
 source flow/a2a_top/bumps.tcl
 
@@ -119,7 +121,7 @@ set between_space [expr {($bump_lattice - $bump_pad - 2 * $m9_between_width) / 3
 set m9_between_offset [strap_offset [expr {[lindex $bump_columns 0] + $bump_pad / 2 + $between_space \
                                                + $m9_between_width / 2}] $bump_lattice $core_x]
 add_pdn_stripe -grid core -layer M9 -width $m9_between_width -spacing $between_space \
-    -pitch $bump_lattice -offset $m9_between_offset -starts_with POWER
+    -pitch $bump_lattice -offset $m9_between_offset -starts_with GROUND
 
 # ============================================================================
 # Connections
