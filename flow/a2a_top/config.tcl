@@ -88,6 +88,9 @@ set clock_layers            M4-M7
 set place_density           0.55
 set scan_enable             scan_en
 set scan_chains             {clk 7 axi_clk 1}
+# Chains visit their leaves nearest first once the tree is built (see
+# restitch.tcl).
+set restitch_leaf_walk      1
 set grt_adjustment          {M2 0.30 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ============================================================================

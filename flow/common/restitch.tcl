@@ -85,11 +85,8 @@ proc restitch_by_leaf {stitch_file chain_file report_file} {
         set here ""
         set last_inst [lindex $insts end]
         set last_leaf [[[$last_inst findITerm CLK] getNet] getName]
-        dict for {leaf group} $leaves {
-            if {$leaf eq $last_leaf} {
-                continue
-            }
-            set walk [nearest_walk $group $here]
+        foreach leaf [leaf_order $leaves $last_leaf] {
+            set walk [nearest_walk [dict get $leaves $leaf] $here]
             lappend order {*}$walk
             set box [[lindex $walk end] getBBox]
             set here [list [$box xCenter] [$box yCenter]]
@@ -205,6 +202,61 @@ proc chain_length {insts} {
         set previous [list [$box xCenter] [$box yCenter]]
     }
     return [expr {$length / $dbu}]
+}
+
+# Order in which a chain visits its leaves, the last leaf left out. By
+# default the leaves keep the order in which the stitched chain first
+# reached them. Where the level sets restitch_leaf_walk to 1, the chain
+# starts at its first register's leaf and then goes on to the leaf whose
+# nearest register lies nearest the last register placed: taken in the
+# stitch's order, a chain that had left a leaf and come back to it at its
+# end jumped from one margin's station registers straight to the other's
+# (run 24, 350 um and 14.6 ps short at SS).
+proc leaf_order {leaves last_leaf} {
+    set names [lsearch -all -inline -not -exact [dict keys $leaves] $last_leaf]
+    if {![info exists ::restitch_leaf_walk] || !$::restitch_leaf_walk || [llength $names] < 2} {
+        return $names
+    }
+    set places {}
+    foreach leaf $names {
+        set points {}
+        foreach inst [dict get $leaves $leaf] {
+            set box [$inst getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        }
+        dict set places $leaf $points
+    }
+    set order [list [lindex $names 0]]
+    set here [lindex [dict get $places [lindex $names 0]] end]
+    set left [lrange $names 1 end]
+    while {[llength $left]} {
+        set best 0
+        set best_distance ""
+        set best_point ""
+        for {set position 0} {$position < [llength $left]} {incr position} {
+            foreach point [dict get $places [lindex $left $position]] {
+                set distance [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                    set best_point $point
+                }
+            }
+        }
+        lappend order [lindex $left $best]
+        # The walk inside that leaf ends near its far side; its centre
+        # stands in for it.
+        set points [dict get $places [lindex $left $best]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set here [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+        set left [lreplace $left $best $best]
+    }
+    return $order
 }
 
 # Registers in nearest-neighbour order from a place, or from the first
