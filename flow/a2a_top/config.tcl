@@ -60,11 +60,13 @@ set m5_width                0.12
 set m5_pitch                5.4
 set m5_edge_inset           1.08
 # The station rows in the margins feed their rails to M5 through one stack
-# of cuts per rail crossing, so the margin pair takes the fourth width of
-# M5's width table, 2.6 times the spine's: run 23 read 18.6 mV VSS at the
+# of cuts per rail crossing, so the margin pair takes the third width of
+# M5's width table, 1.8 times the spine's: run 23 read 18.6 mV VSS at the
 # west margin's rows, much of it in the stacks, cuts and strap of that
-# pair.
-set margin_m5_width         0.312
+# pair. Of the layouts of run 24 with the fourth width (0.312 um), the
+# spine's width (0.12 um) and this one, this one alone met setup, hold,
+# routing and the port registers' 32 ps together.
+set margin_m5_width         0.216
 set m6_width                0.288
 set m6_pitch                5.4
 set m7_width                0.544
