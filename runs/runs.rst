@@ -69,4 +69,10 @@ c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   1
 23b4bda slice    signoff  +5.0        0              +11.3    n/a        0     13,078   23_release
 23b4bda top      signoff  +0.6        0              +4.4     n/a        10037 8,370    23_release
 23b4bda flat     STA      -2.7        n/a            +6.1     n/a        n/a   n/a      23_release
+6d57da3 top      final    +1.8        0              +10.0    n/a        38    n/a      24_margin_and_grid
+32898f9 top      final    -35.2       n/a            -17.2    n/a        n/a   n/a      24_margin_and_grid
+9820f65 top      final    +1.1        0              +8.2     n/a        0     n/a      24_margin_and_grid
+0c54606 top      final    -14.6       n/a            +10.0    n/a        0     n/a      24_margin_and_grid
+335b2d6 top      final    +6.3        0              +10.2    n/a        0     n/a      24_margin_and_grid
+4c3c073 top      final    +7.0        0              +9.8     n/a        0     n/a      24_margin_and_grid
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
