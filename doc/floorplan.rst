@@ -428,12 +428,25 @@ Layer  Dir    Width   Pitch, each net   Extent
 M1, M2 H      0.018   0.54              spine and station box rows
 M5     V      0.120   5.40              spine, 11 straps a net and 1 more
                                         at the edge for the far net
-M5     V      0.120   --                west and east margins, 1 a net
+M5     V      0.216   --                west and east margins, 1 a net
 M6     H      0.288   5.40              die less the slices
 M7     V      0.544   10.368            core, 33 straps a net
-M8     H      2.000   10.80             core, VDD and VSS 5.4 um apart
-M9     V      2.000   21.60             core, VDD and VSS 7.2 um apart
+M8     H      1.600   5.40              core, VDD and VSS 2.7 um apart
+M9     V      2.000   21.60             core, VDD and VSS 7.2 um apart,
+                                        under the pads
+M9     V      1.200   21.60             core, one pair between the pads
+                                        of two columns, VSS first
 ====== ====== ======= ================= ==================================
+
+M8 runs at an eighth of the bump lattice, so that the slices' current,
+which enters the top's mesh at their M6 pin edges, spreads laterally on
+more M8 than at the earlier 10.8 um pitch. The M9 pair between the pads
+splits the gap between two columns' pads in three equal spaces; starting
+it with VSS puts a VSS strap over the west margin, where the station 1
+rows read the level's worst VSS drop (run 24). The margins' M5 pair is
+0.216 um, a width in M5's width table (0.024, 0.12, 0.216, 0.312 and
+0.408 um). Layout F of run 24 took 0.216 um and routed without a router
+marker; the drop was not compared between the widths.
 
 The via arrays from M6 to M7 use a cut pitch of 0.078 um and those from M8
 to M9 a cut pitch of 0.114 um, which keep the vias within the deck's
