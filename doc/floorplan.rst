@@ -511,7 +511,7 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The layouts of release 1.0 (commit 23b4bda), judged in run 23, gave the
+The layouts of release 1.1 (commit fb03a59), judged in run 25, gave the
 figures below. Figures that rest on the slice's views or the SRAMs'
 typical-only views are estimates.
 
@@ -520,30 +520,19 @@ Item                            Value
 =============================== ==========================================
 Die                             357.696 x 473.856 um (0.1695 mm2), as at
                                 RTL freeze
-Placed cells, top               50,879 (8,370 um2), 1,584 of them
-                                crossing repeaters
-Placed cells, design            369,015 with four slices, 48 SRAMs
-Sign-off setup, hold (top)      +0.6 ps, +4.4 ps
-Slew, worst                     0.259 ns at a station 2 register
-Static drop at the bumps        1.82% VDD, 2.66% VSS, with the slices'
+Placed cells, top               49,082 (8,250 um2)
+Placed cells, design            367,218 with four slices, 48 SRAMs
+Sign-off setup, hold (top)      +9.9 ps, +8.7 ps
+Static drop at the bumps        1.27% VDD, 1.78% VSS, with the slices'
                                 power
-Router markers, top             734 (sign-off), all in the west margin
-                                beside the channel
+Router markers, top             0 (flow), routing check passes (sign-off)
 =============================== ==========================================
 
-The worst drop and every router marker lie in the west margin beside the
-channel, where the launch repeaters of the channel's 272 bits stand in
-fixed rows (section 6.3) together with the station 1 registers, the hold
-buffers of their input hops and their clock leaves. The margin's single
-M5 pair feeds them through the rails, and a second pair left too few
-tracks for the ECO's routing (run 22). Both are open (runs 22 and 23).
-The track counts of section 4 are those of run 21's layout. On the
-release layout (``make channel-use``) the channel's M6 is 79.8% and 80.8%
-used at its west and east cuts and its M4 44.6% and 43.6%, the north and
-south margins about 31%, and the spine's cuts 18% to 43%. The west
-margin's cuts at the channel's edges carry 252 and 232 nets (61.5% and
-56.6% of its free tracks), against 161 and 147 in the east margin, which
-holds no launch repeaters.
+The worst VSS drop stands at a clock buffer of the tree in the west
+margin's station box (12.5 mV at (2.322, 221.4)), 2.3 um from the die's
+west edge; the top's VSS share of 1.7% is open there. The track counts of
+section 4 are those of run 21's layout, and the channel use of section 4
+(``make channel-use``) was last read on release 1.0's layout (run 23).
 
 The results of run 04, before the stations moved to the margins, are kept
 in its record.

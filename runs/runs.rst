@@ -75,4 +75,7 @@ c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   1
 0c54606 top      final    -14.6       n/a            +10.0    n/a        0     n/a      24_margin_and_grid
 335b2d6 top      final    +6.3        0              +10.2    n/a        0     n/a      24_margin_and_grid
 4c3c073 top      final    +7.0        0              +9.8     n/a        0     n/a      24_margin_and_grid
+fb03a59 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   25_release
+fb03a59 top      signoff  +9.9        0              +8.7     n/a        10796 8,250    25_release
+fb03a59 flat     STA      +5.4        n/a            +7.4     n/a        n/a   n/a      25_release
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

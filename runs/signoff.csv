@@ -33,17 +33,17 @@ a2a_top,bench_read_latency_cycles,8
 a2a_top,bench_read_latency_spread_cycles,0
 a2a_top,bench_write_latency_cycles,7
 a2a_top,bench_write_latency_spread_cycles,0
-a2a_top,cell_area_um2,8369.82
+a2a_top,cell_area_um2,8249.98
 a2a_top,combine_rate_margin,0
 a2a_top,core_area_um2,167091
 a2a_top,die_area_um2,169496
 a2a_top,excepted_endpoints,8
 a2a_top,exceptions,10
-a2a_top,hold_slack_ns,0.004366
+a2a_top,hold_slack_ns,0.008697
 a2a_top,max_delays_ns,0.64
 a2a_top,period_ns,0.64
-a2a_top,power_mw,653.822
-a2a_top,setup_slack_ns,0.000555
+a2a_top,power_mw,652.455
+a2a_top,setup_slack_ns,0.00991
 a2a_top,synth_cells,31229
 a2a_top,timed_endpoints,55826
-a2a_top,wire_length_um,971822
+a2a_top,wire_length_um,961582

@@ -10,95 +10,86 @@ allocator and crossbar, the egress scheduler, the AXI4-Lite register file
 and two pass-through stations; the hardened slice `a2a_slice` is placed
 four times around it, two mirrored, with 12 SRAMs each.
 
-![Top level of release 1.0 after routing: four slices around the spine, M3 to M7](doc/layout.png)
+![Top level of release 1.1 after routing: four slices around the spine, M3 to M7](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the top's merged
-GDS of release 1.0 (run 23, commit 23b4bda): the four slices with their
+GDS of release 1.1 (run 25, commit fb03a59): the four slices with their
 banks and slot macros toward the outer edges, the spine down the centre,
 the pass-through stations in the west and east margins beside their pins,
 and the corridors in the channel and the north and south margins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 23b4bda. Its record is `runs/23_release.rst` (run
-23): `make signoff` run once from a clean checkout of that commit, with
-every level built to GDS, the sign-off command run whole on each level and
-the own checks after them. The slice is signed off. The top is not: its
-whole run ends SIGNOFF FAIL. Later commits change the final stage's count
-of router markers, `signoff/pending` and the documents.
+Release 1.1 is commit fb03a59. Its record is `runs/25_release.rst` (run
+25): `make signoff` run once from a clean checkout of that commit on a
+machine with no earlier build, with every level built to GDS, the sign-off
+command run whole on each level and the own checks after them (15 steps
+passed, none failed). The slice is signed off (SIGNOFF PASS). The top is
+not: its whole run ends SIGNOFF OPEN with 27 checks passed and two open,
+the static drop on VSS and the DRC row that starts with 'tool:'. Release
+1.0 (commit 23b4bda, run 23) is superseded; later commits change only
+records, documents, the layout picture and `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from run 23 on commit 23b4bda, unless another
+Every figure below comes from run 25 on commit fb03a59, unless another
 run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and extracted
 parasitics. Figures that rest on the SRAMs' typical-only views, or on the
 slice's Liberty views at the top, are estimates.
 
 | Target | Specification | Slice | Top | Status |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | FAIL: routing and lvs fail; ir, drc and clocks open; 24 checks pass | open at the top |
-| Setup at 640 ps | slack >= 0 at SS | +5.0 ps | +0.6 ps | met |
-| Hold | slack >= 0 at SS and FF | +11.3 ps | +4.4 ps | met |
-| Flat timing, both levels | same targets | | setup -2.7 ps at SS on a pass-through input hop, hold +6.1 ps at FF; shift mode met | setup open |
-| Slew | at most 0.32 ns at SS | passes | 0.259 ns, passes | met |
+| Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | OPEN: ir and drc open; 27 checks pass | open at the top |
+| Setup at 640 ps | slack >= 0 at SS | +5.0 ps | +9.9 ps | met |
+| Hold | slack >= 0 at SS and FF | +11.3 ps | +8.7 ps | met |
+| Flat timing, both levels | same targets | | setup +5.4 ps at SS, hold +7.4 ps at FF; shift mode met | met |
+| Slew | at most 0.32 ns at SS | passes | passes | met |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt 288, AXI 640 ps | slice budgets derived | sdc check passes | met (also `make budget-check`) |
-| Port registers near the mean | within 32 ps | 9.5 ps | 23.3 ps at SS, 33.05 ps at FF (18 registers over) | open at the top |
+| Port registers near the mean | within 32 ps | 9.5 ps | passes at sign-off; flat timing 24.8 ps at SS, 19.3 ps at FF | met |
 | SLVT share | at most 35% of cells | 14.2% | 16.8% | met |
-| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.22% / 0.18% | 1.82% / 2.66%, with the slices' power counted for the first time | open (sums 2.04% / 2.84%) |
+| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.22% / 0.18% | 1.27% / 1.78%, with the slices' power | sums 1.49% / 1.96% within 2%; top's VSS share open |
 | Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
 | Combine throughput | at least 125 x lanes per slice | | 1,000 at 8 lanes | met |
 | Write latency | at most 7 cycles to the farthest bank, spread 0 | | 7, spread 0, over all 16 banks | met |
 | Read latency | at most 9 cycles, spread 0 | | 8, spread 0 | met |
 | Pass-through latency | exactly 2 cycles | | 2 | met |
-| Cells | about 270,000 placed and 48 SRAMs | 79,534 placed | 50,879 placed; 369,015 over all levels, 48 SRAMs | recorded |
-| DRC, LVS, routing | clean | pass | 734 router markers and 53 LVS shorts in the west margin beside the channel; DRC markers there and on the slices' V4 enclosures (M4.W.3, 'tool:') | open at the top |
+| Cells | about 270,000 placed and 48 SRAMs | 79,534 placed | 49,082 placed; 367,218 over all levels, 48 SRAMs | recorded |
+| DRC, LVS, routing | clean | pass | routing and LVS pass; DRC only M4.W.3 on the slices' V4 enclosures (10,796, 'tool:') | DRC open at the top |
 | Equivalence | netlist equal to RTL | pass (sign-off and own proof) | pass (sign-off and own proof) | met |
-| Coverage, mutants | 90% lines and branches; mutant draws | 99.0% / 98.6%; 100% (control 95%) | 99.1% / 98.6%; 96.7% (control 95%) | met |
+| Coverage, mutants | 90% lines and branches; mutant draws | 99.0% / 98.6%; 100% (control 95%) | 99.1% / 98.6%; mutants pass (96.7%, control 95%, in run 23) | met |
 
 ## Status
 
 The design is **not signed off**. The slice's whole run of the sign-off
-command ends SIGNOFF PASS. The top's whole run ends SIGNOFF FAIL, with its
-setup, hold, slew, levels, equivalence, bench, coverage, mutants and the
-rest passing. Each open item stands in `signoff/pending` with its figure,
-and the run records in `runs/` give the causes:
+command ends SIGNOFF PASS. The top's whole run ends SIGNOFF OPEN, with
+setup, hold, slew, clocks, routing, LVS, levels, equivalence, bench,
+coverage, mutants and the rest passing. Flat timing across both levels
+passes at SS and FF in both modes. Each open item stands in
+`signoff/pending` with its figure, and the run records in `runs/` give
+the causes:
 
-* Routing and LVS at the top (`flow-drc-a2a_top`, `a2a_top:routing`,
-  `a2a_top:lvs`): the ECO's last detailed route stopped with 611 markers,
-  and sign-off finds 734 router markers (150 shorts) and 53 LVS shorts, all
-  in the west margin beside the channel. Run 22 put the channel's 272
-  launch repeaters in fixed rows there, and the station registers, their
-  input hops' hold buffers and clock leaves crowd around them. Run 21's
-  layout, with the repeaters placed freely, routed clean. Until run 23 the
-  final stage counted only the route stage's markers and read 0.
-* Static drop at the top (`a2a_top:ir`): VDD 1.82% and VSS 2.66% against
-  the top's 1.7% share, and 2.04% and 2.84% with the slice's share against
-  2% per rail. Run 23 is the first run that counted the slices' 149 mW
-  each in the top's drop; the earlier top figures (1.54% to 1.91%) left it
-  out.
-* Port registers at FF (`a2a_top:clocks`): 18 station 1 registers beside
-  the channel are 33.05 ps from the mean at FF against 32 ps.
-* Flat setup (`flat-setup-ss`): -2.7 ps at SS on a pass-through input hop,
-  where the hold buffers that the fast corner asks for take the hop's time
-  at SS. The top alone meets setup at sign-off.
-* DRC at the top (`a2a_top:drc`): besides the margin's markers, 9,871
-  M4.W.3 markers in this run's windows, all on the M4 enclosures of the
-  V4 arrays that join the slices' macro straps to the SRAMs' supply bars.
-  The top's run takes the SRAMs inside the slice as empty, so each
-  enclosure stands alone, while the slice's own run merges them into the
-  SRAMs' bars and passes. The row starts with 'tool:', and
-  `make macro-vias-check` stands in.
+* Static drop at the top (`a2a_top:ir`): VSS 1.78% against the top's
+  1.7% share, at a clock buffer in the west margin's station box; VDD
+  1.27% passes. With the slice's 0.18% and 0.22% the sums are 1.96% VSS
+  and 1.49% VDD, inside 2% per rail. The bump lattice, edge straps, margin
+  M5 pairs, a denser M8 and M9 pairs between the pads were tried (runs 16,
+  22 and 24).
+* DRC at the top (`a2a_top:drc`): 10,796 M4.W.3 markers in the run's
+  windows, all on the M4 enclosures of the V4 arrays that join the slices'
+  macro straps to the SRAMs' supply bars; no other judged rule fails. The
+  top's run takes the SRAMs inside the slice as empty, so each enclosure
+  stands alone, while the slice's own run merges them into the SRAMs' bars
+  and passes. The row starts with 'tool:', and `make macro-vias-check`
+  stands in.
 * The flow's own drop analysis of the slice (`flow-ir-a2a_slice`) reads
   higher than sign-off's because of its macro model.
 
-Closed since run 21: the slews of the pass-through crossings (0.363 ns to
-0.259 ns), the levels check (the slice's run must judge a GDS inside the
-project, which a `build/` link to a cache folder hid), the top's setup
-after the ECO (closing threshold swaps), and the top's mutant survivors of
-the read path and the allocator. Weaknesses: the control mutant 109 of
-the slice and the top's survivors 3 and 94 change nothing at the ports;
-with independent random destinations at full load, dispatch reaches 3,805
+Closed since release 1.0 (runs 24 and 25): routing and LVS in the west
+margin (the ECO now routes without a marker), the port registers' skew at
+FF, and flat setup at SS. Weaknesses: the control mutant 109 of the slice
+and the top's survivors 3 and 94 change nothing at the ports; with
+independent random destinations at full load, dispatch reaches 3,805
 milli-beats per cycle (see the review table, IR-3).
 
 RTL freeze is declared at commit ac6e57b. The floorplan note gives the
