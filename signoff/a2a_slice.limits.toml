@@ -10,9 +10,9 @@ ir_drop_pct = 0.3              # the slice's share of the 2% static drop
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeregfile_128x64 = 2.5
+# No macro_mw: it adds to the kit Liberty's own SRAM power, which at the
+# workload already exceeds the specification's 4 mW a bank and 2.5 mW a
+# slot macro, so each SRAM is taken once, at no less than that estimate.
 
 [[timing.clock]]
 name = "clk"
