@@ -79,3 +79,50 @@ $(addsuffix .scanshift,$(LEVELS)): %.scanshift:
 	  || { tail -n 40 $(BUILD)/$*/scanshift/sim.log; exit 1; }; \
 	grep -E "^scan shift|passed" $(BUILD)/$*/scanshift/sim.log; \
 	grep -q "^$$chains passed, 0 failed" $(BUILD)/$*/scanshift/sim.log
+
+# ============================================================================
+# Workload activity of a routed netlist
+# ============================================================================
+
+# The bench's workload run on a level's final netlist, the slice's in each
+# of its places, with the kit's cell models; the simulator writes the
+# switching activity of the named scope as SAIF, for the flow's own power
+# and drop analysis (the ir stage). The workload and its length are the
+# sign-off power check's: the whole run of +test=workload.
+ACTIVITY_TEST   ?= workload
+BENCH_TB_FILES  := tb/a2a_tb_pkg.sv tb/a2a_axi_master.sv tb/a2a_egress_receiver.sv tb/a2a_ingress_sender.sv \
+                   tb/a2a_passthrough_checker.sv tb/a2a_tb.sv
+BENCH_TOP_RTL   := rtl/a2a_pkg.sv rtl/a2a_top.sv rtl/axi_lite_slave.sv rtl/clock_gate.sv rtl/crossbar.sv \
+                   rtl/egress_lane.sv rtl/egress_scheduler.sv rtl/event_counter.sv rtl/ingress_buffer.sv \
+                   rtl/ingress_lane.sv rtl/passthrough_station.sv rtl/register_file.sv rtl/reset_synchronizer.sv \
+                   rtl/round_robin_arbiter.sv rtl/switch_allocator.sv rtl/sync_cell.sv
+
+activity_scope.a2a_slice := a2a_tb.dut.u_slice0
+activity_scope.a2a_top   := a2a_tb.dut
+activity_files.a2a_slice  = $(BUILD)/a2a_slice/final.v $(BENCH_TOP_RTL)
+activity_files.a2a_top    = $(BUILD)/a2a_slice/final.v $(BUILD)/a2a_top/final.v rtl/a2a_pkg.sv
+
+define activity_rules
+$(BUILD)/$(1)/ir/activity.saif: $(BUILD)/$(1)/final.odb $(BUILD)/a2a_slice/final.odb $(BENCH_TB_FILES) \
+    $(BENCH_TOP_RTL) $(wildcard models/*.sv)
+	@rm -rf $(BUILD)/$(1)/ir
+	@mkdir -p $(BUILD)/$(1)/ir/cells
+	for file in $(CELL_MODEL_FILES); do \
+	  for vt in L SL; do \
+	    awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $(CELL_MODEL_DIR)/$$$$file \
+	      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$$$vt/g" > $(BUILD)/$(1)/ir/cells/$$$${vt}_$$$$file; \
+	  done; \
+	done
+	ls $(addprefix $(CELL_MODEL_DIR)/,$(CELL_MODEL_FILES)) $(BUILD)/$(1)/ir/cells/*.v models/*.sv \
+	  > $(BUILD)/$(1)/ir/files.f
+	echo $(activity_files.$(1)) $(BENCH_TB_FILES) | tr ' ' '\n' >> $(BUILD)/$(1)/ir/files.f
+	@echo "activity: $(1), +test=$(ACTIVITY_TEST), scope $(activity_scope.$(1))"
+	$(SIMULATOR) sim -f $(BUILD)/$(1)/ir/files.f --top a2a_tb -nospecify --seed 1 \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=$(ACTIVITY_TEST) \
+	  --activity $$@.new --activity-scope $(activity_scope.$(1)) \
+	  > $(BUILD)/$(1)/ir/sim.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/ir/sim.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/ir/sim.log | grep -q "^BENCH PASS" || { tail -n 20 $(BUILD)/$(1)/ir/sim.log; exit 1; }
+	@mv $$@.new $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call activity_rules,$(level))))
