@@ -47,7 +47,7 @@ stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flo
                          flow/common/restitch.tcl
 stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
                          flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
-stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
+stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl flow/common/macro_vias.tcl
 
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)
@@ -235,6 +235,46 @@ $(BUILD)/a2a_top/reports/channel_use.rpt: $(BUILD)/a2a_top/final.odb $(BUILD)/a2
 	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef -o $@
 
 # ============================================================================
+# Power and static drop at the workload
+# ============================================================================
+
+# The flow's own analysis, before sign-off: the routed level at TT with the
+# workload's activity from its netlist's simulation, each SRAM at its
+# Liberty power, a hardened block at the power of its own analysis, and the
+# supplies fed where sign-off feeds them (a block's M6 pins, the top's
+# bumps). make LEVEL.ir writes reports/ir.rpt; LEVEL.ir-check holds its drop
+# to the level's share.
+ir_inputs.a2a_slice :=
+ir_inputs.a2a_top    = $(BUILD)/a2a_slice/reports/ir.rpt $(BUILD)/a2a_top/reports/bumps.tsv
+ir_scope.a2a_slice  := a2a_tb/dut/u_slice0
+ir_scope.a2a_top    := a2a_tb/dut
+ir_block_power.a2a_slice :=
+ir_block_power.a2a_top    = a2a_slice $(BUILD)/a2a_slice/reports/ir.rpt
+ir_bumps.a2a_slice  :=
+ir_bumps.a2a_top     = $(BUILD)/a2a_top/reports/bumps.tsv
+
+# The simulator's SAIF names nets; the timing tool reads activity by pin.
+define ir_rules
+$(BUILD)/$(1)/ir/pins.saif: $(BUILD)/$(1)/ir/activity.saif scripts/saif_pins.py
+	python3 scripts/saif_pins.py --saif $$< --netlist $(BUILD)/$(1)/final.v --module $(1) \
+	  --scope $(subst /,.,$(ir_scope.$(1))) --out $$@.new
+	@mv $$@.new $$@
+
+$(BUILD)/$(1)/reports/ir.rpt: $(BUILD)/$(1)/ir/pins.saif $(BUILD)/$(1)/final.odb flow/common/ir.tcl \
+    $(ir_inputs.$(1))
+	@echo "ir: $(1)"
+	$$(call run_stage,$(1),ir,final,ir,CORNER=tt ACTIVITY=$(BUILD)/$(1)/ir/pins.saif \
+	  ACTIVITY_SCOPE=$(ir_scope.$(1)) BLOCK_POWER="$(ir_block_power.$(1))" BUMPS="$(ir_bumps.$(1))")
+
+.PHONY: $(1).ir $(1).ir-check
+$(1).ir: $(BUILD)/$(1)/reports/ir.rpt
+$(1).ir-check: $(BUILD)/$(1)/reports/ir.rpt
+	python3 scripts/check_final.py --ir --level $(1) --report $(BUILD)/$(1)/reports/ir.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ir_rules,$(level))))
+
+# ============================================================================
 # Picture
 # ============================================================================
 
@@ -269,8 +309,8 @@ flat-check: flat-timing
 # Macro-grid vias on the SRAMs' supply bars
 # ============================================================================
 
-# The top's DRC takes the SRAMs inside the slice as empty, so this check
-# stands in for the merge of each via enclosure into its SRAM's bar.
+# No DRC draws the SRAMs' bars (the kit's memories have no layout), so this
+# check confirms that each via enclosure lies on its SRAM's bar.
 .PHONY: macro-vias-check
 macro-vias-check: $(BUILD)/a2a_slice/stamps/gds.sum
 	$(PYTHON_EXE) scripts/check_macro_vias.py --gds $(BUILD)/a2a_slice/final.gds \

@@ -24,10 +24,9 @@ FINAL_RULES = [
     ("slvt_share_pct",         lambda value: value <= 35.0, None),
 ]
 
-# The slice's share of the 2% static drop, from the flow's own analysis.
-# The top's drop needs the bump feed points, which only sign-off's ir
-# check takes.
-IR_SHARE_PCT = {"a2a_slice": 0.3}
+# Each level's share of the 2% static drop, held in the flow's own
+# analysis at the workload (reports/ir.rpt of the ir stage)
+IR_SHARE_PCT = {"a2a_slice": 0.3, "a2a_top": 1.7}
 
 FLAT_RULES = [
     ("setup_wns_ps",           lambda value: value >= 0.0, "flat-setup"),
@@ -67,6 +66,7 @@ def main():
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     parser.add_argument("--flat", action="store_true", help="a flat timing report")
+    parser.add_argument("--ir", action="store_true", help="the ir stage's report")
     arguments = parser.parse_args()
 
     if not arguments.report.exists():
@@ -78,11 +78,19 @@ def main():
     pending = read_pending(arguments.pending)
     passed = 0
     failed = 0
-    rules = list(FLAT_RULES if arguments.flat else FINAL_RULES)
-    if not arguments.flat and arguments.level in IR_SHARE_PCT:
+    if arguments.ir:
+        if arguments.level not in IR_SHARE_PCT:
+            print(f"FAIL: no drop share for level {arguments.level}")
+            print("0 passed, 1 failed")
+            return 1
         share = IR_SHARE_PCT[arguments.level]
-        rules.append(("ir_drop_vdd_pct", lambda value: value <= share, "flow-ir"))
-        rules.append(("ir_drop_vss_pct", lambda value: value <= share, "flow-ir"))
+        rules = [
+            ("power_mw",        lambda value: value > 0.0,    None),
+            ("ir_drop_vdd_pct", lambda value: value <= share, "flow-ir"),
+            ("ir_drop_vss_pct", lambda value: value <= share, "flow-ir"),
+        ]
+    else:
+        rules = list(FLAT_RULES if arguments.flat else FINAL_RULES)
     for name, rule, key in rules:
         if name not in figures:
             print(f"FAIL: {name} is not in {arguments.report}")

@@ -2,11 +2,13 @@
 # ============================================================================
 # check_macro_vias.py : macro-grid via enclosures against SRAM pin bars
 # ============================================================================
-"""Checks that the M4 enclosure of every generated M4-M5 via array in a
-level's GDS lies inside an M4 supply bar of the SRAM under it, taken from
-the SRAM's LEF at its placement in the level's DEF. The SRAMs have no
-layout of their own, so a DRC run that leaves them empty sees each
-enclosure alone.
+"""Checks that the M4 enclosure of every M4-M5 via array of the macro grid
+in a level's GDS lies inside an M4 supply bar of the SRAM under it, taken
+from the SRAM's LEF at its placement in the level's DEF. The SRAMs have no
+layout of their own, so no DRC sees the bars: the final stage draws each
+enclosure 0.504 um long so that it is legal alone, and this check confirms
+that every such enclosure still lies on its bar, where the SRAM's pin
+takes its current.
 
     $PYTHON_EXE scripts/check_macro_vias.py --gds G --def D --lef L [--lef L ...]
 """

@@ -37,6 +37,7 @@ done
 for level in a2a_slice a2a_top; do
     step "$level layout targets"      make $level.check
     step "$level routed figures"      make $level.final-check
+    step "$level power and drop at the workload" make $level.ir-check
     step "$level equivalence"         make $level.equiv
     step "$level scan shift"          make $level.scanshift
 done

@@ -103,7 +103,12 @@ set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASA
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tap_reach               30.0
 
-# Static IR drop at TT, fed at the M6 pin shapes. The SRAMs take the
-# powers of the specification, in W, in place of their Liberty views.
-set ir_activity             0.2
-set ir_macro_power          {fakeram_256x128 4.0e-3 fakeregfile_128x64 2.5e-3}
+# The ir stage feeds the slice's supplies at its pin shapes on this layer,
+# as sign-off does.
+set ir_source_layer         M6
+
+# The final stage draws each macro-grid V4 array's M4 enclosure this much
+# longer on either side of its 0.216 um strap (0.504 um in all), inside
+# the SRAM's supply bar, so that it is legal without the SRAM's pin shapes
+# (flow/common/macro_vias.tcl).
+set macro_via_m4_extension  0.144

@@ -10,6 +10,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 
+# Macro-grid via arrays drawn legal on their own (macro_vias.tcl)
+if {[info exists macro_via_m4_extension]} {
+    source flow/common/macro_vias.tcl
+    widen_macro_vias $macro_via_m4_extension
+}
+
 # ============================================================================
 # Fill and supplies
 # ============================================================================
@@ -284,37 +290,6 @@ foreach clock [all_clocks] {
 }
 close $channel
 
-# ============================================================================
-# Static IR drop
-# ============================================================================
-
-# Each supply net is fed at its M6 pin shapes. The cells draw their power
-# at TT for a switching activity of ir_activity, and every SRAM its given
-# power.
-set ir_drop {}
-if {[info exists ir_activity]} {
-    set_power_activity -global -activity $ir_activity
-    set_power_activity -input -activity $ir_activity
-    foreach inst [$block getInsts] {
-        set master_name [[$inst getMaster] getName]
-        if {[dict exists $ir_macro_power $master_name]} {
-            set_pdnsim_inst_power -inst [$inst getName] -power [dict get $ir_macro_power $master_name] -corner tt
-        }
-    }
-    report_power -corner tt > $report_dir/final_power_tt.rpt
-    foreach {net_name supply} {VDD 0.7 VSS 0.0} {
-        analyze_power_grid -net $net_name -corner tt -voltage_file $report_dir/final_ir_$net_name.csv
-        set worst 0.0
-        set channel [open $report_dir/final_ir_$net_name.csv]
-        gets $channel
-        while {[gets $channel line] >= 0} {
-            set worst [expr {max($worst, abs([lindex [split $line ,] end] - $supply))}]
-        }
-        close $channel
-        dict set ir_drop $net_name [expr {100.0 * $worst / 0.7}]
-    }
-}
-
 report_stage
 set channel [open $report_dir/final.rpt a]
 puts $channel [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
@@ -326,9 +301,6 @@ puts $channel [format "%-22s %d" unfilled_gaps [llength $gaps]]
 puts $channel [format "%-22s %d" cells_beyond_tap_reach $far_cells]
 puts $channel [format "%-22s %.1f" port_register_offset_ps $worst_port_offset]
 puts $channel [format "%-22s %d" slew_violations $slew_violations]
-dict for {net_name percent} $ir_drop {
-    puts $channel [format "%-22s %.2f" ir_drop_[string tolower $net_name]_pct $percent]
-}
 close $channel
 
 set channel [open $report_dir/final.rpt]
