@@ -205,10 +205,13 @@ Level         IR share  Fed from
 Total         2.0%      per rail, at every cell
 ============= ========= ================================================
 
-The SRAMs are counted at 4 mW for each ``fakeram_256x128`` and 2.5 mW for
-each ``fakeregfile_128x64`` (144 mW for the block), and these figures are
-estimates. The logic is counted at the activity of the testbench's
-sustained workload.
+The drop rests on each SRAM's power as its Liberty view gives it at the
+workload's activity, counted once: 4.43 mW for each ``fakeram_256x128``
+and 8.54 mW for each ``fakeregfile_128x64``, 86.0 mW a slice and 344 mW
+for the block. That is above the specification's estimates of 4 mW and
+2.5 mW (36 mW a slice), and it is itself an estimate: the kit's memories
+are models with typical views only. The logic is counted at the activity
+of the testbench's workload run on the routed netlist.
 
 7. Egress receivers
 ===================
@@ -268,8 +271,9 @@ View                            How it is made
                                 corner c, in ps
 ``netlist/<level>.v``           final netlist of each level
 ``spef/<level>.spef``           extraction of each level's final database
-``sdc/<level>.<mode>.sdc``      constraints of each level by mode, as
-                                committed
+``sdc/<level>.<mode>.sdc``      stand-alone constraints of each level by
+                                mode, written from the level's final
+                                database (see below)
 ``budgets/<level>.<mode>.sdc``  port budgets of each level by mode, written
                                 from those constraints
 ``scan/<level>.chains``         chain order of each level, as stitched
@@ -277,6 +281,16 @@ View                            How it is made
                                 slices' positions: every signal pin on a
                                 top-level track, every M6 supply pin met by
                                 the top's M7 straps
+``checks/sta.rpt``              worst setup and hold slack of one plain
+                                timing session (OpenSTA, no project script)
+                                for each level, mode and corner, on the
+                                views of this folder alone; each session
+                                also passes ``check_setup`` (no unclocked
+                                register, loop or clock fault, and in
+                                functional mode no unconstrained
+                                endpoint; shift mode times the scan paths
+                                alone and its count is reported); the logs
+                                stand in ``build/handoff_logs/``
 =============================== ===========================================
 
 The abstract holds in both orientations. In run 23 (release 1.0) the
@@ -286,11 +300,28 @@ pin of the slices with no open. That run's LVS shorts and router markers
 lie in the top's west margin, away from the slices.
 
 The kit has one set of extraction rules, so the one SPEF of each level
-serves the SS, TT and FF corners alike. The committed constraints measure
-the port budgets from the mean register arrival through the sign-off
-command's helper, while the budget SDCs name only the clock and stand
-without it. The top is handed over by its GDS, netlist and constraints,
-with no LEF abstract of its own.
+serves the SS, TT and FF corners alike. The top is handed over by its GDS,
+netlist and constraints, with no LEF abstract of its own.
+
+The project's constraint files (``constraints/<level>/<mode>.sdc``) are
+the source of every constraint. They measure each port budget from the
+register nearest the mean clock arrival, which a helper of the sign-off
+installation finds on the layout at hand, so they cannot be read without
+that installation. The hand-off's ``sdc/<level>.<mode>.sdc`` are written
+from them: ``flow/common/handoff_sdc.tcl`` reads the level's final
+database with its extraction at SS, TT and FF, reads the mode's
+constraints on the extracted design as the final stage does, marks the
+clocks propagated, and writes the result out again with ``write_sdc``.
+Every reference register is then named (``-reference_pin``), every loop
+and variable is resolved, and nothing is sourced; the script fails if a
+line of the written file is not a plain constraint command. The reference
+is the register whose arrival lies nearest the mean over the three corners
+together, where sign-off, which loads one corner at a time, may choose
+another register at each corner; the budgets are the same. Driving cells
+are written without a library and library cells as ``*/<cell>``, so the
+file reads with any one corner loaded. The budget SDCs
+(``budgets/<level>.<mode>.sdc``) name only the clock and its budget and
+serve a level above that balances its own clock to the slice.
 
 10. Open items
 ==============
