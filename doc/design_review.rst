@@ -15,7 +15,8 @@ showed later, each with its changed rule. The LR rows are faults found by
 reading the runs of the first full pass against the plan (LR-01 to LR-03),
 and by a review of the changed floorplan (the floorplan note, sections 4.3,
 6, 7 and 8) by a reviewer who had only the requirements and those sections
-(LR-04 to LR-09).
+(LR-04 to LR-09). IR-5 to IR-9 are faults found on the way to release 1.2,
+in the power figures, the top's DRC and the hand-off's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +347,66 @@ and by a review of the changed floorplan (the floorplan note, sections 4.3,
        corner boxes is read from the sign-off map.
      - run 16, top sign-off IR
      - see the README
+   * - IR-5
+     - The slice's sign-off limits added 4 mW to each bank and 2.5 mW to
+       each slot macro on top of the power that their Liberty views already
+       give at the workload (4.43 mW and 8.54 mW), so every SRAM was counted
+       twice: 122.0 mW of macro power a slice against the specification's
+       36 mW, 149.1 mW a slice and 652.5 mW at the top in release 1.1.
+     - high
+     - The limits add nothing now; each SRAM is taken once, at its Liberty
+       power (86.0 mW a slice, at or above the plan for each macro). The
+       specification (section 13) and the integration notes (section 6) say
+       which power the drop rests on, and that it is an estimate.
+     - release 1.2, slice and top power and ir checks
+     - closed
+   * - IR-6
+     - The top's DRC drew the slice's V4 arrays without the SRAMs' pin
+       shapes (the kit's memories have no layout), so each 0.216 x 0.096 um
+       M4 enclosure stood alone and broke M4.W.3 (an M4 shape under
+       0.481 um long may not be an even multiple of 24 nm tall): 10,796
+       markers in release 1.1. Any DRC of the hand-off GDS, the chip
+       team's included, would see the same.
+     - medium
+     - The final stage redraws each array on the routed database with an
+       M4 enclosure 0.504 um long and 0.096 um tall, inside the bar, with
+       the same two cuts. A 0.120 um tall enclosure was tried on a test layout first and
+       bent the merged M4 at the bar's edges (M4.AUX.3), so it was not
+       taken. ``make macro-vias-check`` still finds every enclosure inside
+       its bar.
+     - run 26 (slice and top DRC), release 1.2
+     - closed
+   * - IR-7
+     - The hand-off's SDC were the project's constraint files, which source
+       a helper of the sign-off installation to find each budget's
+       reference register; a chip team without that installation could not
+       read them.
+     - medium
+     - ``make handoff`` writes stand-alone SDC for each level and mode from
+       the final database, with every reference register named, and loads
+       every hand-off view once in a plain OpenSTA session for each level,
+       mode and corner (``checks/sta.rpt``).
+     - release 1.2, make handoff
+     - closed
+   * - IR-8
+     - The flow's own drop analysis took an activity of 0.2 and the
+       specification's SRAM powers, so it read 0.56% at the slice where
+       sign-off read 0.22%, and the top had none: a grid change could not
+       be judged before sign-off.
+     - medium
+     - The ir step simulates the workload on the routed netlist, gives each
+       pin its net's activity, and takes each SRAM at its Liberty power, as
+       sign-off does (113.0 mW at the slice against sign-off's 113.1 mW);
+       the top is fed at its bumps with each slice at its own figure.
+     - run 26, make <level>.ir-check
+     - see the README
+   * - IR-9
+     - The specification planned 58,000 cells a slice, 38,000 at the top
+       and about 270,000 as placed, while the layouts hold about 79,000 a
+       slice and 49,000 at the top, 366,000 over the design.
+     - low
+     - The specification (section 2) gives the measured counts at
+       ``COMBINE_LANES`` 8 beside the estimate, synthesized and placed by
+       class, with the cause of the growth.
+     - run 18, release 1.2
+     - closed

@@ -16,7 +16,8 @@ outputs into combine slots, and drains packets to four egress lanes. The
 datapath runs on one core clock of 1.5625 GHz (640 ps). The block is built
 in ASAP7 as a top level, the spine, and one hardened partition, the slice,
 which is placed four times. It holds about 270,000 cells and 48 SRAMs as
-placed. All cell counts in this document are estimates until synthesis.
+placed. The cell counts of this section and of section 2 are the plan's
+estimates; the counts as built are given beside them in section 8.4.
 
 A beat enters on ingress lane n, passes the lane's input register and
 buffer, and is switched by the allocator and the 4x8 crossbar to one of the
@@ -294,6 +295,46 @@ beat evenly over the lanes, so it supports the divisors of 8 in that range:
 2, 4 and 8. A beat then takes 8 / ``COMBINE_LANES`` cycles, and at 2 lanes a
 slice accepts a quarter of a return a cycle. The planned value is 8. The
 value is set at trial synthesis and recorded in the run records.
+
+8.4 Size as built
+-----------------
+
+The plan estimated 58,000 cells a slice, 38,000 at the top and about
+270,000 over the design as placed. At ``COMBINE_LANES`` 8 the layouts of
+release 1.2 hold the counts below, in sign-off's count of placed cells
+(every cell but fill, decap, taps and macros), by the classes of
+``scripts/cell_classes.py``. Synthesized is the netlist before layout; the
+top's pass-through repeaters are placed with the floorplan.
+
+==================== ============ ============ =========== ============
+Class                Slice        Top          Design      Estimate
+==================== ============ ============ =========== ============
+Synthesized          67,023       31,229       299,321
+Logic                47,075       18,798       207,098
+Registers            18,684       12,399       87,135
+Clock gates          421          52           1,736
+Clock tree buffers   1,435        847          6,587
+Repair buffers       5,652        8,020        30,628
+Hold buffers         6,267        6,855        31,923
+Pass-through         0            2,111        2,111
+repeaters
+Placed               79,534       49,082       367,218     270,000
+                                                           (58,000 a
+                                                           slice, 38,000
+                                                           top)
+==================== ============ ============ =========== ============
+
+The design is 36% above the estimate. The slice's synthesized netlist is
+already 16% above its 58,000, with 18,684 registers (all of them scan
+flops after layout). Layout adds 12,500 cells a slice and 17,900 at
+the top, 68,000 over the design, of which hold buffers are 31,900 (run 18
+traced them: most sit on scan shift links between registers on different
+clock tree leaves, and the rest on the port input registers and the SRAM
+inputs, whose minimum delays start at the mean clock arrival), repair and
+port buffers 30,600, and the clock trees 6,600. The top's 31,229
+synthesized cells are below its 38,000, and its pass-through repeaters add
+2,111. Run 18 took the hold buffers from 58,321 to 31,923 by ordering the
+chains by clock leaf; the function was neither padded nor cut.
 
 9. Floorplan
 ============
@@ -597,14 +638,19 @@ offset from the VDD grid by 25 um in both directions. Each bump lies on an
 M9 strap of its rail, and is modelled as feed points spread over its
 pad footprint on that strap.
 
-The SRAM power for IR is listed below, and these figures are estimates.
-The power of the logic is taken from the activity of the testbench's
-sustained workload run (test=workload).
+The planned SRAM power is listed below. The static drop rests instead
+on each SRAM's power as its Liberty view gives it at the activity of the
+testbench's workload run (test=workload), counted once and with nothing
+added, which is at or above the plan for each macro. Both are estimates:
+the kit's memories are models with a typical view only. The power of the
+logic is taken from the same workload run on the routed netlist.
 
-=================== ============= =========== ==========
-Macro               Per macro     Per slice   Block
-=================== ============= =========== ==========
-fakeram_256x128     4.0 mW        16 mW       64 mW
-fakeregfile_128x64  2.5 mW        20 mW       80 mW
-Total                             36 mW       144 mW
-=================== ============= =========== ==========
+=================== =========== =========== ========== ============ ==========
+Macro               Planned     Planned     Planned    Liberty at   Liberty,
+                    per macro   per slice   block      the workload block
+=================== =========== =========== ========== ============ ==========
+fakeram_256x128     4.0 mW      16 mW       64 mW      4.43 mW      70.9 mW
+fakeregfile_128x64  2.5 mW      20 mW       80 mW      8.54 mW      273.1 mW
+Total                           36 mW       144 mW     86.0 mW a    344.0 mW
+                                                       slice
+=================== =========== =========== ========== ============ ==========
