@@ -358,7 +358,7 @@ in the power figures, the top's DRC and the hand-off's constraints.
        power (86.0 mW a slice, at or above the plan for each macro). The
        specification (section 13) and the integration notes (section 6) say
        which power the drop rests on, and that it is an estimate.
-     - release 1.2, slice and top power and ir checks
+     - run 27, slice and top power and ir checks
      - closed
    * - IR-6
      - The top's DRC drew the slice's V4 arrays without the SRAMs' pin
@@ -374,7 +374,7 @@ in the power figures, the top's DRC and the hand-off's constraints.
        bent the merged M4 at the bar's edges (M4.AUX.3), so it was not
        taken. ``make macro-vias-check`` still finds every enclosure inside
        its bar.
-     - run 26 (slice and top DRC), release 1.2
+     - run 26 (slice DRC), run 27 (slice and top DRC)
      - closed
    * - IR-7
      - The hand-off's SDC were the project's constraint files, which source
@@ -386,7 +386,7 @@ in the power figures, the top's DRC and the hand-off's constraints.
        the final database, with every reference register named, and loads
        every hand-off view once in a plain OpenSTA session for each level,
        mode and corner (``checks/sta.rpt``).
-     - release 1.2, make handoff
+     - run 27, make handoff
      - closed
    * - IR-8
      - The flow's own drop analysis took an activity of 0.2 and the
@@ -408,5 +408,5 @@ in the power figures, the top's DRC and the hand-off's constraints.
      - The specification (section 2) gives the measured counts at
        ``COMBINE_LANES`` 8 beside the estimate, synthesized and placed by
        class, with the cause of the growth.
-     - run 18, release 1.2
+     - run 18, run 27
      - closed

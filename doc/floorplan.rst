@@ -146,10 +146,10 @@ Total                546                     387
 The channel carries 272 bits of the pass-through bus, 70% of its usable
 tracks.
 
-The routed channel of the layout of run 21 (build root exp21) is listed
-below. ``scripts/channel_use.py`` counts it from the routed DEF at a
-vertical cut through the middle of the west slices (x = 77.760 um) and one
-through the middle of the east slices (x = 279.936 um). A track counts
+The routed channel of release 1.2's layout (run 27) is listed below.
+``scripts/channel_use.py`` counts it from the routed DEF at a vertical
+cut through the middle of the west slices (x = 77.760 um) and one through
+the middle of the east slices (x = 279.936 um). A track counts
 when a minimum-width wire on it lies between the slices, and a power strap
 takes every track whose wire would come within the strap's spacing. A wide
 M6 wire needs 0.072 um to its neighbour, so the five M6 straps take 36
@@ -161,20 +161,19 @@ and carry no wire.
 ====== ====== ======= ====== ===== ====== ======
 Cut    Layer  Tracks  Power  Free  Wires  Use
 ====== ====== ======= ====== ===== ====== ======
-West   M4     312     0      312   132    42.3%
-West   M6     234     36     198   165    83.3%
-West   Both   546     36     510   297    58.2%
-East   M4     312     0      312   124    39.7%
-East   M6     234     36     198   172    86.9%
-East   Both   546     36     510   296    58.0%
+West   M4     312     0      312   135    43.3%
+West   M6     234     36     198   142    71.7%
+West   Both   546     36     510   277    54.3%
+East   M4     312     0      312   134    42.9%
+East   M6     234     36     198   142    71.7%
+East   Both   546     36     510   276    54.1%
 ====== ====== ======= ====== ===== ====== ======
 
-Each cut is crossed by 297 or 296 nets, one wire each. Of these, 272 are
-the bus's crossings. At the west cut the other 25 are one clock net and
-24 nets between buffers of the timing repair, three of which end at scan
-inputs of station 1. The router laid more than half of the crossings on
-M6, which is then used beyond the 75% that the reserve allows, while M4 is
-less than half used.
+Each cut is crossed by 277 or 276 nets, one wire each. Of these, 272 are
+the bus's crossings. The router laid just over half of the crossings on
+M6, at 72% of its free tracks, within the 75% that the reserve allows,
+while M4 is less than half used. (In run 21's layout 297 and 296 nets
+crossed, and M6 stood at 83% and 87%.)
 
 4.2 North and south margins
 ---------------------------
@@ -185,28 +184,28 @@ and east edges. With 0.6 um to the die edge and to the slice, the margin is
 70 steps of the y grid (13.440 um). It has 280 M4 and 210 M6 tracks, less 30
 for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
 
-The routed margins of the layout of run 21 are listed below, counted as
-in section 4.1 at the same two vertical cuts. At these cuts the south
-margin has four M6 straps and the north margin five.
+The routed margins of release 1.2's layout (run 27) are listed below,
+counted as in section 4.1 at the same two vertical cuts. At these cuts
+each margin has five M6 straps.
 
 ============ ====== ======= ====== ===== ====== ======
 Cut          Layer  Tracks  Power  Free  Wires  Use
 ============ ====== ======= ====== ===== ====== ======
-South, west  M4     280     0      280   56     20.0%
-South, west  M6     210     28     182   88     48.4%
-South, west  Both   490     28     462   144    31.2%
-South, east  M4     280     0      280   51     18.2%
-South, east  M6     210     28     182   91     50.0%
-South, east  Both   490     28     462   142    30.7%
-North, west  M4     280     0      280   61     21.8%
-North, west  M6     210     36     174   81     46.6%
-North, west  Both   490     36     454   142    31.3%
-North, east  M4     280     0      280   66     23.6%
-North, east  M6     210     36     174   77     44.3%
-North, east  Both   490     36     454   143    31.5%
+South, west  M4     280     0      280   63     22.5%
+South, west  M6     210     36     174   73     42.0%
+South, west  Both   490     36     454   136    30.0%
+South, east  M4     280     0      280   49     17.5%
+South, east  M6     210     36     174   83     47.7%
+South, east  Both   490     36     454   132    29.1%
+North, west  M4     280     0      280   54     19.3%
+North, west  M6     210     36     174   77     44.3%
+North, west  Both   490     36     454   131    28.9%
+North, east  M4     280     0      280   54     19.3%
+North, east  M6     210     36     174   78     44.8%
+North, east  Both   490     36     454   132    29.1%
 ============ ====== ======= ====== ===== ====== ======
 
-Each cut is crossed by 142 to 144 nets, one wire each, of which 128 are
+Each cut is crossed by 131 to 136 nets, one wire each, of which 128 are
 the bus's crossings. As in the channel, M6 takes most of them.
 
 4.3 West and east margins
@@ -221,35 +220,37 @@ rows stand between the core edge (1.728 um) and the slices' halo
 (6.048 um), 4.320 um or 80 sites wide, and only inside the station boxes.
 Each side has one VDD and one VSS M5 strap for those rows (section 7).
 
-The routed margins of the layout of run 21 are listed below, counted as
-in section 4.1 at horizontal cuts across each margin at the channel's
+The routed margins of release 1.2's layout (run 27) are listed below,
+counted as in section 4.1 at horizontal cuts across each margin at the channel's
 south and north edges (y = 229.440 and 244.416 um), which the jogs from
 the channel's pin window cross. These cuts pass through the channel's station boxes, so their
 wires include the stations' own connections. At the middle of the slices
-the west margin is crossed by two M7 wires and the east margin by none.
+the west margin is crossed by one wire and the east margin by none.
 
 ================= ====== ======= ====== ===== ====== ======
 Cut               Layer  Tracks  Power  Free  Wires  Use
 ================= ====== ======= ====== ===== ====== ======
-West, south edge  M3     192     0      192   111    57.8%
-West, south edge  M5     144     12     132   91     68.9%
-West, south edge  M7     108     22     86    62     72.1%
-West, south edge  All    444     34     410   264    64.4%
-West, north edge  M3     192     0      192   108    56.2%
-West, north edge  M5     144     12     132   95     72.0%
-West, north edge  M7     108     22     86    64     74.4%
-West, north edge  All    444     34     410   267    65.1%
-East, south edge  M3     192     0      192   60     31.2%
-East, south edge  M5     144     12     132   80     60.6%
-East, south edge  M7     108     22     86    62     72.1%
-East, south edge  All    444     34     410   202    49.3%
-East, north edge  M3     192     0      192   70     36.5%
-East, north edge  M5     144     12     132   84     63.6%
-East, north edge  M7     108     22     86    59     68.6%
-East, north edge  All    444     34     410   213    52.0%
+West, south edge  M3     192     0      192   109    56.8%
+West, south edge  M5     144     16     128   73     57.0%
+West, south edge  M7     108     22     86    35     40.7%
+West, south edge  All    444     38     406   217    53.4%
+West, north edge  M3     192     0      192   105    54.7%
+West, north edge  M5     144     16     128   74     57.8%
+West, north edge  M7     108     22     86    42     48.8%
+West, north edge  All    444     38     406   221    54.4%
+East, south edge  M3     192     0      192   42     21.9%
+East, south edge  M5     144     16     128   57     44.5%
+East, south edge  M7     108     22     86    55     64.0%
+East, south edge  All    444     38     406   154    37.9%
+East, north edge  M3     192     0      192   35     18.2%
+East, north edge  M5     144     16     128   54     42.2%
+East, north edge  M7     108     22     86    50     58.1%
+East, north edge  All    444     38     406   139    34.2%
 ================= ====== ======= ====== ===== ====== ======
 
-M7 is the fullest layer at every edge, at 69% to 74% of its free tracks.
+The west margin's M3 and M5 are the fullest there, at 55% to 58% of
+their free tracks, and the east margin's M7, at 58% to 64%. (In run 21's
+layout M7 stood at 69% to 74% at every edge.)
 
 5. Pins
 =======
@@ -511,9 +512,10 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The layouts of release 1.1 (commit fb03a59), judged in run 25, gave the
-figures below. Figures that rest on the slice's views or the SRAMs'
-typical-only views are estimates.
+The layouts of release 1.2 (commit 5fd0d35), judged in run 27, gave the
+figures below. Its top is release 1.1's layout; only the slice's V4
+enclosures and the SRAMs' counted power changed. Figures that rest on the
+slice's views or the SRAMs' typical-only views are estimates.
 
 =============================== ==========================================
 Item                            Value
@@ -523,16 +525,19 @@ Die                             357.696 x 473.856 um (0.1695 mm2), as at
 Placed cells, top               49,082 (8,250 um2)
 Placed cells, design            367,218 with four slices, 48 SRAMs
 Sign-off setup, hold (top)      +9.9 ps, +8.7 ps
-Static drop at the bumps        1.27% VDD, 1.78% VSS, with the slices'
-                                power
+Power at the workload           508.5 mW, of which the slices 452.5 mW
+Static drop at the bumps        1.2576% VDD, 1.6059% VSS, with the
+                                slices' power (1.7% share)
 Router markers, top             0 (flow), routing check passes (sign-off)
+DRC, top                        passes (sign-off)
 =============================== ==========================================
 
 The worst VSS drop stands at a clock buffer of the tree in the west
-margin's station box (12.5 mV at (2.322, 221.4)), 2.3 um from the die's
-west edge; the top's VSS share of 1.7% is open there. The track counts of
-section 4 are those of run 21's layout, and the channel use of section 4
-(``make channel-use``) was last read on release 1.0's layout (run 23).
+margin's station box (11.2 mV at (2.322, 221.4)), 2.3 um from the die's
+west edge, and passes the top's 1.7% share by 0.09%. That box draws
+6.6 mW on 2,047 um2, 3.2 uW/um2 against 0.3 uW/um2 for the top's cells
+over the rest of the die (run 26). The channel use of section 4 was read
+on release 1.2's layout by ``make channel-use`` (run 27).
 
 The results of run 04, before the stations moved to the margins, are kept
 in its record.

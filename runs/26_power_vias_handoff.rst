@@ -8,11 +8,13 @@ Run 26: SRAM power counted once, macro-grid vias, the flow's drop, hand-off
 
 The runs below were made on commits after fb03a59 (release 1.1), on a
 machine with no earlier build. Build root ``base`` is a rebuild of the
-release 1.1 flow inputs at eight threads; its layouts equal release 1.1's
-(79,534 and 49,082 placed cells, setup +2.2 ps and +7.0 ps in the final
-stage, 0 router markers). Roots ``b2`` to ``b4`` are the experiments
-named below. Sign-off runs were partial (``--only``), each with its own
-``--out``.
+release 1.1 flow inputs at eight threads, judged with commit 7790fc6's
+limits; its layouts equal release 1.1's (79,534 and 49,082 placed cells,
+setup +2.2 ps and +7.0 ps in the final stage, 0 router markers). Roots
+``b2`` and ``b3`` ran 7790fc6 with the V4 arrays redrawn in the power grid
+stage, a change that was never committed (section 2.2); root ``b4`` ran
+the flow inputs of commit d788b5e. Sign-off runs were partial
+(``--only``), each with its own ``--out``.
 
 1. SRAM power counted once
 ==========================
@@ -181,3 +183,65 @@ resistances set by hand in ohms gave the same; and each SRAM's power set
 by hand to sign-off's figure gave the same. The cause was not found. The
 flow's slice VSS figure misses the 0.3% share by 0.027%, where sign-off
 passes, and stays listed as ``flow-ir-a2a_slice``.
+
+Root b4 was laid out from commit d788b5e's flow inputs. Its slice has the
+same 79,534 cells, setup +2.2 ps and hold +10.9 ps in the final stage as
+``base``; the final stage redrew 14,736 arrays; the slice's abstract and
+its three Liberty views are byte for byte those of ``base``, so the top
+was laid out again to the same netlist (49,082 cells, setup +7.0 ps, hold
++9.8 ps, 0 router markers). ``make macro-vias-check`` on b4 found all
+14,736 enclosures inside the SRAMs' bars. The slice's checks on b4's GDS::
+
+    a2a_slice --only drc,routing,grid,lvs,macros (root b4)
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed (66 of the die's 330 windows)
+    PASS  routing      6 of 6 items passed
+
+The top's DRC on b4 was started and stopped unfinished, to give the
+release run the machine; the release run judges it (run 27).
+
+4. Hand-off constraints
+=======================
+
+``make handoff`` on root b4 wrote the four stand-alone SDC files and ran
+the twelve plain timing sessions (``checks/sta.rpt``)::
+
+    handoff_sta: a2a_top func ss setup 9.9 ps hold 23.7 ps, 0 unconstrained endpoints, 0 constraint problems
+    handoff_sta: a2a_top func ff setup 157.5 ps hold 9.9 ps, 0 unconstrained endpoints, 0 constraint problems
+    handoff_sta: a2a_top shift ff setup 592.3 ps hold 11.9 ps, 12883 unconstrained endpoints, 0 constraint problems
+    handoff_sta: a2a_slice func ss setup 3.1 ps hold 39.3 ps, 0 unconstrained endpoints, 0 constraint problems
+    handoff_sta: a2a_slice func ff setup 91.7 ps hold 11.0 ps, 0 unconstrained endpoints, 0 constraint problems
+    handoff_sta: a2a_slice shift ff setup 9605.2 ps hold 16.7 ps, 21052 unconstrained endpoints, 0 constraint problems
+
+The top's setup at SS equals sign-off's (+9.9 ps, run 25); the slice's
+reads 3.1 ps where sign-off reads +5.0 ps, because the hand-off file
+takes one reference register for all three corners and sign-off chooses
+one at each corner. Hold at FF reads 9.9 ps at the top (sign-off 8.7 ps)
+and 11.0 ps at the slice (sign-off 11.3 ps).
+
+Three faults were found on the way and mended before the run above: the
+first script put a brace into a replacement string (the session stopped
+with STA-0341); the check of the written file read a command continued
+over several lines as a bad line; and shift mode leaves the functional
+endpoints unconstrained by design, so the session now fails on
+unconstrained endpoints in functional mode only and reports their count
+in shift mode.
+
+5. Own checks seen to fail
+==========================
+
+============================== ============================================ ==========
+Check                          Bad input                                    Result
+============================== ============================================ ==========
+``check_plain_sdc``            a file that sources the helper; one with a   fails on
+(``plain_sdc.tcl``)            ``$variable``; one with only a comment       each
+``handoff_sta.tcl``            the slice's SDC without its output delays    fails, 183
+                                                                            endpoints
+``check_final.py --ir``        a report without the VSS figure; a top       fails on
+                               report with 1.9% on VDD; no report           each
+``saif_pins.py``               a scope the file lacks; the slice's SAIF     fails on
+                               read against the top's netlist (21.4% of     each
+                               the pins)
+============================== ============================================ ==========

@@ -78,4 +78,12 @@ c8fa146 slice    signoff  n/a         n/a            n/a      n/a        n/a   1
 fb03a59 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   25_release
 fb03a59 top      signoff  +9.9        0              +8.7     n/a        10796 8,250    25_release
 fb03a59 flat     STA      +5.4        n/a            +7.4     n/a        n/a   n/a      25_release
+7790fc6 slice    signoff  n/a         n/a            n/a      n/a        n/a   13,078   26_power_vias_handoff
+7790fc6 top      signoff  n/a         n/a            n/a      n/a        n/a   8,250    26_power_vias_handoff
+7790fc6 slice    final    +5.2        0              +12.5    n/a        0     13,057   26_power_vias_handoff
+7790fc6 top      final    -4.1        -0.010         +10.0    n/a        490   8,219    26_power_vias_handoff
+d788b5e slice    signoff  n/a         n/a            n/a      n/a        0     13,078   26_power_vias_handoff
+5fd0d35 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   27_release
+5fd0d35 top      signoff  +9.9        0              +8.7     n/a        0     8,250    27_release
+5fd0d35 flat     STA      +5.4        n/a            +7.4     n/a        n/a   n/a      27_release
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

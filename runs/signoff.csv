@@ -17,7 +17,7 @@ a2a_slice,excepted_endpoints,0
 a2a_slice,exceptions,2
 a2a_slice,hold_slack_ns,0.011323
 a2a_slice,period_ns,0.64
-a2a_slice,power_mw,149.132
+a2a_slice,power_mw,113.132
 a2a_slice,setup_slack_ns,0.004987
 a2a_slice,synth_cells,67023
 a2a_slice,timed_endpoints,79318
@@ -42,7 +42,7 @@ a2a_top,exceptions,10
 a2a_top,hold_slack_ns,0.008697
 a2a_top,max_delays_ns,0.64
 a2a_top,period_ns,0.64
-a2a_top,power_mw,652.455
+a2a_top,power_mw,508.455
 a2a_top,setup_slack_ns,0.00991
 a2a_top,synth_cells,31229
 a2a_top,timed_endpoints,55826
