@@ -606,6 +606,12 @@ two equivalent faults below as survivors. Line and branch coverage stay at
 simulator against 13.0 s in run 21, with the latency run at 1.8 s (was
 1.0 s) and the combine run at 1.9 s (was 1.8 s).
 
+In release 1.2's whole runs (run 27) the slice's mutant check caught 30
+of 30 (control 19 of 20, survivor 109, the clock-gate enable above) and
+the top's 29 of 30 (96.7%; control 19 of 20), with survivors 3 and 94,
+the two equivalent faults below. Coverage was 99.0% of lines and 98.6%
+of branches at the slice and 99.1% and 98.6% at the top.
+
 The two faults that survive are equivalent. The dispatch FIFO's fault
 changes the head key register only when the last stored entry is taken with
 no arrival behind it. The FIFO is then empty, its key output comes from the
