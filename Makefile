@@ -47,7 +47,8 @@ stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flo
                          flow/common/restitch.tcl
 stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
                          flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
-stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl flow/common/macro_vias.tcl
+stage_files.pdn       := flow/common/macro_vias.tcl
+stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
 
 common_inputs = tools/tools.mk flow/common/setup.tcl flow/common/platform.tcl \
                 $(wildcard flow/$(1)/config.mk flow/$(1)/config.tcl constraints/$(1)/*.sdc)
@@ -219,6 +220,9 @@ $(1).early: $(BUILD)/$(1)/place.odb
 
 $(1).final-check: $(BUILD)/$(1)/final.odb
 	python3 scripts/check_final.py --level $(1) --report $(BUILD)/$(1)/reports/final.rpt
+
+$(1).hold-check: $(BUILD)/$(1)/final.odb
+	python3 scripts/cell_classes.py --max-hold $($(1).MAX_HOLD) $(BUILD)/$(1)/final.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

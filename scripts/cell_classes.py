@@ -8,6 +8,10 @@ decap, tap cells and macros).
 
     python3 scripts/cell_classes.py build/a2a_slice/floorplan.def build/a2a_slice/final.def
     python3 scripts/cell_classes.py --detail build/a2a_top/final.def
+    python3 scripts/cell_classes.py --max-hold 3133 build/a2a_slice/final.def
+
+With --max-hold the script also holds the hold buffers of each DEF to that
+count and exits with 1 where a DEF has more.
 """
 
 import argparse
@@ -221,6 +225,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[],
                         help="master name pattern of a macro or hardened block")
     parser.add_argument("--detail", action="store_true", help="also list the parts of each class")
+    parser.add_argument("--max-hold", type=int, default=None,
+                        help="most hold buffers that each DEF may hold; more fails")
     arguments = parser.parse_args()
     macros = DEFAULT_MACROS + arguments.macro
 
@@ -250,6 +256,16 @@ def main():
                                        for _, classes, _, _ in columns]))
     for label, values in rows:
         print(f"{label[:27]:<28}" + "".join(f"{value:>{width},}" for value in values))
+
+    if arguments.max_hold is not None:
+        over = 0
+        for path, classes, _, _ in columns:
+            held = classes["hold buffers"]
+            verdict = "PASS" if held <= arguments.max_hold else "FAIL"
+            over += verdict == "FAIL"
+            print(f"{verdict}: {path}: {held:,} hold buffers, at most {arguments.max_hold:,}")
+        if over:
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -57,6 +57,7 @@ for level in a2a_slice a2a_top; do
     step "$level layout to final"     make $level.final
     step "$level layout targets"      make $level.check
     step "$level routed figures"      make $level.final-check
+    listed_step "hold-buffers-$level" "$level hold buffers" make $level.hold-check
     step "$level power and drop at the workload" make $level.ir-check
     step "$level early sign-off"      make $level.early
     listed_step "equiv-$level" "$level equivalence" make $level.equiv

@@ -76,15 +76,28 @@ set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
 # A macro clock pin takes 25 fF, the load of some fifty register pins.
 set cts_macro_buffer        BUFx12f_ASAP7_75t_SL
+# Each SRAM's clock buffer is balanced this far ahead of the mean (see
+# port_leaves.tcl). The macros' inputs need 50 ps of hold, and with the
+# SRAMs clocked at the mean their inputs took 2,068 hold buffers in
+# release 1.2; the write paths into the macros had 46 ps of setup slack
+# or more at SS there, and the read paths gain what the writes give.
+set macro_clock_offset      -30
 set clock_balance_tolerance 10
 set clock_balance_buffers   60
 set port_leaf_tolerance     15
 set port_leaf_passes        3
+# Port leaves are held to their targets at FF as at SS, where their hold
+# is timed.
+set port_leaf_corners       {ss ff}
 # Placement estimates read long wires faster than the extracted wires of
 # the ECO, which lost up to 90 ps on them (run 16), so the tree stage
 # repairs to a wider margin and the ECO takes up to four rounds.
 set setup_margin            15
-set hold_margin             15
+# On one layout the flow's hold slack at FF equalled sign-off's within
+# 0.18 ps at internal endpoints and read 3.3 ps worse at input ports
+# (run 28, section 3). 10 ps covers what the last ECO round's routing took
+# (4.1 ps in run 27) and flat timing's 3.9 ps below the slice alone.
+set hold_margin             10
 set eco_rounds              4
 
 # ============================================================================
@@ -107,7 +120,7 @@ set tap_reach               30.0
 # as sign-off does.
 set ir_source_layer         M6
 
-# The final stage draws each macro-grid V4 array's M4 enclosure this much
+# The power grid stage draws each macro-grid V4 array's M4 enclosure this much
 # longer on either side of its 0.216 um strap (0.504 um in all), inside
 # the SRAM's supply bar, so that it is legal without the SRAM's pin shapes
 # (flow/common/macro_vias.tcl).

@@ -7,3 +7,5 @@
 a2a_top.RTL    := rtl/a2a_pkg.sv $(filter-out rtl/a2a_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 a2a_top.MACROS :=
 a2a_top.BLOCKS := a2a_slice
+# At most half of release 1.2's hold buffers (make a2a_top.hold-check)
+a2a_top.MAX_HOLD := 3427

@@ -26,10 +26,18 @@ set slice_halo              {0.864 0.54}
 
 set station_west            u_passthrough_west
 set station_east            u_passthrough_east
-set station_density         0.40
+# The station cells fill a quarter of each box, not 40%, so that the boxes
+# stand taller in the margins and the station cells' current, the margin's
+# densest (3.2 uW/um2 in release 1.2 against 0.3 uW/um2 elsewhere), spreads
+# over more of the margins' rails.
+set station_density         0.25
 set station_bit_cells       {SDFHx1_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R}
 set station_registers       {pt_in_data data_out pt_in_ctrl control_out}
 set passthrough_repeater    BUFx12f_ASAP7_75t_R
+# The launch repeaters stand in the west margin's station boxes, where the
+# top's VSS drop peaks. Their hop across the west slice had 96 ps of setup
+# slack or more at SS with BUFx12f, so they take the half-size cell.
+set passthrough_launch_repeater BUFx6f_ASAP7_75t_R
 set kept_cells              {*_launch_west* *_repeater_west* *_repeater_east*}
 set release_fences          1
 
@@ -121,12 +129,19 @@ set port_leaf_tolerance     15
 # station box alone, and those buffers and their wires are where the ECO's
 # routing did not finish and the margin's drop peaked.
 set port_capture_offset     -15
-set port_capture_cells      {u_passthrough_west.*}
+# The ingress lanes' input registers only capture from their ports too;
+# their input hops had 28.9 ps of setup slack at SS behind eight hold
+# buffers in release 1.2 (run 28).
+set port_capture_cells      {u_passthrough_west.* g_ingress*}
 # Moves of late leaves are timed and taken back where they do not help. In
 # run 24, leaves behind clock gates were lifted onto the gate's output and
 # ended 74 ps late at the ECO.
 set port_leaf_checked_moves 1
 set port_leaf_passes        3
+# Port leaves are held to their targets at FF as at SS. Balanced at SS
+# alone, port registers were up to 33.9 ps from the mean at FF, where
+# sign-off allows 30 ps and where their hold is timed.
+set port_leaf_corners       {ss ff}
 set setup_margin            5
 # The pass-through inputs take hold buffers on the station side of their
 # long unbuffered hop, and every ps of margin there costs setup. Flat

@@ -350,7 +350,9 @@ with_free_scan_enable {
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers keep the setup margin, so that they take no path that the
 # setup pass just closed.
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+with_hold_cells {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 
 detailed_placement
 check_placement -verbose

@@ -62,7 +62,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $setup_margin
     # Hold buffers keep the setup margin, so that they take no path that the
     # setup pass just closed.
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    with_hold_cells {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    }
 
     # Hold buffers on port inputs can take back setup that the first pass gave.
     repair_timing -setup -setup_margin $setup_margin

@@ -10,12 +10,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [[$block getTech] getDbUnitsPerMicron]
 
-# Macro-grid via arrays drawn legal on their own (macro_vias.tcl)
-if {[info exists macro_via_m4_extension]} {
-    source flow/common/macro_vias.tcl
-    widen_macro_vias $macro_via_m4_extension
-}
-
 # ============================================================================
 # Fill and supplies
 # ============================================================================

@@ -13,9 +13,8 @@
 # extension on either side of the strap: it stays inside the bar, keeps its
 # cuts, and is legal on its own.
 #
-# The final stage runs this on the routed database. The enclosures lie on
-# the SRAMs' supply bars, where no signal wire runs, so routing and timing
-# are unchanged.
+# The power grid stage runs this right after the grid is built, so that
+# every later stage places and routes around the enclosures as drawn.
 
 proc widen_macro_vias {extension_um} {
     set block [ord::get_db_block]

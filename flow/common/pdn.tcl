@@ -14,6 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/$level/pdn.tcl
 pdngen
 
+# Macro-grid via arrays drawn legal on their own (macro_vias.tcl)
+if {[info exists macro_via_m4_extension]} {
+    source flow/common/macro_vias.tcl
+    widen_macro_vias $macro_via_m4_extension
+}
+
 # Strap symmetry
 # Core straps that reach the bottom edge (M5) or the east edge (M6) must lie
 # symmetric about the centre lines, net by net, so that the abstract holds

@@ -48,5 +48,9 @@ foreach block $::env(LEVEL_BLOCKS) {
 
 set site        asap7sc7p5t
 set tap_cell    TAPCELL_ASAP7_75t_R
+# Delay cells that hold repair may take (see with_hold_cells in setup.tcl)
+set hold_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cell_slew_limit 260
+set hold_cell_fallback   BUFx2_ASAP7_75t_R
 set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG* DFFASRHQN*}
 set row_height  0.270

@@ -38,33 +38,52 @@ proc lift_leaf {driver} {
     return kept
 }
 
+# Earliest and latest offset of a pin's clock arrival from the mean over
+# the corners of means (a dict of corner and mean), or "" where untimed
+proc pin_offsets {pin clock_name means} {
+    set earliest ""
+    set latest ""
+    dict for {corner mean} $means {
+        set time [pin_arrival $pin $clock_name $corner]
+        if {$time eq ""} {
+            continue
+        }
+        set offset [expr {$time - $mean}]
+        if {$earliest eq "" || $offset < $earliest} {
+            set earliest $offset
+        }
+        if {$latest eq "" || $offset > $latest} {
+            set latest $offset
+        }
+    }
+    return [list $earliest $latest]
+}
+
 # Latest offset of a leaf's pins from the mean, parasitics estimated anew
-proc leaf_latest {pins clock_name mean} {
-    global setup_corner
+proc leaf_latest {pins clock_name means} {
     estimate_parasitics -placement
     set latest ""
     foreach pin $pins {
-        set time [pin_arrival $pin $clock_name $setup_corner]
-        if {$time ne "" && ($latest eq "" || $time - $mean > $latest)} {
-            set latest [expr {$time - $mean}]
+        set time [lindex [pin_offsets $pin $clock_name $means] 1]
+        if {$time ne "" && ($latest eq "" || $time > $latest)} {
+            set latest $time
         }
     }
     return $latest
 }
 
 # Latest offset from its target over the other port leaves, one pin each
-proc others_worst {leaf_pins leaf_targets skip clock_name mean} {
-    global setup_corner
+proc others_worst {leaf_pins leaf_targets skip clock_name means} {
     set worst ""
     dict for {leaf_name pins} $leaf_pins {
         if {$leaf_name eq $skip} {
             continue
         }
-        set time [pin_arrival [lindex $pins 0] $clock_name $setup_corner]
+        set time [lindex [pin_offsets [lindex $pins 0] $clock_name $means] 1]
         if {$time eq ""} {
             continue
         }
-        set offset [expr {$time - $mean - [dict get $leaf_targets $leaf_name]}]
+        set offset [expr {$time - [dict get $leaf_targets $leaf_name]}]
         if {$worst eq "" || $offset > $worst} {
             set worst $offset
         }
@@ -90,16 +109,16 @@ proc move_helps {after target latest others_before others_after} {
 # leaves on that net, and a leaf lifted onto a clock gate's output slows
 # every leaf behind that gate (run 24: 74 ps late at the ECO). Returns the
 # action, "kept ..." where no move helped.
-proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name mean target latest lift} {
+proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name means target latest lift} {
     global cts_root_buffer
     set pins [dict get $leaf_pins $leaf_name]
     set inst [$driver getInst]
     set master [$inst getMaster]
-    set others_before [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
+    set others_before [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $means]
     if {[$master getName] ne $cts_root_buffer} {
         $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
-        set after [leaf_latest $pins $clock_name $mean]
-        set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
+        set after [leaf_latest $pins $clock_name $means]
+        set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $means]
         if {[move_helps $after $target $latest $others_before $others_after]} {
             return [format "driver %s (%+.1f ps)" $cts_root_buffer [expr {$after - $target}]]
         }
@@ -123,8 +142,8 @@ proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name mean 
     if {$action eq "kept"} {
         return "kept, no buffer above"
     }
-    set after [leaf_latest $pins $clock_name $mean]
-    set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $mean]
+    set after [leaf_latest $pins $clock_name $means]
+    set others_after [others_worst $leaf_pins $leaf_targets $leaf_name $clock_name $means]
     if {[move_helps $after $target $latest $others_before $others_after]} {
         return [format "%s (%+.1f ps)" $action [expr {$after - $target}]]
     }
@@ -149,7 +168,7 @@ proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name mean 
 # its driver, which moves the whole leaf later. A late leaf gets the
 # largest tree buffer as its driver, and then its driver moves one level up
 # the tree. The macros' own clock buffers are balanced in the same way,
-# against 0. Parasitics are estimated from placement before each pass
+# against macro_clock_offset (0 where unset). Parasitics are estimated from placement before each pass
 # where estimate is 1, and kept as read (extracted) otherwise.
 proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
     global block dbu setup_corner cts_root_buffer cts_delay_buffer port_leaf_tolerance port_leaf_passes
@@ -180,6 +199,10 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
         }
     }
     set capture_offset [expr {[info exists ::port_capture_offset] ? $::port_capture_offset : 0.0}]
+    set macro_offset [expr {[info exists ::macro_clock_offset] ? $::macro_clock_offset : 0.0}]
+    # Leaves are held to their targets at each corner of port_leaf_corners
+    # (the setup corner alone where unset).
+    set leaf_corners [expr {[info exists ::port_leaf_corners] ? $::port_leaf_corners : [list $setup_corner]}]
     # Moves of late leaves are timed one by one where the level asks for
     # it (port_leaf_checked_moves) and parasitics come from placement.
     set checked [expr {$estimate && [info exists ::port_leaf_checked_moves] && $::port_leaf_checked_moves}]
@@ -189,6 +212,7 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
         set clock_name [get_name $clock]
         set leaf_pins {}
         set leaf_targets {}
+        set macro_leaves {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             if {![dict exists $port_cells [get_full_name $cell]] || [get_property $cell is_macro]} {
@@ -217,18 +241,28 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 set leaf_name [get_full_name [get_nets -of_objects $pin]]
                 dict lappend leaf_pins $leaf_name $pin
                 dict set leaf_targets $leaf_name 0
+                dict set macro_leaves $leaf_name 1
             }
         }
         dict for {leaf_name capture} $leaf_targets {
             dict set leaf_targets $leaf_name [expr {$capture ? $capture_offset : 0.0}]
+        }
+        dict for {leaf_name -} $macro_leaves {
+            dict set leaf_targets $leaf_name $macro_offset
         }
         set settled {}
         for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
             if {$estimate} {
                 estimate_parasitics -placement
             }
-            set mean [mean_arrival $clock $setup_corner]
-            if {$mean eq ""} {
+            set means {}
+            foreach corner $leaf_corners {
+                set mean [mean_arrival $clock $corner]
+                if {$mean ne ""} {
+                    dict set means $corner $mean
+                }
+            }
+            if {![dict size $means]} {
                 break
             }
             set delayed 0
@@ -236,16 +270,15 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                 set earliest ""
                 set latest ""
                 foreach pin $pins {
-                    set time [pin_arrival $pin $clock_name $setup_corner]
-                    if {$time eq ""} {
+                    lassign [pin_offsets $pin $clock_name $means] early late
+                    if {$early eq ""} {
                         continue
                     }
-                    set offset [expr {$time - $mean}]
-                    if {$earliest eq "" || $offset < $earliest} {
-                        set earliest $offset
+                    if {$earliest eq "" || $early < $earliest} {
+                        set earliest $early
                     }
-                    if {$latest eq "" || $offset > $latest} {
-                        set latest $offset
+                    if {$latest eq "" || $late > $latest} {
+                        set latest $late
                     }
                 }
                 set driver [net_driver [$block findNet $leaf_name]]
@@ -265,7 +298,7 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                     # Each move is timed at once and taken back unless it
                     # brings the leaf at least 1 ps nearer its target.
                     set action [checked_leaf_move $driver $leaf_name $leaf_pins $leaf_targets $clock_name \
-                                    $mean $target $latest $lift]
+                                    $means $target $latest $lift]
                     if {[string match "kept*" $action]} {
                         dict set settled $leaf_name 1
                     } else {

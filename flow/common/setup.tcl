@@ -107,6 +107,59 @@ if {[info exists release_fences] && $release_fences && $stage ni {floorplan pdn 
 }
 
 # ============================================================================
+# Hold cells
+# ============================================================================
+
+# Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which
+# the platform's *xp* pattern bars from every other step: at FF an HB4xp67
+# gives about 36 ps for the area of a BUFx4, whose 20 ps the repair took
+# before.
+#
+# Their output stage is weak (xp67), so a delay cell that drives several
+# loads can break the slew limit at SS (two did on the slice's SRAM write
+# masks, 350 ps against 320). After the repair, each delay cell whose
+# output slew exceeds hold_cell_slew_limit becomes the plain buffer
+# hold_cell_fallback, which drives harder and delays about as much there.
+# Hold repair's own buffers are named hold<n>. The repair then runs once
+# more with the delay cells barred, to mend what the swaps took back.
+proc with_hold_cells {script} {
+    global dont_use hold_cells hold_cell_slew_limit hold_cell_fallback
+    unset_dont_use [get_lib_cells $hold_cells]
+    set code [catch {uplevel 1 $script} result]
+    set_dont_use $dont_use
+    if {$code} {
+        error $result
+    }
+    set swapped 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $hold_cells} {
+            continue
+        }
+        # The repair also sizes existing buffers (port buffers, setup
+        # repair's buffers) to delay cells, which then drive their nets
+        # weakly and were seen to cost 33 ps of setup at SS on the slice's
+        # input hops; those go back to a plain buffer.
+        if {![regexp {^hold\d+$} [$inst getName]]} {
+            replace_cell [get_cells [$inst getName]] $hold_cell_fallback
+            incr resized
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+        if {$slew > $hold_cell_slew_limit} {
+            replace_cell [get_cells [$inst getName]] $hold_cell_fallback
+            incr swapped
+        }
+    }
+    puts "hold cells: $swapped delay cells over $hold_cell_slew_limit ps of slew and $resized resized buffers became $hold_cell_fallback"
+    # What the swaps took back is mended by the same repair with plain
+    # buffers only.
+    if {$swapped + $resized} {
+        uplevel 1 $script
+    }
+}
+
+# ============================================================================
 # Scan enable
 # ============================================================================
 
