@@ -86,6 +86,7 @@ def main():
         share = IR_SHARE_PCT[arguments.level]
         rules = [
             ("power_mw",        lambda value: value > 0.0,    None),
+            ("macro_nodes_apart", lambda value: value >= 0,   None),
             ("ir_drop_vdd_pct", lambda value: value <= share, "flow-ir"),
             ("ir_drop_vss_pct", lambda value: value <= share, "flow-ir"),
         ]

@@ -56,6 +56,9 @@ set clock_layers    M4-M6
 set place_density   0.60
 set scan_enable     scan_en
 set scan_chains     {clk 8}
+# Chains visit their leaves by branch of the tree once it is built (see
+# restitch.tcl).
+set restitch_leaf_walk 2
 # Registers of these inputs are kept in a band along the east edge,
 # beside their pins (depth in um).
 set port_register_inputs {wr0_* wr1_*}

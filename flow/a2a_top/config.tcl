@@ -26,18 +26,13 @@ set slice_halo              {0.864 0.54}
 
 set station_west            u_passthrough_west
 set station_east            u_passthrough_east
-# The station cells fill a quarter of each box, not 40%, so that the boxes
-# stand taller in the margins and the station cells' current, the margin's
-# densest (3.2 uW/um2 in release 1.2 against 0.3 uW/um2 elsewhere), spreads
-# over more of the margins' rails.
-set station_density         0.25
+# Boxes 1.6 times as tall (25%) spread the station cells' current over
+# more of the margins, but the top's tree then clocked the slices 14 to
+# 23 ps and the ingress registers up to 50 ps after the mean (run 29).
+set station_density         0.40
 set station_bit_cells       {SDFHx1_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R INVx1_ASAP7_75t_R}
 set station_registers       {pt_in_data data_out pt_in_ctrl control_out}
 set passthrough_repeater    BUFx12f_ASAP7_75t_R
-# The launch repeaters stand in the west margin's station boxes, where the
-# top's VSS drop peaks. Their hop across the west slice had 96 ps of setup
-# slack or more at SS with BUFx12f, so they take the half-size cell.
-set passthrough_launch_repeater BUFx6f_ASAP7_75t_R
 set kept_cells              {*_launch_west* *_repeater_west* *_repeater_east*}
 set release_fences          1
 
@@ -98,9 +93,9 @@ set clock_layers            M4-M7
 set place_density           0.55
 set scan_enable             scan_en
 set scan_chains             {clk 7 axi_clk 1}
-# Chains visit their leaves nearest first once the tree is built (see
+# Chains visit their leaves by branch of the tree once it is built (see
 # restitch.tcl).
-set restitch_leaf_walk      1
+set restitch_leaf_walk      2
 set grt_adjustment          {M2 0.30 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # ============================================================================
@@ -127,12 +122,14 @@ set port_leaf_tolerance     15
 # port_leaves.tcl). Run 23 clocked them 23 ps after it at SS and 33 ps at
 # FF, their input hops took six hold buffers each, 1,602 in the channel's
 # station box alone, and those buffers and their wires are where the ECO's
-# routing did not finish and the margin's drop peaked.
-set port_capture_offset     -15
-# The ingress lanes' input registers only capture from their ports too;
-# their input hops had 28.9 ps of setup slack at SS behind eight hold
-# buffers in release 1.2 (run 28).
-set port_capture_cells      {u_passthrough_west.* g_ingress*}
+# routing did not finish and the margin's drop peaked. With the hold
+# repair's delay cells, whose delay at SS is up to 2.9 times their delay
+# at FF on these hops, that window closed: 15 ps ahead of the mean, flat
+# timing missed setup at SS by 2 to 5 ps on the pass-through inputs and
+# put station 1 up to 33.7 ps from the mean (run 29). The leaves now stand
+# at the mean.
+set port_capture_offset     0
+set port_capture_cells      {u_passthrough_west.*}
 # Moves of late leaves are timed and taken back where they do not help. In
 # run 24, leaves behind clock gates were lifted onto the gate's output and
 # ended 74 ps late at the ECO.
@@ -142,7 +139,10 @@ set port_leaf_passes        3
 # alone, port registers were up to 33.9 ps from the mean at FF, where
 # sign-off allows 30 ps and where their hold is timed.
 set port_leaf_corners       {ss ff}
-set setup_margin            5
+# Flat timing counts the input budgets from the mean over both levels,
+# which stood a few ps after the top's own, and read the pass-through
+# inputs' setup 6 ps below the top alone; 10 ps here covers it (run 29).
+set setup_margin            10
 # The pass-through inputs take hold buffers on the station side of their
 # long unbuffered hop, and every ps of margin there costs setup. Flat
 # timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the
@@ -150,8 +150,9 @@ set setup_margin            5
 set hold_margin             10
 # Each ECO round buffers the long scan links out of the margins for slew
 # again and routes them anew. Four rounds strung 14 buffers on one link
-# and lost 32 ps there (run 22).
-set eco_rounds              2
+# and lost 32 ps there (run 22). With two, the last round's routing left
+# one pass-through input 98 ps short with no round after it (run 29).
+set eco_rounds              3
 # The last round's routing left one input hop 2.5 ps short (run 22). A
 # margin of 8 ps swapped 32 registers and left flat setup at SS 0.4 ps
 # worse.

@@ -67,17 +67,21 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
     -offset [expr {$spine_right - 2 * $m5_edge_inset - $core_x}] -number_of_straps 1 -starts_with POWER -nets VDD
 
-# The station rows in the west and east margins get one VDD and one VSS
-# M5 strap each, a quarter of the row from either end, mirrored about the
-# die's centre line. They take the rails up to the corridors' M6 straps.
-# A second pair took so many tracks in the boxes that the ECO's routing
-# did not converge (run 22).
+# The station rows in the west and east margins get two VDD and two VSS
+# M5 straps each, an eighth of the row in from the ends and a quarter of
+# the row apart, mirrored about the die's centre line. They take the rails
+# up to the corridors' M6 straps. With one pair, a quarter of the row from
+# either end, the rails from the far cells to their net's strap (3.2 um)
+# took half of the west box's VSS drop (run 29: 3.9 of 7.8 mV with the
+# top's cells alone); two pairs bring every cell within 1.6 um of each
+# net. A second pair had taken too many tracks for the ECO's routing in
+# run 22, where the boxes held 1,600 hold buffers more.
 set box_width   [expr {$margin_west - [lindex $slice_halo 0] - $core_x}]
-set box_spacing [expr {$box_width / 2 - $margin_m5_width}]
-add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
-    -offset [expr {$box_width / 4}] -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {2 * $box_width}] \
-    -offset [expr {$die_width - 2 * $core_x - 3 * $box_width / 4}] -number_of_straps 1 -starts_with GROUND
+set box_spacing [expr {$box_width / 4 - $margin_m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {$box_width / 2}] \
+    -offset [expr {$box_width / 8}] -number_of_straps 2 -starts_with POWER
+add_pdn_stripe -grid core -layer M5 -width $margin_m5_width -spacing $box_spacing -pitch [expr {$box_width / 2}] \
+    -offset [expr {$die_width - 2 * $core_x - 7 * $box_width / 8}] -number_of_straps 2 -starts_with GROUND
 
 # The core's M7 straps stop short of the margins, so each box side gets an
 # M7 pair over its M5 pair, which takes the margin's M6 straps up to the

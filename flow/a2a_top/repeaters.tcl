@@ -220,30 +220,8 @@ if {$placed != $expected} {
     error "repeaters: $placed of $expected crossing repeaters placed"
 }
 
-# A launch repeater drives its hop across the west slice from a slot sized
-# for the largest repeater. Where the level names a smaller launch cell,
-# each launch repeater takes it in place, its origin kept, so that it draws
-# less from the station box's rails.
-set swapped 0
-if {[info exists passthrough_launch_repeater]} {
-    set launch_master [[ord::get_db] findMaster $passthrough_launch_repeater]
-    if {$launch_master eq "NULL"} {
-        error "repeaters: no master $passthrough_launch_repeater"
-    }
-    dict for {label kinds} $crossing_repeaters {
-        set inst [dict get $kinds launch_west]
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster $launch_master
-        $inst setDoNotTouch $kept
-        incr swapped
-    }
-}
-
 set channel [open $report_dir/repeaters.rpt w]
 puts $channel [join $report \n]
-puts $channel [format "%d launch repeaters take %s" $swapped \
-                   [expr {$swapped ? $passthrough_launch_repeater : $passthrough_repeater}]]
 puts $channel [format "%d repeaters placed FIRM" $placed]
 close $channel
 puts [join $report \n]

@@ -30,7 +30,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] \
                      [sta::worst_slack -min] [sta::total_negative_slack -min]]
     lappend round_figures [list $round extracted_before {*}$before]
-    if {$round > 1 && [lindex $before 0] >= 0 && [lindex $before 2] >= 0} {
+    # Slew counts with the scan enable free, as sign-off times its tree.
+    set slew_misses 0
+    with_free_scan_enable {
+        set slew_misses [sta::max_slew_violation_count]
+    }
+    lappend round_figures [list $round slew_violations $slew_misses]
+    if {$round > 1 && [lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $slew_misses == 0} {
         break
     }
 

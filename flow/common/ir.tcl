@@ -174,7 +174,24 @@ if {$::env(BUMPS) ne ""} {
 # Drop
 # ============================================================================
 
+# The analysis joins no SRAM's supply pins to the grid: each SRAM's
+# current lands on one M1 node of its own, and setting every SRAM's power
+# to 0 changed no other node's voltage by 1 uV (run 29). A macro's node
+# therefore reads its current through that node alone, not a drop of the
+# grid, and the worst drop is taken over the other instances; the SRAMs'
+# nodes are reported apart. Sign-off takes the SRAMs' current at their
+# supply pins. A hardened block's current does reach the grid, at one
+# node of its own (setting the slices' power to 0 moved the top's other
+# nodes by up to 1.1 mV, run 29), and its nodes count.
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(LEVEL_MACROS)} {
+        dict set macro_names [$inst getName] 1
+    }
+}
+
 set drops {}
+set macro_drops {}
 foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
     if {![dict exists $sources $net_name]} {
         error "ir: no source for $net_name"
@@ -184,18 +201,31 @@ foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
     analyze_power_grid -net $net_name -corner tt -vsrc $vsrc -voltage_file $report_dir/ir_$net_name.csv
     set worst 0.0
     set where {}
+    set macro_worst 0.0
+    set macro_where {}
+    set read 0
     set channel [open $report_dir/ir_$net_name.csv]
     gets $channel
     while {[gets $channel line] >= 0} {
         set fields [split $line ,]
         set drop [expr {abs([lindex $fields end] - $volts)}]
-        if {$drop > $worst} {
+        incr read
+        if {[dict exists $macro_names [lindex $fields 0]]} {
+            if {$drop > $macro_worst} {
+                set macro_worst $drop
+                set macro_where [lrange $fields 0 end-1]
+            }
+        } elseif {$drop > $worst} {
             set worst $drop
             set where [lrange $fields 0 end-1]
         }
     }
     close $channel
+    if {$read == 0} {
+        error "ir: $report_dir/ir_$net_name.csv holds no node"
+    }
     dict set drops $net_name [list [expr {100.0 * $worst / $supply_volts}] [expr {1000.0 * $worst}] $where]
+    dict set macro_drops $net_name [list [expr {1000.0 * $macro_worst}] $macro_where]
 }
 
 set channel [open $report_dir/ir.rpt w]
@@ -208,6 +238,13 @@ dict for {net_name figures} $drops {
     lassign $figures percent millivolts where
     puts $channel [format "%-24s %.3f" ir_drop_[string tolower $net_name]_pct $percent]
     puts $channel [format "%-24s %.2f at %s" ir_drop_[string tolower $net_name]_mv $millivolts $where]
+}
+puts $channel [format "%-24s %d" macro_nodes_apart [dict size $macro_names]]
+dict for {net_name figures} $macro_drops {
+    lassign $figures millivolts where
+    if {$where ne ""} {
+        puts $channel [format "%-24s %.2f at %s" macro_node_[string tolower $net_name]_mv $millivolts $where]
+    }
 }
 close $channel
 set channel [open $report_dir/ir.rpt]

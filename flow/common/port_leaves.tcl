@@ -72,9 +72,12 @@ proc leaf_latest {pins clock_name means} {
     return $latest
 }
 
-# Latest offset from its target over the other port leaves, one pin each
+# Latest offset from its target over the other port leaves, one pin each,
+# and the sum of their offsets beyond the tolerance
 proc others_worst {leaf_pins leaf_targets skip clock_name means} {
+    global port_leaf_tolerance
     set worst ""
+    set excess 0.0
     dict for {leaf_name pins} $leaf_pins {
         if {$leaf_name eq $skip} {
             continue
@@ -87,19 +90,32 @@ proc others_worst {leaf_pins leaf_targets skip clock_name means} {
         if {$worst eq "" || $offset > $worst} {
             set worst $offset
         }
+        set excess [expr {$excess + max(0.0, $offset - $port_leaf_tolerance)}]
     }
-    return [expr {$worst eq "" ? 0.0 : $worst}]
+    return [list [expr {$worst eq "" ? 0.0 : $worst}] $excess]
 }
 
 # Is a timed move worth keeping? The leaf must come at least 1 ps nearer
-# its target, and no other port leaf may end later than the latest of them
-# did before, or than the tolerance.
+# its target. Then either no other port leaf may end later than the latest
+# of them did before, or than the tolerance, or the port leaves' summed
+# lateness beyond the tolerance must fall by 1 ps with no other leaf more
+# than 3 ps later than the latest before. Under the first rule alone, one
+# leaf that no move could mend kept every other late leaf where it was
+# (run 29: a station 1 leaf 44 ps late at the ECO).
 proc move_helps {after target latest others_before others_after} {
     global port_leaf_tolerance
     if {$after eq "" || $after - $target >= $latest - 1.0} {
         return 0
     }
-    return [expr {$others_after <= max($others_before, $port_leaf_tolerance) + 0.5}]
+    lassign $others_before worst_before excess_before
+    lassign $others_after worst_after excess_after
+    set limit [expr {max($worst_before, $port_leaf_tolerance)}]
+    if {$worst_after <= $limit + 0.5} {
+        return 1
+    }
+    set before [expr {max(0.0, $latest - $port_leaf_tolerance) + $excess_before}]
+    set now    [expr {max(0.0, $after - $target - $port_leaf_tolerance) + $excess_after}]
+    return [expr {$now <= $before - 1.0 && $worst_after <= $limit + 3.0}]
 }
 
 # A late leaf's driver becomes the largest tree buffer, or else moves one
@@ -151,7 +167,7 @@ proc checked_leaf_move {driver leaf_name leaf_pins leaf_targets clock_name means
     $input connect $old_net
     estimate_parasitics -placement
     return [format "kept, %s gave %+.1f ps and others %+.1f ps" $action \
-                [expr {$after eq "" ? 0 : $after - $target}] $others_after]
+                [expr {$after eq "" ? 0 : $after - $target}] [lindex $others_after 0]]
 }
 
 # The port budgets count from the mean clock arrival, and sign-off holds
@@ -250,8 +266,13 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
         dict for {leaf_name -} $macro_leaves {
             dict set leaf_targets $leaf_name $macro_offset
         }
+        # On extracted wires (the ECO) only the first pass sees true delays:
+        # the nets of its new delay buffers have no parasitics until they
+        # are routed, so a second pass read their leaves early and delayed
+        # them again (run 29: station leaves 55 to 72 ps late after routing).
+        set passes [expr {$estimate ? $port_leaf_passes : 1}]
         set settled {}
-        for {set pass 0} {$pass < $port_leaf_passes} {incr pass} {
+        for {set pass 0} {$pass < $passes} {incr pass} {
             if {$estimate} {
                 estimate_parasitics -placement
             }
@@ -322,7 +343,10 @@ proc balance_port_leaves {macro_pins report_file estimate {lift 1} {tag ""}} {
                     }
                     continue
                 }
-                if {$earliest eq "" || $earliest >= -$port_leaf_tolerance || $latest > $port_leaf_tolerance} {
+                # A delay moves a leaf later at every corner, so a leaf that is
+                # early at one corner but not early at another stays: delayed,
+                # such leaves ended up to 32.5 ps late at FF (run 29).
+                if {$earliest eq "" || $earliest >= -$port_leaf_tolerance || $latest > 0.0} {
                     continue
                 }
                 set driver_name [[$driver getInst] getName]

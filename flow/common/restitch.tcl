@@ -212,10 +212,20 @@ proc chain_length {insts} {
 # stitch's order, a chain that had left a leaf and come back to it at its
 # end jumped from one margin's station registers straight to the other's
 # (run 24, 350 um and 14.6 ps short at SS).
+#
+# Where restitch_leaf_walk is 2, the next leaf is the one that shares the
+# deepest branch of the tree with the leaf just left, the nearest of those
+# where several do. A link between two leaves of one branch buffer carries
+# the derates of the two leaf buffers alone, where a link between leaves
+# that part near the root carries those of most of the tree: in run 28 the
+# slice's 1,857 links between leaves took 1,674 hold buffers.
 proc leaf_order {leaves last_leaf} {
     set names [lsearch -all -inline -not -exact [dict keys $leaves] $last_leaf]
     if {![info exists ::restitch_leaf_walk] || !$::restitch_leaf_walk || [llength $names] < 2} {
         return $names
+    }
+    if {$::restitch_leaf_walk == 2} {
+        return [leaf_tree_walk $leaves $names]
     }
     set places {}
     foreach leaf $names {
@@ -288,4 +298,84 @@ proc nearest_walk {group here} {
         set left [lreplace $left $best $best]
     }
     return $walk
+}
+
+# Nets from the clock's root down to a leaf net, through the tree's buffers,
+# inverters and clock gates
+proc leaf_branch {net_name} {
+    set block [ord::get_db_block]
+    set path [list $net_name]
+    set net [$block findNet $net_name]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+            break
+        }
+        set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        set path [linsert $path 0 [$net getName]]
+    }
+    return $path
+}
+
+# Leaves in the order of restitch_leaf_walk 2: from the first leaf, each
+# next leaf shares the deepest branch with the one before, nearest first
+proc leaf_tree_walk {leaves names} {
+    set branches {}
+    set centres {}
+    foreach leaf $names {
+        dict set branches $leaf [leaf_branch $leaf]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst [dict get $leaves $leaf] {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + [$box xCenter]}]
+            set sum_y [expr {$sum_y + [$box yCenter]}]
+            incr count
+        }
+        dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set current [lindex $names 0]
+    set order [list $current]
+    set left [lrange $names 1 end]
+    while {[llength $left]} {
+        set here_branch [dict get $branches $current]
+        lassign [dict get $centres $current] here_x here_y
+        set best ""
+        set best_shared -1
+        set best_distance 0.0
+        foreach leaf $left {
+            set branch [dict get $branches $leaf]
+            set shared 0
+            while {$shared < [llength $branch] && $shared < [llength $here_branch] &&
+                   [lindex $branch $shared] eq [lindex $here_branch $shared]} {
+                incr shared
+            }
+            lassign [dict get $centres $leaf] x y
+            set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+            if {$shared > $best_shared || ($shared == $best_shared && $distance < $best_distance)} {
+                set best $leaf
+                set best_shared $shared
+                set best_distance $distance
+            }
+        }
+        lappend order $best
+        set current $best
+        set left [lsearch -all -inline -not -exact $left $best]
+    }
+    return $order
 }

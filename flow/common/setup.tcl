@@ -119,11 +119,20 @@ if {[info exists release_fences] && $release_fences && $stage ni {floorplan pdn 
 # loads can break the slew limit at SS (two did on the slice's SRAM write
 # masks, 350 ps against 320). After the repair, each delay cell whose
 # output slew exceeds hold_cell_slew_limit becomes the plain buffer
-# hold_cell_fallback, which drives harder and delays about as much there.
-# Hold repair's own buffers are named hold<n>. The repair then runs once
+# hold_cell_fallback, which drives harder and delays about as much there,
+# and a buffer that the repair resized to a delay cell goes back to its
+# own cell. Hold repair's own buffers are named hold<n>. The repair then runs once
 # more with the delay cells barred, to mend what the swaps took back.
 proc with_hold_cells {script} {
     global dont_use hold_cells hold_cell_slew_limit hold_cell_fallback
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    if {![llength $hold_cells]} {
+        uplevel 1 $script
+        return
+    }
     unset_dont_use [get_lib_cells $hold_cells]
     set code [catch {uplevel 1 $script} result]
     set_dont_use $dont_use
@@ -139,9 +148,13 @@ proc with_hold_cells {script} {
         # The repair also sizes existing buffers (port buffers, setup
         # repair's buffers) to delay cells, which then drive their nets
         # weakly and were seen to cost 33 ps of setup at SS on the slice's
-        # input hops; those go back to a plain buffer.
+        # input hops; those go back to the cell they were.
         if {![regexp {^hold\d+$} [$inst getName]]} {
-            replace_cell [get_cells [$inst getName]] $hold_cell_fallback
+            set before $hold_cell_fallback
+            if {[dict exists $masters [$inst getName]]} {
+                set before [dict get $masters [$inst getName]]
+            }
+            replace_cell [get_cells [$inst getName]] $before
             incr resized
             continue
         }
@@ -151,7 +164,7 @@ proc with_hold_cells {script} {
             incr swapped
         }
     }
-    puts "hold cells: $swapped delay cells over $hold_cell_slew_limit ps of slew and $resized resized buffers became $hold_cell_fallback"
+    puts "hold cells: $swapped delay cells over $hold_cell_slew_limit ps of slew became $hold_cell_fallback, $resized resized buffers went back"
     # What the swaps took back is mended by the same repair with plain
     # buffers only.
     if {$swapped + $resized} {
