@@ -16,7 +16,11 @@ reading the runs of the first full pass against the plan (LR-01 to LR-03),
 and by a review of the changed floorplan (the floorplan note, sections 4.3,
 6, 7 and 8) by a reviewer who had only the requirements and those sections
 (LR-04 to LR-09). IR-5 to IR-9 are faults found on the way to release 1.2,
-in the power figures, the top's DRC and the hand-off's constraints.
+in the power figures, the top's DRC and the hand-off's constraints. RR-07
+to RR-10 are the findings that opened the work toward release 1.3, and
+SB-1 to SB-6 come from a review of the changed station boxes (the
+floorplan note, section 6, with 25% boxes and half-size launch repeaters)
+by a reviewer who had only the requirements and that section.
 
 .. list-table::
    :header-rows: 1
@@ -409,4 +413,109 @@ in the power figures, the top's DRC and the hand-off's constraints.
        ``COMBINE_LANES`` 8 beside the estimate, synthesized and placed by
        class, with the cause of the growth.
      - run 18, run 27
+     - closed
+   * - RR-07
+     - Release 1.2 placed 367,218 cells from about 299,000 synthesized
+       against about 270,000 planned; 31,923 were hold buffers (6,267 a
+       slice, 6,855 at the top) and 30,628 repair buffers. Only the chain
+       order by leaf had been applied of run 18's causes.
+     - medium
+     - Each group at its cause (run 28): hold repair may take the kit's
+       delay cells, the SRAMs are clocked 30 ps ahead of the mean, port
+       leaves are held to their targets at FF as at SS, chains walk their
+       leaves by branch of the tree, and the slice's hold margin is 10 ps
+       on a table of the flow's hold slack against sign-off's. ``make
+       <level>.hold-check`` holds each level to half of release 1.2's
+       count in CI and ``make signoff``.
+     - runs 28, 29, 30; make <level>.hold-check
+     - see the README
+   * - RR-08
+     - The top's VSS drop passed its 1.7% share by 0.09%, at a clock
+       buffer of the channel's station 1 box, whose cells drew
+       3.0 uW/um2 against 0.3 uW/um2 over the rest of the top.
+     - medium
+     - Half of that box's drop lay in the rails between the far cells and
+       the one VSS strap (run 29). Each margin now has two M5 pairs, which
+       bring every cell within 1.62 um of each net's strap (floorplan note,
+       section 7.1), and the box's hold buffers fell from 2,059 to about
+       1,000. Taller boxes were tried and dropped (SB-2).
+     - runs 29, 30
+     - see the README
+   * - RR-09
+     - The power grid stage drew 0.096 um M4 enclosures and the final stage
+       rewrote all 14,736 of them, so every stage's database carried a grid
+       that was not the one signed off.
+     - low
+     - The power grid stage draws the 0.504 um enclosures right after the
+       grid, and the final stage's redraw is gone.
+     - run 30: make macro-vias-check, the slice's drc, lvs and grid
+     - closed
+   * - RR-10
+     - The plain timing sessions on the hand-off views read the top's hold
+       at FF as 9.9 ps where sign-off read 8.7 ps, and the slice's setup at
+       SS as 3.1 ps where sign-off read 5.0 ps.
+     - low
+     - The integration notes (section 9) say which figures a chip team
+       should expect from the hand-off views and why each differs.
+     - run 30, make handoff
+     - closed
+   * - SB-1
+     - The note listed a 40% channel box 89.64 um tall and a 25% box
+       187.38 um tall, 2.09 times as tall where the same cells at 25% need
+       1.6 times; the heights did not follow from the stated density.
+     - medium
+     - The note derives each box from its bit's four cells (0.744 um2) and
+       the density, rounded to whole rows, and lists the boxes as built
+       (55.08 um and 117.18 um at 40%); the 89.64 um figure was stale.
+     - floorplan_outline.rpt of every build, run 29
+     - closed
+   * - SB-2
+     - In a 187.38 um channel box the end bits sit at least 86 um from the
+       corridor, so their middle hop reaches about 518 um against the
+       440 um of the hop table, some 54 ps more at SS.
+     - high
+     - The boxes stay at 40%. The 25% boxes were also seen to clock the
+       ingress registers up to 50 ps after the mean (run 29, builds x7
+       and x10), where 30 ps is allowed.
+     - run 29
+     - closed
+   * - SB-3
+     - The half-size launch repeater rested on the slack measured behind a
+       BUFx12f, and the note's 200 ps to spare on the middle hop did not
+       match the 96 ps measured; the drop gain is small, since the hop's
+       wire sets most of the repeater's current.
+     - medium
+     - Measured in run 29: the middle hop's worst setup slack was 60 to
+       80 ps behind a BUFx6f and 100 to 120 ps behind a BUFx12f. The
+       launch repeaters stay BUFx12f, and section 6.1 gives the measured
+       slack.
+     - run 29 (builds x11 and x12)
+     - closed
+   * - SB-4
+     - The fence takes each register and the cells between it and its pin,
+       so at station 1 the inverter and the launch repeater between the
+       register and the middle hop stay outside it.
+     - medium
+     - None needed: each station 1 register's QN drives its launch
+       repeater and its scan tap directly (1,055 buffers, all inside the
+       box in build x11), and the launch repeaters are placed FIRM in the
+       box rows.
+     - run 29
+     - closed
+   * - SB-5
+     - The note gave 54 um between the boxes where the north gap of the
+       25% boxes was 53.73 um.
+     - low
+     - The 25% boxes were dropped; the note lists the 40% boxes, whose
+       gaps are 122.3 um and 122.0 um.
+     - floorplan note, section 6.2
+     - closed
+   * - SB-6
+     - Each bit carries an inverter although the register's inverted
+       output and the inverter cancel from pin to pin.
+     - low
+     - None: the polarity is synthesis's mapping of the frozen RTL onto
+       the kit's scan flops, which have QN only; the inverter costs
+       0.044 um2 and one cell delay on hops with 100 ps of slack or more.
+     - none
      - closed

@@ -316,9 +316,9 @@ for ``SDFHx1`` at SS with a sharp edge) or clock-to-output delay (about
 ========= ==================================== ============ =============
 Hop       From, to                             Budget (ps)  Length (um)
 ========= ==================================== ============ =============
-Input     ``pt_in_*`` pin, station 1 register  333          at most 50
+Input     ``pt_in_*`` pin, station 1 register  333          at most 65
 Middle    station 1, station 2                 621          350 to 440
-Output    station 2 register, ``pt_out_*`` pin 333          at most 50
+Output    station 2 register, ``pt_out_*`` pin 333          at most 65
 ========= ==================================== ============ =============
 
 With the stations at the spine's edges, each port hop was about 145 um of
@@ -328,8 +328,9 @@ an input hop, and flat timing -15.4 ps on an output hop (run 14). The
 stations therefore stand by their own pins, and the long run lies in the
 middle hop, which has the whole cycle. A 145 um crossing of a slice takes
 about 80 ps of wire behind a strong driver at SS on the extracted wires
-(run 17), so two crossings, the spine and the jogs fit the middle hop with
-more than 200 ps to spare.
+(run 17), so two crossings, the spine and the jogs fit the middle hop. Its
+worst setup slack at SS was 100 to 120 ps behind the launch repeater's
+``BUFx12f`` and 60 to 80 ps behind a ``BUFx6f`` (run 29).
 
 6.2 Station boxes
 -----------------
@@ -339,22 +340,37 @@ station 1 and the east margin for station 2. A box is 4.320 um wide,
 centred on its corridor's pin window, and as tall as its bits need at 40%
 density, so that the placer's own target of 55% leaves room for clock,
 hold and scan buffers. Each bit takes its register (``SDFHx1``), its launch
-repeater (``BUFx12f``, station 1 only), its port buffer (``BUFx2``) and
-the inverter (``INVx1``) that the register's inverted output needs. The registers of a corridor are fenced
-into that corridor's box, by bit number, and so are the inverters and
-buffers between each register and its pin. The channel has no rows. The
-boxes of this run are listed below.
+repeater (station 1 only), its port buffer (``BUFx2``) and the inverter
+(``INVx1``) that the register's inverted output needs. The registers of a
+corridor are fenced into that corridor's box, by bit number, and so are
+the inverters and buffers between each register and its pin. The launch
+repeaters stand at fixed places in the box rows nearest the corridor's
+centre (section 6.3). The channel has no rows.
+
+A bit's four cells take 0.744 um2 (``SDFHx1`` 0.365, ``BUFx12f`` 0.262,
+``BUFx2`` 0.073 and ``INVx1`` 0.044 um2, the launch repeater's slot being
+sized for the largest repeater), so a box of n bits needs
+n x 0.744 / 0.40 / 4.320 um of height, rounded up to whole 0.270 um rows:
+434 rows for the channel's 272 bits and 204 rows for the 128 bits of the
+south and north corridors. Station 2's boxes take the same sizes, so that
+both margins keep the same rows and grid. The boxes are listed below.
 
 ========= ============= =========== ============ ============
 Corridor  Station       x (um)      y (um)       Size (um)
 ========= ============= =========== ============ ============
-South     1             1.728       1.080        4.32 x 42.12
-Channel   1             1.728       192.240      4.32 x 89.64
-North     1             1.728       430.650      4.32 x 42.12
-South     2             351.648     1.080        4.32 x 42.12
-Channel   2             351.648     192.240      4.32 x 89.64
-North     2             351.648     430.650      4.32 x 42.12
+South     1             1.728       1.080        4.32 x 55.08
+Channel   1             1.728       178.470      4.32 x 117.18
+North     1             1.728       417.690      4.32 x 55.08
+South     2             351.648     1.080        4.32 x 55.08
+Channel   2             351.648     178.470      4.32 x 117.18
+North     2             351.648     417.690      4.32 x 55.08
 ========= ============= =========== ============ ============
+
+Boxes at 25% density (88.29 um and 187.38 um tall) were tried to spread
+the cells' current over more of the margins. The top's tree then clocked
+the ingress registers up to 50 ps after the mean, where 30 ps is allowed,
+and the channel's end bits lengthened the middle hop by about 70 um
+(run 29), so the boxes stay at 40%.
 
 6.3 Spine repeaters
 -------------------
@@ -411,8 +427,9 @@ station boxes, so the crossings run on M4 and M6.
 =============
 
 ``flow/a2a_top/pdn.tcl`` builds the grid as listed below. The rails stand
-in the spine and the station boxes, and so do the M5 straps, one pair on
-each side for the boxes, a quarter of the box width in from either end. M6 straps cross
+in the spine and the station boxes, and so do the M5 straps, two pairs on
+each side for the boxes, an eighth of the box width in from either end and
+a quarter of it apart (section 7.1). M6 straps cross
 the die wherever no slice is, M7 straps cross the whole core, and M8 and
 M9 form the mesh. VDD lies on the die's centre lines on M6, M7 and M8, and
 the M6 and M8 patterns run out to the first strap of either net that fits
@@ -429,7 +446,7 @@ Layer  Dir    Width   Pitch, each net   Extent
 M1, M2 H      0.018   0.54              spine and station box rows
 M5     V      0.120   5.40              spine, 11 straps a net and 1 more
                                         at the edge for the far net
-M5     V      0.216   --                west and east margins, 1 a net
+M5     V      0.216   2.16              west and east margins, 2 a net
 M6     H      0.288   5.40              die less the slices
 M7     V      0.544   10.368            core, 33 straps a net
 M8     H      1.600   5.40              core, VDD and VSS 2.7 um apart
@@ -453,6 +470,29 @@ The via arrays from M6 to M7 use a cut pitch of 0.078 um and those from M8
 to M9 a cut pitch of 0.114 um, which keep the vias within the deck's
 spacing rules. M9 is the level's supply pin layer. The placement stage
 checks that every shape of VDD and VSS is connected.
+
+7.1 Margin delivery
+-------------------
+
+The station boxes draw the top's densest current. Release 1.2's west
+margin drew 9.73 mW on 3,275 um2 (3.0 uW/um2 against 0.3 uW/um2 over the
+rest of the top), 4.56 mW of it in the launch repeaters and scan taps,
+2.28 mW in the registers and 1.55 mW in 2,059 hold buffers (run 28).
+With the hold buffers at their causes the margin draws 8.42 mW, of which
+the hold buffers take 0.38 mW (run 29, build x11). The box's rails carry
+each cell's current along the row to its net's M5 strap, and with one
+pair a quarter of the row from either end the far cells stood 3.2 um
+from their strap. With the top's cells alone (the slices at 0 W) the
+worst row of the channel's box read 7.8 mV VSS at its west end and 3.9 mV
+beside the strap, so half of the drop lay in the rails.
+
+Two pairs at a quarter of the row's pitch (2.16 um), an eighth of the row
+in from either end, bring every cell within 1.62 um of each net's strap.
+The rail's drop under a row of evenly drawn current grows with the square
+of that distance, so the rails' share falls to about a quarter, and the
+M5 straps, M6 crossings every 5.4 um and the margin's M7 pair carry the
+same current as before. The two pairs take four M5 tracks more of the
+margin's 128, where the routed cuts of section 4.3 used 73 to 74.
 
 8. Bump map
 ===========

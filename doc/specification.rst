@@ -589,9 +589,12 @@ carries 5% OCV on most of the latency, so the latency is kept low (about
 400 ps at SS over both levels).
 
 The SRAM clock pins hang on the register tree of their slice, not on a
-separate macro tree. The skew between a macro and the registers at its pins
-then stays small, which keeps the hold buffers at the macro inputs to a
-handful.
+separate macro tree, each behind a clock buffer of its own that is
+balanced 30 ps ahead of the mean arrival. The macros need 50 ps of hold on
+every input, and the early clock gives their inputs that time where hold
+buffers gave it before. The write paths into the macros lose the 30 ps
+(they had 46 ps of setup slack or more at the mean), and the read paths
+gain it.
 
 The ``axi_clk`` tree runs from its south-edge pin to the AXI handshake
 registers only. It is balanced with ``clk`` at those registers, because the
