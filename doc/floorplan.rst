@@ -146,7 +146,7 @@ Total                546                     387
 The channel carries 272 bits of the pass-through bus, 70% of its usable
 tracks.
 
-The routed channel of release 1.2's layout (run 27) is listed below.
+The routed channel of release 1.3's layout (run 30) is listed below.
 ``scripts/channel_use.py`` counts it from the routed DEF at a vertical
 cut through the middle of the west slices (x = 77.760 um) and one through
 the middle of the east slices (x = 279.936 um). A track counts
@@ -161,17 +161,17 @@ and carry no wire.
 ====== ====== ======= ====== ===== ====== ======
 Cut    Layer  Tracks  Power  Free  Wires  Use
 ====== ====== ======= ====== ===== ====== ======
-West   M4     312     0      312   135    43.3%
-West   M6     234     36     198   142    71.7%
+West   M4     312     0      312   129    41.3%
+West   M6     234     36     198   148    74.7%
 West   Both   546     36     510   277    54.3%
-East   M4     312     0      312   134    42.9%
-East   M6     234     36     198   142    71.7%
+East   M4     312     0      312   129    41.3%
+East   M6     234     36     198   147    74.2%
 East   Both   546     36     510   276    54.1%
 ====== ====== ======= ====== ===== ====== ======
 
 Each cut is crossed by 277 or 276 nets, one wire each. Of these, 272 are
 the bus's crossings. The router laid just over half of the crossings on
-M6, at 72% of its free tracks, within the 75% that the reserve allows,
+M6, at 75% of its free tracks, at the 75% that the reserve allows,
 while M4 is less than half used. (In run 21's layout 297 and 296 nets
 crossed, and M6 stood at 83% and 87%.)
 
@@ -184,28 +184,28 @@ and east edges. With 0.6 um to the die edge and to the slice, the margin is
 70 steps of the y grid (13.440 um). It has 280 M4 and 210 M6 tracks, less 30
 for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
 
-The routed margins of release 1.2's layout (run 27) are listed below,
+The routed margins of release 1.3's layout (run 30) are listed below,
 counted as in section 4.1 at the same two vertical cuts. At these cuts
 each margin has five M6 straps.
 
 ============ ====== ======= ====== ===== ====== ======
 Cut          Layer  Tracks  Power  Free  Wires  Use
 ============ ====== ======= ====== ===== ====== ======
-South, west  M4     280     0      280   63     22.5%
-South, west  M6     210     36     174   73     42.0%
-South, west  Both   490     36     454   136    30.0%
-South, east  M4     280     0      280   49     17.5%
-South, east  M6     210     36     174   83     47.7%
-South, east  Both   490     36     454   132    29.1%
-North, west  M4     280     0      280   54     19.3%
-North, west  M6     210     36     174   77     44.3%
-North, west  Both   490     36     454   131    28.9%
-North, east  M4     280     0      280   54     19.3%
-North, east  M6     210     36     174   78     44.8%
-North, east  Both   490     36     454   132    29.1%
+South, west  M4     280     0      280   58     20.7%
+South, west  M6     210     36     174   74     42.5%
+South, west  Both   490     36     454   132    29.1%
+South, east  M4     280     0      280   61     21.8%
+South, east  M6     210     36     174   72     41.4%
+South, east  Both   490     36     454   133    29.3%
+North, west  M4     280     0      280   68     24.3%
+North, west  M6     210     36     174   64     36.8%
+North, west  Both   490     36     454   132    29.1%
+North, east  M4     280     0      280   57     20.4%
+North, east  M6     210     36     174   74     42.5%
+North, east  Both   490     36     454   131    28.9%
 ============ ====== ======= ====== ===== ====== ======
 
-Each cut is crossed by 131 to 136 nets, one wire each, of which 128 are
+Each cut is crossed by 131 to 133 nets, one wire each, of which 128 are
 the bus's crossings. As in the channel, M6 takes most of them.
 
 4.3 West and east margins
@@ -218,9 +218,9 @@ margins' own windows lie inside their corridors and need no jog. A margin
 of four x steps (6.912 um) has 192 M3, 144 M5 and 108 M7 tracks. Its cell
 rows stand between the core edge (1.728 um) and the slices' halo
 (6.048 um), 4.320 um or 80 sites wide, and only inside the station boxes.
-Each side has one VDD and one VSS M5 strap for those rows (section 7).
+Each side has two VDD and two VSS M5 straps for those rows (section 7.1).
 
-The routed margins of release 1.2's layout (run 27) are listed below,
+The routed margins of release 1.3's layout (run 30) are listed below,
 counted as in section 4.1 at horizontal cuts across each margin at the channel's
 south and north edges (y = 229.440 and 244.416 um), which the jogs from
 the channel's pin window cross. These cuts pass through the channel's station boxes, so their
@@ -230,27 +230,28 @@ the west margin is crossed by one wire and the east margin by none.
 ================= ====== ======= ====== ===== ====== ======
 Cut               Layer  Tracks  Power  Free  Wires  Use
 ================= ====== ======= ====== ===== ====== ======
-West, south edge  M3     192     0      192   109    56.8%
-West, south edge  M5     144     16     128   73     57.0%
-West, south edge  M7     108     22     86    35     40.7%
-West, south edge  All    444     38     406   217    53.4%
-West, north edge  M3     192     0      192   105    54.7%
-West, north edge  M5     144     16     128   74     57.8%
-West, north edge  M7     108     22     86    42     48.8%
-West, north edge  All    444     38     406   221    54.4%
-East, south edge  M3     192     0      192   42     21.9%
-East, south edge  M5     144     16     128   57     44.5%
-East, south edge  M7     108     22     86    55     64.0%
-East, south edge  All    444     38     406   154    37.9%
-East, north edge  M3     192     0      192   35     18.2%
-East, north edge  M5     144     16     128   54     42.2%
-East, north edge  M7     108     22     86    50     58.1%
-East, north edge  All    444     38     406   139    34.2%
+West, south edge  M3     192     0      192   91     47.4%
+West, south edge  M5     144     30     114   68     59.6%
+West, south edge  M7     108     22     86    48     55.8%
+West, south edge  All    444     52     392   207    52.8%
+West, north edge  M3     192     0      192   90     46.9%
+West, north edge  M5     144     30     114   73     64.0%
+West, north edge  M7     108     22     86    53     61.6%
+West, north edge  All    444     52     392   216    55.1%
+East, south edge  M3     192     0      192   46     24.0%
+East, south edge  M5     144     30     114   57     50.0%
+East, south edge  M7     108     22     86    60     69.8%
+East, south edge  All    444     52     392   163    41.6%
+East, north edge  M3     192     0      192   39     20.3%
+East, north edge  M5     144     30     114   61     53.5%
+East, north edge  M7     108     22     86    52     60.5%
+East, north edge  All    444     52     392   152    38.8%
 ================= ====== ======= ====== ===== ====== ======
 
-The west margin's M3 and M5 are the fullest there, at 55% to 58% of
-their free tracks, and the east margin's M7, at 58% to 64%. (In run 21's
-layout M7 stood at 69% to 74% at every edge.)
+The two M5 pairs of each margin (section 7.1) take 30 of its 144 M5
+tracks, where one pair took 16. The west margin's M5 is then the fullest,
+at 60% to 64% of its free tracks, and the east margin's M7, at 61% to
+70%. (In run 21's layout M7 stood at 69% to 74% at every edge.)
 
 5. Pins
 =======
@@ -491,8 +492,9 @@ in from either end, bring every cell within 1.62 um of each net's strap.
 The rail's drop under a row of evenly drawn current grows with the square
 of that distance, so the rails' share falls to about a quarter, and the
 M5 straps, M6 crossings every 5.4 um and the margin's M7 pair carry the
-same current as before. The two pairs take four M5 tracks more of the
-margin's 128, where the routed cuts of section 4.3 used 73 to 74.
+same current as before. The two pairs take 30 of the margin's 144 M5
+tracks, where one pair took 16, and the routed cuts of section 4.3 use 60%
+to 64% of the 114 that remain (run 30).
 
 8. Bump map
 ===========

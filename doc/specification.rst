@@ -301,7 +301,7 @@ value is set at trial synthesis and recorded in the run records.
 
 The plan estimated 58,000 cells a slice, 38,000 at the top and about
 270,000 over the design as placed. At ``COMBINE_LANES`` 8 the layouts of
-release 1.2 hold the counts below, in sign-off's count of placed cells
+release 1.3 hold the counts below, in sign-off's count of placed cells
 (every cell but fill, decap, taps and macros), by the classes of
 ``scripts/cell_classes.py``. Synthesized is the netlist before layout; the
 top's pass-through repeaters are placed with the floorplan.
@@ -309,32 +309,33 @@ top's pass-through repeaters are placed with the floorplan.
 ==================== ============ ============ =========== ============
 Class                Slice        Top          Design      Estimate
 ==================== ============ ============ =========== ============
-Synthesized          67,023       31,229       299,321
-Logic                47,075       18,798       207,098
+Synthesized          67,023       31,039       299,131
+Logic                47,110       18,623       207,063
 Registers            18,684       12,399       87,135
 Clock gates          421          52           1,736
-Clock tree buffers   1,435        847          6,587
-Repair buffers       5,652        8,020        30,628
-Hold buffers         6,267        6,855        31,923
+Clock tree buffers   1,436        863          6,607
+Repair buffers       5,630        8,182        30,702
+Hold buffers         2,017        4,121        12,189
 Pass-through         0            2,111        2,111
 repeaters
-Placed               79,534       49,082       367,218     270,000
+Placed               75,298       46,351       347,543     270,000
                                                            (58,000 a
                                                            slice, 38,000
                                                            top)
 ==================== ============ ============ =========== ============
 
-The design is 36% above the estimate. The slice's synthesized netlist is
+The design is 29% above the estimate. The slice's synthesized netlist is
 already 16% above its 58,000, with 18,684 registers (all of them scan
-flops after layout). Layout adds 12,500 cells a slice and 17,900 at
-the top, 68,000 over the design, of which hold buffers are 31,900 (run 18
-traced them: most sit on scan shift links between registers on different
-clock tree leaves, and the rest on the port input registers and the SRAM
-inputs, whose minimum delays start at the mean clock arrival), repair and
-port buffers 30,600, and the clock trees 6,600. The top's 31,229
-synthesized cells are below its 38,000, and its pass-through repeaters add
-2,111. Run 18 took the hold buffers from 58,321 to 31,923 by ordering the
-chains by clock leaf; the function was neither padded nor cut.
+flops after layout). Layout adds 8,300 cells a slice and 15,300 at the
+top, 48,400 over the design: repair and port buffers 30,700, hold buffers
+12,200 and the clock trees 6,600. The hold buffers fell from 58,321
+(run 14) to 31,923 (release 1.2) with the chains ordered by clock leaf,
+and to 12,189 (release 1.3) with the hold repair's delay cells, the SRAMs
+clocked ahead of their input registers, port leaves held at FF as at SS,
+chains walked by branch of the tree and a hold margin of 10 ps (runs 28
+and 29). The top's 31,039 synthesized cells are below its 38,000, and its
+pass-through repeaters add 2,111. The function was neither padded nor
+cut.
 
 9. Floorplan
 ============
@@ -590,11 +591,9 @@ carries 5% OCV on most of the latency, so the latency is kept low (about
 
 The SRAM clock pins hang on the register tree of their slice, not on a
 separate macro tree, each behind a clock buffer of its own that is
-balanced 30 ps ahead of the mean arrival. The macros need 50 ps of hold on
-every input, and the early clock gives their inputs that time where hold
-buffers gave it before. The write paths into the macros lose the 30 ps
-(they had 46 ps of setup slack or more at the mean), and the read paths
-gain it.
+balanced to the mean arrival. The skew between a macro and the registers
+at its pins then stays small, and the macros' 50 ps of hold on every input
+is met by delay cells on those inputs.
 
 The ``axi_clk`` tree runs from its south-edge pin to the AXI handshake
 registers only. It is balanced with ``clk`` at those registers, because the

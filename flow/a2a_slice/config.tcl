@@ -79,12 +79,11 @@ set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
 # A macro clock pin takes 25 fF, the load of some fifty register pins.
 set cts_macro_buffer        BUFx12f_ASAP7_75t_SL
-# Each SRAM's clock buffer is balanced this far ahead of the mean (see
-# port_leaves.tcl). The macros' inputs need 50 ps of hold, and with the
-# SRAMs clocked at the mean their inputs took 2,068 hold buffers in
-# release 1.2; the write paths into the macros had 46 ps of setup slack
-# or more at SS there, and the read paths gain what the writes give.
-set macro_clock_offset      -30
+# Each SRAM's clock buffer stands at the mean. Balanced 30 ps ahead of it,
+# the SRAMs' inputs took 224 hold buffers in place of 1,050, but three of
+# the lifted SRAM clock buffers hung on one leaf buffer, whose drop broke
+# the slice's 0.3% share (0.3346% VDD at clkbuf_leaf_13_clk, run 30).
+set macro_clock_offset      0
 set clock_balance_tolerance 10
 set clock_balance_buffers   60
 set port_leaf_tolerance     15
