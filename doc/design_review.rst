@@ -421,13 +421,14 @@ by a reviewer who had only the requirements and that section.
        order by leaf had been applied of run 18's causes.
      - medium
      - Each group at its cause (run 28): hold repair may take the kit's
-       delay cells, the SRAMs are clocked 30 ps ahead of the mean, port
-       leaves are held to their targets at FF as at SS, chains walk their
-       leaves by branch of the tree, and the slice's hold margin is 10 ps
-       on a table of the flow's hold slack against sign-off's. ``make
-       <level>.hold-check`` holds each level to half of release 1.2's
-       count in CI and ``make signoff``.
-     - runs 28, 29, 30; make <level>.hold-check
+       delay cells, port leaves are held to their targets at FF as at SS,
+       chains walk their leaves by branch of the tree, and the slice's hold
+       margin is 10 ps on a table of the flow's hold slack against
+       sign-off's. SRAMs clocked 30 ps ahead of the mean needed a fifth of
+       the hold buffers on their inputs, but broke the slice's drop (run
+       30) and were taken back. ``make <level>.hold-check`` holds each
+       level to half of release 1.2's count in CI and ``make signoff``.
+     - runs 28 to 31; make <level>.hold-check
      - see the README
    * - RR-08
      - The top's VSS drop passed its 1.7% share by 0.09%, at a clock
@@ -439,7 +440,7 @@ by a reviewer who had only the requirements and that section.
        bring every cell within 1.62 um of each net's strap (floorplan note,
        section 7.1), and the box's hold buffers fell from 2,059 to about
        1,000. Taller boxes were tried and dropped (SB-2).
-     - runs 29, 30
+     - runs 29, 31
      - see the README
    * - RR-09
      - The power grid stage drew 0.096 um M4 enclosures and the final stage
@@ -448,7 +449,7 @@ by a reviewer who had only the requirements and that section.
      - low
      - The power grid stage draws the 0.504 um enclosures right after the
        grid, and the final stage's redraw is gone.
-     - run 30: make macro-vias-check, the slice's drc, lvs and grid
+     - run 31: make macro-vias-check, the slice's drc, lvs and grid
      - closed
    * - RR-10
      - The plain timing sessions on the hand-off views read the top's hold
@@ -457,7 +458,7 @@ by a reviewer who had only the requirements and that section.
      - low
      - The integration notes (section 9) say which figures a chip team
        should expect from the hand-off views and why each differs.
-     - run 30, make handoff
+     - run 31, make handoff
      - closed
    * - SB-1
      - The note listed a 40% channel box 89.64 um tall and a 25% box

@@ -146,7 +146,7 @@ Total                546                     387
 The channel carries 272 bits of the pass-through bus, 70% of its usable
 tracks.
 
-The routed channel of release 1.3's layout (run 30) is listed below.
+The routed channel of release 1.3's layout (run 31) is listed below.
 ``scripts/channel_use.py`` counts it from the routed DEF at a vertical
 cut through the middle of the west slices (x = 77.760 um) and one through
 the middle of the east slices (x = 279.936 um). A track counts
@@ -161,17 +161,17 @@ and carry no wire.
 ====== ====== ======= ====== ===== ====== ======
 Cut    Layer  Tracks  Power  Free  Wires  Use
 ====== ====== ======= ====== ===== ====== ======
-West   M4     312     0      312   129    41.3%
-West   M6     234     36     198   148    74.7%
-West   Both   546     36     510   277    54.3%
-East   M4     312     0      312   129    41.3%
-East   M6     234     36     198   147    74.2%
-East   Both   546     36     510   276    54.1%
+West   M4     312     0      312   131    42.0%
+West   M6     234     36     198   145    73.2%
+West   Both   546     36     510   276    54.1%
+East   M4     312     0      312   127    40.7%
+East   M6     234     36     198   150    75.8%
+East   Both   546     36     510   277    54.3%
 ====== ====== ======= ====== ===== ====== ======
 
 Each cut is crossed by 277 or 276 nets, one wire each. Of these, 272 are
 the bus's crossings. The router laid just over half of the crossings on
-M6, at 75% of its free tracks, at the 75% that the reserve allows,
+M6, at 73% and 76% of its free tracks, about the 75% that the reserve allows,
 while M4 is less than half used. (In run 21's layout 297 and 296 nets
 crossed, and M6 stood at 83% and 87%.)
 
@@ -184,28 +184,28 @@ and east edges. With 0.6 um to the die edge and to the slice, the margin is
 70 steps of the y grid (13.440 um). It has 280 M4 and 210 M6 tracks, less 30
 for five M6 straps, or 345 after the reserve, of which the bus uses 37%.
 
-The routed margins of release 1.3's layout (run 30) are listed below,
+The routed margins of release 1.3's layout (run 31) are listed below,
 counted as in section 4.1 at the same two vertical cuts. At these cuts
 each margin has five M6 straps.
 
 ============ ====== ======= ====== ===== ====== ======
 Cut          Layer  Tracks  Power  Free  Wires  Use
 ============ ====== ======= ====== ===== ====== ======
-South, west  M4     280     0      280   58     20.7%
-South, west  M6     210     36     174   74     42.5%
-South, west  Both   490     36     454   132    29.1%
-South, east  M4     280     0      280   61     21.8%
-South, east  M6     210     36     174   72     41.4%
+South, west  M4     280     0      280   69     24.6%
+South, west  M6     210     36     174   65     37.4%
+South, west  Both   490     36     454   134    29.5%
+South, east  M4     280     0      280   52     18.6%
+South, east  M6     210     36     174   81     46.6%
 South, east  Both   490     36     454   133    29.3%
-North, west  M4     280     0      280   68     24.3%
-North, west  M6     210     36     174   64     36.8%
-North, west  Both   490     36     454   132    29.1%
-North, east  M4     280     0      280   57     20.4%
-North, east  M6     210     36     174   74     42.5%
+North, west  M4     280     0      280   64     22.9%
+North, west  M6     210     36     174   69     39.7%
+North, west  Both   490     36     454   133    29.3%
+North, east  M4     280     0      280   68     24.3%
+North, east  M6     210     36     174   63     36.2%
 North, east  Both   490     36     454   131    28.9%
 ============ ====== ======= ====== ===== ====== ======
 
-Each cut is crossed by 131 to 133 nets, one wire each, of which 128 are
+Each cut is crossed by 131 to 134 nets, one wire each, of which 128 are
 the bus's crossings. As in the channel, M6 takes most of them.
 
 4.3 West and east margins
@@ -220,7 +220,7 @@ rows stand between the core edge (1.728 um) and the slices' halo
 (6.048 um), 4.320 um or 80 sites wide, and only inside the station boxes.
 Each side has two VDD and two VSS M5 straps for those rows (section 7.1).
 
-The routed margins of release 1.3's layout (run 30) are listed below,
+The routed margins of release 1.3's layout (run 31) are listed below,
 counted as in section 4.1 at horizontal cuts across each margin at the channel's
 south and north edges (y = 229.440 and 244.416 um), which the jogs from
 the channel's pin window cross. These cuts pass through the channel's station boxes, so their
@@ -230,28 +230,28 @@ the west margin is crossed by one wire and the east margin by none.
 ================= ====== ======= ====== ===== ====== ======
 Cut               Layer  Tracks  Power  Free  Wires  Use
 ================= ====== ======= ====== ===== ====== ======
-West, south edge  M3     192     0      192   91     47.4%
-West, south edge  M5     144     30     114   68     59.6%
-West, south edge  M7     108     22     86    48     55.8%
-West, south edge  All    444     52     392   207    52.8%
+West, south edge  M3     192     0      192   87     45.3%
+West, south edge  M5     144     30     114   74     64.9%
+West, south edge  M7     108     22     86    47     54.7%
+West, south edge  All    444     52     392   208    53.1%
 West, north edge  M3     192     0      192   90     46.9%
-West, north edge  M5     144     30     114   73     64.0%
-West, north edge  M7     108     22     86    53     61.6%
-West, north edge  All    444     52     392   216    55.1%
-East, south edge  M3     192     0      192   46     24.0%
-East, south edge  M5     144     30     114   57     50.0%
-East, south edge  M7     108     22     86    60     69.8%
-East, south edge  All    444     52     392   163    41.6%
-East, north edge  M3     192     0      192   39     20.3%
-East, north edge  M5     144     30     114   61     53.5%
-East, north edge  M7     108     22     86    52     60.5%
-East, north edge  All    444     52     392   152    38.8%
+West, north edge  M5     144     30     114   67     58.8%
+West, north edge  M7     108     22     86    47     54.7%
+West, north edge  All    444     52     392   204    52.0%
+East, south edge  M3     192     0      192   48     25.0%
+East, south edge  M5     144     30     114   69     60.5%
+East, south edge  M7     108     22     86    58     67.4%
+East, south edge  All    444     52     392   175    44.6%
+East, north edge  M3     192     0      192   40     20.8%
+East, north edge  M5     144     30     114   65     57.0%
+East, north edge  M7     108     22     86    62     72.1%
+East, north edge  All    444     52     392   167    42.6%
 ================= ====== ======= ====== ===== ====== ======
 
 The two M5 pairs of each margin (section 7.1) take 30 of its 144 M5
 tracks, where one pair took 16. The west margin's M5 is then the fullest,
-at 60% to 64% of its free tracks, and the east margin's M7, at 61% to
-70%. (In run 21's layout M7 stood at 69% to 74% at every edge.)
+at 59% to 65% of its free tracks, and the east margin's M7, at 67% to
+72%. (In run 21's layout M7 stood at 69% to 74% at every edge.)
 
 5. Pins
 =======
@@ -493,8 +493,8 @@ The rail's drop under a row of evenly drawn current grows with the square
 of that distance, so the rails' share falls to about a quarter, and the
 M5 straps, M6 crossings every 5.4 um and the margin's M7 pair carry the
 same current as before. The two pairs take 30 of the margin's 144 M5
-tracks, where one pair took 16, and the routed cuts of section 4.3 use 60%
-to 64% of the 114 that remain (run 30).
+tracks, where one pair took 16, and the routed cuts of section 4.3 use 57%
+to 65% of the 114 that remain (run 31).
 
 8. Bump map
 ===========
@@ -554,32 +554,30 @@ slices along the east margin, farthest from the spine.
 10. Results
 ===========
 
-The layouts of release 1.2 (commit 5fd0d35), judged in run 27, gave the
-figures below. Its top is release 1.1's layout; only the slice's V4
-enclosures and the SRAMs' counted power changed. Figures that rest on the
-slice's views or the SRAMs' typical-only views are estimates.
+The layouts of release 1.3 (commit 156d71b), judged in run 31, gave the
+figures below. Figures that rest on the slice's views or the SRAMs'
+typical-only views are estimates.
 
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
 Die                             357.696 x 473.856 um (0.1695 mm2), as at
                                 RTL freeze
-Placed cells, top               49,082 (8,250 um2)
-Placed cells, design            367,218 with four slices, 48 SRAMs
-Sign-off setup, hold (top)      +9.9 ps, +8.7 ps
-Power at the workload           508.5 mW, of which the slices 452.5 mW
-Static drop at the bumps        1.2576% VDD, 1.6059% VSS, with the
-                                slices' power (1.7% share)
+Placed cells, top               46,041 (8,190 um2)
+Placed cells, design            350,265 with four slices, 48 SRAMs
+Sign-off setup, hold (top)      +1.7 ps, +11.8 ps
+Power at the workload           505.9 mW, of which the slices 451.6 mW
+Static drop at the bumps        1.092% VDD, 1.048% VSS, with the slices'
+                                power (1.7% share)
 Router markers, top             0 (flow), routing check passes (sign-off)
 DRC, top                        passes (sign-off)
 =============================== ==========================================
 
-The worst VSS drop stands at a clock buffer of the tree in the west
-margin's station box (11.2 mV at (2.322, 221.4)), 2.3 um from the die's
-west edge, and passes the top's 1.7% share by 0.09%. That box draws
-6.6 mW on 2,047 um2, 3.2 uW/um2 against 0.3 uW/um2 for the top's cells
-over the rest of the die (run 26). The channel use of section 4 was read
-on release 1.2's layout by ``make channel-use`` (run 27).
+The worst VSS drop stands at a clock leaf buffer in the west margin's
+channel box (7.34 mV at ``clkbuf_leaf_41_clk``, (2.025, 231.12)), against
+11.2 mV in release 1.2. The west margin draws 8.23 mW on 3,275 um2
+(2.5 uW/um2, 3.0 in release 1.2). The channel use of section 4 was read
+on release 1.3's layout by ``scripts/channel_use.py`` (run 31).
 
 The results of run 04, before the stations moved to the margins, are kept
 in its record.

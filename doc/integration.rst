@@ -323,6 +323,33 @@ file reads with any one corner loaded. The budget SDCs
 (``budgets/<level>.<mode>.sdc``) name only the clock and its budget and
 serve a level above that balances its own clock to the slice.
 
+9.1 Timing figures of the hand-off views
+----------------------------------------
+
+A chip team that loads the hand-off views in its own timer reads the
+figures of ``checks/sta.rpt``, not sign-off's. The two agree on every path
+between registers, and differ on the paths that start or end at a port,
+by the distance of the two reference registers from each other:
+
+* The hand-off SDC names one reference register for all three corners,
+  the one whose arrival lies nearest the mean over SS, TT and FF together.
+  Sign-off loads one corner at a time and takes the register nearest that
+  corner's mean. A port's budget then counts from a clock arrival a few ps
+  apart. In release 1.2 (run 27) the slice's worst setup at SS read
+  3.1 ps in the plain session against 5.0 ps at sign-off, and the top's
+  worst hold at FF 9.9 ps against 8.7 ps. In release 1.3 (run 31) the
+  slice reads setup 8.6 ps at SS and hold 10.8 ps at FF against sign-off's
+  7.7 ps and 10.6 ps, and the top reads 1.7 ps and 11.8 ps, equal to
+  sign-off's.
+* The top's session reads the slices through their Liberty views, as
+  sign-off does, so the slices' internal paths do not appear in it; flat
+  timing (``make flat-check``) covers them.
+
+The budgets themselves are the same in both. A chip team that times the
+block against its own clock tree should take sign-off's figures, which
+count from each corner's own mean, and allow the few ps of the plain
+session's port paths as the spread of one reference over three corners.
+
 10. Open items
 ==============
 

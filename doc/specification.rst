@@ -309,33 +309,32 @@ top's pass-through repeaters are placed with the floorplan.
 ==================== ============ ============ =========== ============
 Class                Slice        Top          Design      Estimate
 ==================== ============ ============ =========== ============
-Synthesized          67,023       31,039       299,131
-Logic                47,110       18,623       207,063
+Synthesized          67,023       31,017       299,109
+Logic                47,106       18,563       206,987
 Registers            18,684       12,399       87,135
 Clock gates          421          52           1,736
-Clock tree buffers   1,436        863          6,607
-Repair buffers       5,630        8,182        30,702
-Hold buffers         2,017        4,121        12,189
+Clock tree buffers   1,435        863          6,603
+Repair buffers       5,610        8,104        30,544
+Hold buffers         2,800        3,949        15,149
 Pass-through         0            2,111        2,111
 repeaters
-Placed               75,298       46,351       347,543     270,000
+Placed               76,056       46,041       350,265     270,000
                                                            (58,000 a
                                                            slice, 38,000
                                                            top)
 ==================== ============ ============ =========== ============
 
-The design is 29% above the estimate. The slice's synthesized netlist is
+The design is 30% above the estimate. The slice's synthesized netlist is
 already 16% above its 58,000, with 18,684 registers (all of them scan
-flops after layout). Layout adds 8,300 cells a slice and 15,300 at the
-top, 48,400 over the design: repair and port buffers 30,700, hold buffers
-12,200 and the clock trees 6,600. The hold buffers fell from 58,321
+flops after layout). Layout adds 9,000 cells a slice and 15,000 at the
+top, 51,200 over the design: repair and port buffers 30,500, hold buffers
+15,100 and the clock trees 6,600. The hold buffers fell from 58,321
 (run 14) to 31,923 (release 1.2) with the chains ordered by clock leaf,
-and to 12,189 (release 1.3) with the hold repair's delay cells, the SRAMs
-clocked ahead of their input registers, port leaves held at FF as at SS,
-chains walked by branch of the tree and a hold margin of 10 ps (runs 28
-and 29). The top's 31,039 synthesized cells are below its 38,000, and its
-pass-through repeaters add 2,111. The function was neither padded nor
-cut.
+and to 15,149 (release 1.3) with the hold repair's delay cells, port
+leaves held at FF as at SS, chains walked by branch of the tree and a
+hold margin of 10 ps (runs 28 to 31). The top's 31,017 synthesized cells
+are below its 38,000, and its pass-through repeaters add 2,111. The
+function was neither padded nor cut.
 
 9. Floorplan
 ============

@@ -611,6 +611,7 @@ of 30 (control 19 of 20, survivor 109, the clock-gate enable above) and
 the top's 29 of 30 (96.7%; control 19 of 20), with survivors 3 and 94,
 the two equivalent faults below. Coverage was 99.0% of lines and 98.6%
 of branches at the slice and 99.1% and 98.6% at the top.
+Release 1.3's whole runs (run 31) gave the same figures at both levels.
 
 The two faults that survive are equivalent. The dispatch FIFO's fault
 changes the head key register only when the last stored entry is taken with

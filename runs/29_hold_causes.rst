@@ -73,6 +73,10 @@ one leaf need no buffer. Walking the leaves by branch makes most links
 between leaves join two leaves of one branch buffer: 383 of the 1,857
 took a buffer, against 1,282.
 
+The SRAMs' early clocks were taken back after run 30, where three SRAM
+clock buffers lifted onto one leaf buffer broke the slice's drop at
+sign-off; the release slice clocks the SRAMs at the mean (run 31).
+
 In x3 the hold repair had sized 28 port buffers to delay cells; put back
 to BUFx2, they left the flush timer's configuration inputs 6.9 ps short
 of hold at the final stage. From x5 on the repair runs once more after

@@ -86,4 +86,12 @@ d788b5e slice    signoff  n/a         n/a            n/a      n/a        0     1
 5fd0d35 slice    signoff  +5.0        0              +11.3    n/a        0     13,078   27_release
 5fd0d35 top      signoff  +9.9        0              +8.7     n/a        0     8,250    27_release
 5fd0d35 flat     STA      +5.4        n/a            +7.4     n/a        n/a   n/a      27_release
+2545e77 slice    final    +7.7        0              +9.2     n/a        0     12,716   29_hold_causes
+2545e77 top      final    +9.3        0              +4.6     n/a        0     7,884    29_hold_causes
+2545e77 slice    signoff  +8.1        0              +9.2     n/a        0     12,716   30_candidate
+156d71b slice    final    +8.5        0              +10.8    n/a        0     12,775   31_release
+156d71b top      final    +1.5        0              +11.8    n/a        0     8,190    31_release
+156d71b slice    signoff  +7.7        0              +10.6    n/a        0     12,775   31_release
+156d71b top      signoff  +1.7        0              +11.8    n/a        0     8,190    31_release
+156d71b flat     STA      +6.8        n/a            +4.7     n/a        n/a   n/a      31_release
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

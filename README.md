@@ -10,70 +10,78 @@ allocator and crossbar, the egress scheduler, the AXI4-Lite register file
 and two pass-through stations; the hardened slice `a2a_slice` is placed
 four times around it, two mirrored, with 12 SRAMs each.
 
-![Top level of release 1.2 after routing: four slices around the spine, M3 to M7](doc/layout.png)
+![Top level of release 1.3 after routing: four slices around the spine, M3 to M7](doc/layout.png)
 
 The picture is drawn by `scripts/layout_picture.py` from the top's merged
-GDS of release 1.2 (run 27, commit 5fd0d35): the four slices with their
+GDS of release 1.3 (run 31, commit 156d71b): the four slices with their
 banks and slot macros toward the outer edges, the spine down the centre,
 the pass-through stations in the west and east margins beside their pins,
 and the corridors in the channel and the north and south margins.
 
+## Release 1.3
+
+Release 1.3 is commit 156d71b. Its record is `runs/31_release.rst` (run
+31): `make signoff SIGNOFF_FLAGS=--record` run once from a clean checkout
+of that commit, with `build/` a plain folder and the machine to itself,
+every level built to GDS, the sign-off command run whole on each level
+and the own checks after them (18 steps passed, none failed, one listed miss, 67 min), then `make handoff`. **Both levels end SIGNOFF PASS** (slice 28 checks, top 29), flat timing passes at SS and FF in both modes, and every own check passes but the top's hold-buffer count, which `signoff/pending` lists.
+
+Release 1.3 halves the slice's hold buffers and lowers the top's VSS drop
+(runs 28 to 31). Hold repair may take the kit's delay cells, port leaves
+are held to their targets at FF as at SS, the chains walk their clock
+leaves by branch of the tree, and the slice's hold margin is 10 ps on a
+table of the flow's hold slack against sign-off's. Each margin has two M5
+pairs, which bring every station cell within 1.62 um of each net's strap.
+The V4 enclosures onto the SRAMs' bars are drawn in the power grid stage.
+The top's hold buffers stay above half of release 1.2's (listed, see
+Status).
+
+Release 1.2 is commit 5fd0d35 (run 27). It is rebuilt by make from its
+own commit, in a fresh clone with a plain `build/` folder: `git checkout
+5fd0d35 && make gds abstract` gives its layouts, and `make signoff
+SIGNOFF_FLAGS=--record` there runs its whole flow; the locked limits have
+not changed since.
+
+The table compares run 27 with run 31. Power by class comes from the
+sign-off power check's per-instance figures (`scripts/power_classes.py`),
+hold buffers by the pins they feed from `scripts/hold_buffers.py`.
+
+| Figure (run 27 against run 31) | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Placed cells, slice: logic / registers / clock gates / clock tree / repair / hold | 47,075 / 18,684 / 421 / 1,435 / 5,652 / 6,267 = 79,534 | 47,106 / 18,684 / 421 / 1,435 / 5,610 / 2,800 = 76,056 |
+| Placed cells, top: the same classes and pass-through repeaters | 18,798 / 12,399 / 52 / 847 / 8,020 / 6,855 and 2,111 = 49,082 | 18,563 / 12,399 / 52 / 863 / 8,104 / 3,949 and 2,111 = 46,041 |
+| Placed cells, design | 367,218 | 350,265 |
+| Hold buffers, slice: scan SI / SRAM inputs / port inputs (cfg, wr0, wr1) / other | 2,538 / 2,068 / 1,414 / 247 | 697 / 1,050 / 817 / 236 |
+| Hold buffers, top: pass-through inputs / ingress inputs / AXI inputs / other D / scan SI / outputs | 2,059 / 2,993 / 161 / 693 / 869 / 78 | 1,154 / 1,699 / 60 / 378 / 369 / 279 |
+| Repair buffers, slice: rebuffer / port / load_slew / scan output | 4,905 / 640 / 101 / 6 | 4,863 / 640 / 101 / 6 |
+| Repair buffers, top: rebuffer / port / load_slew / max_length / scan output | 4,341 / 2,486 / 1,163 / 28 / 2 | 4,979 / 2,471 / 632 / 19 / 3 |
+| Slice power: SRAMs / registers / clock tree / logic / repair / clock gates / hold | 86.0 / 13.5 / 8.8 / 2.2 / 1.9 / 0.3 / 0.4 = 113.1 mW | 86.0 / 13.5 / 8.8 / 2.2 / 2.0 / 0.3 / 0.2 = 112.9 mW |
+| Top's own cells: registers / repeaters / repair / clock tree / logic / hold / clock gates | 20.6 / 10.8 / 9.8 / 7.2 / 4.3 / 3.3 / 0.1 = 55.9 mW | 20.9 / 10.5 / 9.7 / 7.5 / 4.3 / 1.2 / 0.1 = 54.3 mW |
+| West and east margins | 9.73 mW (3.0 uW/um2), 3.08 mW (0.9 uW/um2) | 8.23 mW (2.5 uW/um2), 3.40 mW (1.0 uW/um2) |
+| Top power with four slices | 508.5 mW | 505.9 mW (54.3 + 4 x 112.9) |
+| Drop, slice VDD / VSS (0.3% share) | 0.2077% / 0.18% | 0.2086% / 0.1796% |
+| Drop, top VDD / VSS (1.7% share) | 1.2576% / 1.6059% | 1.092% / 1.048% |
+| Drop, sum VDD / VSS (2% per rail) | 1.47% / 1.79% | 1.30% / 1.23% |
+| Setup / hold, slice (sign-off) | +5.0 / +11.3 ps | +7.7 / +10.6 ps |
+| Setup / hold, top (sign-off) | +9.9 / +8.7 ps | +1.7 / +11.8 ps |
+| Flat timing: setup at SS / hold at FF | +5.4 / +7.4 ps | +6.8 / +4.7 ps |
+| DRC, slice / top | pass / pass | pass / pass |
+| LVS, slice / top | pass / pass | pass / pass |
+| Sign-off verdict, slice / top | PASS / PASS | PASS / PASS |
+
 ## Release 1.2
 
-Release 1.2 is commit 5fd0d35. Its record is `runs/27_release.rst` (run
-27): `make signoff` run once from a clean checkout of that commit, with
-`build/` a plain folder and the machine to itself, every level built to
-GDS, the sign-off command run whole on each level and the own checks
-after them (17 steps passed, none failed, 70 min), then `make handoff`.
-**Both levels end SIGNOFF PASS** (slice 28 checks, top 29), flat timing
-passes at SS and FF in both modes, and every own check passes; one
-figure of the flow's own analysis is a listed miss (see Status).
-
-Release 1.2 keeps release 1.1's layouts and changes three things (run 26):
-each SRAM's power is counted once, at its Liberty figure at the workload,
-where the slice's former limits had added 4 and 2.5 mW a macro on top of
-it; the slice's V4 arrays onto the SRAMs' supply bars are drawn in the
-final stage with 0.504 um M4 enclosures that are legal without the
-SRAMs' pin shapes, which clears the top's DRC; and the hand-off carries
-stand-alone SDC, loaded once in a plain timing session for each level,
-mode and corner. The flow now analyses power and drop at the workload
-itself (`make <level>.ir`).
-
-Release 1.1 is commit fb03a59 (run 25); release 1.0 is commit 23b4bda
-(run 23). Either is rebuilt by make from its own commit, in a fresh clone
-with a plain `build/` folder: `git checkout fb03a59 && make gds abstract`
-gives release 1.1's layouts, and `make signoff` there runs its whole
-flow. Its slice limits still add `macro_mw`, as committed there; the
-sign-off command compares them with the locked limits, which changed after
-release 1.1, so its lock check is expected to fail on that commit (this
-was not run).
-
-| Figure (run 25 against run 27) | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Slice power at the workload | 149.1 mW | 113.1 mW |
-| of which SRAMs / registers / clock tree / logic / repair / hold / clock gates | 122.0 / 13.5 / 8.8 / 2.2 / 1.9 / 0.4 / 0.3 mW | 86.0 / 13.5 / 8.8 / 2.2 / 1.9 / 0.4 / 0.3 mW |
-| Top power (cells of the top, and 4 slices) | 652.5 mW (55.9 + 596.5) | 508.5 mW (55.9 + 452.5) |
-| Top's own cells: registers / repeaters / repair / clock tree / logic / hold / clock gates | 20.6 / 10.8 / 9.8 / 7.2 / 4.3 / 3.3 / 0.1 mW | the same |
-| Drop, slice VDD / VSS (0.3% share) | 0.22% / 0.18% | 0.2077% / 0.18% |
-| Drop, top VDD / VSS (1.7% share) | 1.2669% / 1.7849% (VSS open) | 1.2576% / 1.6059% |
-| Drop, sum VDD / VSS (2% per rail) | 1.49% / 1.96% | 1.47% / 1.79% |
-| Placed cells, slice: logic / registers / clock gates / clock tree / repair / hold | 47,075 / 18,684 / 421 / 1,435 / 5,652 / 6,267 = 79,534 | the same |
-| Placed cells, top: the same classes and pass-through repeaters | 18,798 / 12,399 / 52 / 847 / 8,020 / 6,855 and 2,111 = 49,082 | the same |
-| Placed cells, design | 367,218 | 367,218 |
-| Setup / hold, slice (sign-off) | +5.0 / +11.3 ps | +5.0 / +11.3 ps |
-| Setup / hold, top (sign-off) | +9.9 / +8.7 ps | +9.9 / +8.7 ps |
-| Flat timing: setup at SS / hold at FF | +5.4 / +7.4 ps | +5.4 / +7.4 ps |
-| DRC, slice / top | pass / 10,796 M4.W.3 markers (open, 'tool:') | pass / pass |
-| LVS, slice / top | pass / pass | pass / pass |
-| Sign-off verdict, slice / top | PASS / OPEN (ir, drc) | PASS / PASS |
-
-Power by class comes from the sign-off power check's per-instance figures
-(`scripts/power_classes.py`); release 1.1's SRAM line is the same Liberty
-power with the 36 mW a slice that its limits added.
+Release 1.2 is commit 5fd0d35 (run 27): both levels signed off, with each
+SRAM's power counted once at its Liberty figure, the V4 enclosures drawn
+legal in the final stage and stand-alone hand-off SDC. Release 1.1 is
+commit fb03a59 (run 25) and release 1.0 commit 23b4bda (run 23); their
+slice limits still add `macro_mw` as committed there, so the sign-off
+command's lock check is expected to fail on those commits (this was not
+run).
 
 ## Targets and results
 
-Every figure below comes from run 27 on commit 5fd0d35, unless another
+Every figure below comes from run 31 on commit 156d71b, unless another
 run is named. Timing is at SS, 0.63 V, 100 C with 5% OCV and extracted
 parasitics. Figures that rest on the SRAMs' typical-only views, or on the
 slice's Liberty views at the top, are estimates; so is all power and drop,
@@ -82,22 +90,23 @@ which rests on the SRAMs' Liberty power.
 | Target | Specification | Slice | Top | Status |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS, 28 checks | PASS, 29 checks | met |
-| Setup at 640 ps | slack >= 0 at SS | +5.0 ps | +9.9 ps | met |
-| Hold | slack >= 0 at SS and FF | +11.3 ps | +8.7 ps | met |
-| Flat timing, both levels | same targets | | setup +5.4 ps at SS, hold +7.4 ps at FF; shift mode met | met |
+| Setup at 640 ps | slack >= 0 at SS | +7.7 ps | +1.7 ps | met |
+| Hold | slack >= 0 at SS and FF | +10.6 ps | +11.8 ps | met |
+| Flat timing, both levels | same targets | | setup +6.8 ps at SS, hold +4.7 ps at FF; port registers within 22.9 ps of the mean; shift mode met | met |
 | Slew | at most 0.32 ns at SS | passes | passes | met |
 | Uncertainty | 19 ps setup, 8 ps hold | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt 288, AXI 640 ps | slice budgets derived | sdc check passes | met (also `make budget-check`) |
-| Port registers near the mean | within 32 ps | 9.5 ps | passes at sign-off; flat timing 24.8 ps at SS, 19.3 ps at FF | met |
-| SLVT share | at most 35% of cells | 14.2% | 16.8% | met |
-| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.2077% / 0.18% | 1.2576% / 1.6059%, with the slices' power | met; sums 1.47% / 1.79% |
-| Power at the workload | recorded | 113.1 mW | 508.5 mW with four slices | recorded |
+| Port registers near the mean | within 32 ps | 9.6 ps | 26.4 ps at sign-off | met |
+| SLVT share | at most 35% of cells | 15.6% | 15.4% | met (final stage's report) |
+| Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.2086% / 0.1796% | 1.092% / 1.048% | met; sums 1.30% / 1.23%; the top within release 1.3's 1.5% |
+| Hold buffers (release 1.3's target) | at most half of release 1.2's: 3,133 a slice, 3,427 at the top | 2,800 | 3,949 | slice met; top open (listed) |
+| Power at the workload | recorded | 112.9 mW | 505.9 mW (54.3 + 4 x 112.9) | recorded |
 | Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
 | Combine throughput | at least 125 x lanes per slice | | 1,000 at 8 lanes | met |
 | Write latency | at most 7 cycles to the farthest bank, spread 0 | | 7, spread 0, over all 16 banks | met |
 | Read latency | at most 9 cycles, spread 0 | | 8, spread 0 | met |
 | Pass-through latency | exactly 2 cycles | | 2 | met |
-| Cells | about 270,000 placed and 48 SRAMs (estimate) | 79,534 placed (67,023 synthesized) | 49,082 placed; 367,218 over all levels, 48 SRAMs | recorded; the specification, section 8.4, gives the cause |
+| Cells | about 270,000 placed and 48 SRAMs (estimate) | 76,056 placed (67,023 synthesized) | 46,041 placed; 350,265 over all levels, 48 SRAMs | recorded; the specification, section 8.4, gives the cause |
 | DRC, LVS, routing | clean | pass | pass | met |
 | Equivalence | netlist equal to RTL | pass (sign-off and own proof) | pass (sign-off and own proof) | met |
 | Coverage, mutants | 90% lines and branches; mutant draws | 99.0% / 98.6%; 100% (control 95%) | 99.1% / 98.6%; 96.7% (control 95%) | met |
@@ -105,30 +114,32 @@ which rests on the SRAMs' Liberty power.
 ## Status
 
 Both levels are **signed off**: the whole run of the sign-off command ends
-SIGNOFF PASS at the slice and at the top (run 27), and flat timing across
-both levels passes at SS and FF in both modes. Release 1.2's figures come
-from commit 5fd0d35; later commits change only records, documents, the
+SIGNOFF PASS at the slice and at the top (run 31), and flat timing across
+both levels passes at SS and FF in both modes. Release 1.3's figures come
+from commit 156d71b; later commits change only records, documents, the
 layout picture and `runs/signoff.csv`.
 
 Open, in `signoff/pending`:
 
-* `flow-ir-a2a_slice`: the flow's own drop analysis of the slice, which
-  now reads the workload's activity and the same SRAM power as sign-off
-  (113.0 mW against 113.1 mW), reads 0.284% VDD and 0.327% VSS against
-  the 0.3% share, where sign-off reads 0.208% and 0.18%. Its worst VSS
-  node sits at two slot macros; the cause of the difference was not found
-  (run 26). At the top the flow reads 1.313% / 1.301% against sign-off's
-  1.258% / 1.606%.
+* `hold-buffers-a2a_top`: the top holds 3,949 hold buffers against at most
+  3,427, half of release 1.2's 6,855 (the slice's 2,800 meet its 3,133).
+  Builds that clocked station 1 ahead of the mean reached 2,681 to 2,980
+  but missed flat setup at SS by 2 to 5 ps on the pass-through inputs,
+  whose delay cells take up to 2.9 times their FF delay at SS; taller
+  station boxes moved the port registers 50 ps from the mean. Three
+  different approaches are recorded in run 29.
 
-Noted, not open: the top's VSS drop passes its 1.7% share by 0.09%, at a
-clock buffer in the west margin's station box, whose cells draw ten times
-the top's average power density (run 26); it was not lowered further. The
-hand-off SDC takes one reference register for all three corners, so the
-slice's setup in its plain session reads 3.1 ps where sign-off, choosing
-one at each corner, reads +5.0 ps (run 27). Weaknesses: the control
-mutant 109 of the slice and the top's survivors 3 and 94 change nothing
-at the ports; with independent random destinations at full load, dispatch
-reaches 3,805 milli-beats per cycle (see the review table, IR-3).
+Noted, not open: the flow's own drop analysis joins no SRAM's supply pins
+to the grid, so it reports the SRAMs' nodes apart and leaves their current
+out of the grid; it reads 0.280% / 0.253% at the slice where sign-off reads
+0.2086% / 0.1796% (run 31, cause in run 29). The hand-off SDC takes one
+reference register for all three corners, so port paths read a few ps
+apart from sign-off in a plain session (integration notes, section 9.1).
+Weaknesses: the control mutant 109 of the slice and the top's survivors 3
+and 94 change nothing at the ports; with independent random destinations
+at full load, dispatch reaches 3,805 milli-beats per cycle (see the review
+table, IR-3). The top's output ports took 279 hold buffers against 78 in
+release 1.2; the cause was not traced.
 
 RTL freeze is declared at commit ac6e57b. The floorplan note gives the
 outline that 62% starting utilization gives for the slice
