@@ -244,7 +244,9 @@ by a reviewer who had only the requirements and that section.
    * - IR-3
      - With independent random destinations at full load, finite rings fill
        before a deep backlog forms, and the dispatch port waits for a full
-       ring. The rate stays below 4,000 (about 3,500 at ``THRESHOLD`` 8).
+       ring. The rate stays below 4,000. At ``THRESHOLD`` 8 and
+       ``FLUSH_TIMER`` 1,024 it is at least 3,750 milli-beats per cycle over
+       48,000 cycles after 3,000 of warm-up on every seed.
      - medium
      - None in this design. It is a critically loaded queue with finite
        rings. The specified figure is measured with the uniform all-to-all

@@ -89,15 +89,15 @@ clock latency, and has no hold check.
 A reset of one domain alone does the following at the pins (GOETHITE-A2A
 interface specification, section 9).
 
-* ``rst_n`` alone: while it is low and for up to 16 cycles after it rises,
-  every ``ig<n>_ready``, ``eg<n>_up`` and ``eg<n>_valid`` is low and the AXI
-  ready signals are low. An egress packet that is open is cut, and the
-  receiver must discard it when ``eg<n>_up`` falls. Rings, result
-  queues, slots, counters and registers return to their reset values, and
-  beats in the ingress buffers are lost.
-* ``axi_rst_n`` alone: while it is low and for up to 8 ``axi_clk`` cycles
-  after it rises, the AXI ready and valid outputs are low. Data streams,
-  results, registers and counters carry on.
+* ``rst_n`` alone: from at most 14 cycles after it falls until up to 16
+  cycles after it rises, every ``ig<n>_ready``, ``eg<n>_up`` and
+  ``eg<n>_valid`` is low and the AXI ready signals are low. An egress
+  packet that is open is cut, and the receiver must discard it when
+  ``eg<n>_up`` falls. Rings, result queues, slots, counters and registers
+  return to their reset values, and beats in the ingress buffers are lost.
+* ``axi_rst_n`` alone: from at most 4 ``axi_clk`` cycles after it falls
+  until up to 8 ``axi_clk`` cycles after it rises, the AXI ready and valid
+  outputs are low. Data streams, results, registers and counters carry on.
 
 The pass-through bus has no reset and is never gated, so neither reset
 changes what it carries. No port accepts a transfer while the logic behind
@@ -221,7 +221,9 @@ grants a packet only when the lane holds as many credits as the packet has
 beats. A packet can be up to ``THRESHOLD`` beats long, so ``THRESHOLD``
 must never exceed the buffer depth of the smallest egress receiver, or a
 ring whose packet is longer than that receiver's credits is never drained.
-The reset value of ``THRESHOLD`` is 8.
+The reset value of ``THRESHOLD`` is 8. The block's rates (GOETHITE-A2A
+specification, section 8.1) hold with egress receivers of 64 entries that
+return each credit at once.
 
 8. Scan
 =======

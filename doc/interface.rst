@@ -54,7 +54,8 @@ eg<n>_dest     out   6       destination of the packet
 eg<n>_src      out   2       slice that sent the packet
 eg<n>_kind     out   1       0 for a dispatch packet, 1 for a result packet
 eg<n>_slot     out   10      slot of this beat (result packets), else 0
-eg<n>_data     out   128     chunk data or rounded BF16 result
+eg<n>_data     out   128     chunk data, or the eight rounded sums, sum k
+                             in [16k+15:16k]
 eg<n>_ready    in    1       receiver is out of reset
 eg<n>_credit   in    1       one credit, a pulse of one cycle
 ============== ===== ======= ==============================================
@@ -159,12 +160,15 @@ Both lane directions use the same protocol. The sender drives ``up``,
 
 1. A receiver holds ``ready`` low while its logic is in reset, and high
    otherwise. A sender holds ``up`` low while its logic is in reset.
+   ``up`` and ``ready`` may stay low for any number of cycles, one
+   included.
 2. While ``up`` and ``ready`` are both high, the receiver issues one
    ``credit`` pulse for each free buffer entry that it has not yet credited,
    at most one a cycle, and later one for each entry that it frees.
 3. The sender starts from zero credits whenever ``ready`` or its own ``up``
    is low, counts each ``credit`` pulse seen while ``ready`` is high, and
-   spends one credit for each beat.
+   spends one credit for each beat. A pulse in a cycle in which ``up`` is
+   low carries no credit.
 4. When ``up`` falls, the receiver forgets every credit that it has issued
    and not seen spent. Beats already in its buffer are kept.
 5. When ``ready`` falls, the sender forgets its credits. An egress packet
@@ -175,10 +179,10 @@ most 8 credits. A beat that arrives on an ingress lane while the engine has
 no credit outstanding on that lane is discarded and counted in
 ``OVERRUN_BEATS``.
 
-The first credit pulse on an ingress lane comes at most 4 cycles after the
-first cycle in which ``up`` and ``ready`` are both high. A sender that
-returns each beat within one cycle of its credit sees every lane sustain one
-beat per cycle.
+After each rise of ``up`` or ``ready``, the first credit pulse on an
+ingress lane comes at most 4 cycles after the first cycle in which both are
+high. A sender that returns each beat within one cycle of its credit sees
+every lane sustain one beat per cycle.
 
 5. Ingress and dispatch
 =======================
@@ -203,10 +207,11 @@ between lanes is decided by the allocator and is free.
 ---------
 
 Each slice keeps one ring of 16 chunks for each of the 64 destinations.
-A dispatch chunk for a full ring waits at the slice's dispatch port, so
-that ingress lane n stops taking dispatch chunks once its buffer fills; no
-chunk is lost. The other traffic of that lane (returns) can still pass the
-waiting chunk, because it is held in a queue of its own.
+A dispatch chunk for a full ring waits at the slice's dispatch port. The
+chunk and those behind it wait in the slice's 8-entry dispatch queue and
+then in the lane's 8-entry buffer, so ingress lane n stops taking dispatch
+chunks once that buffer fills, and no chunk is lost. Returns of that lane
+pass the waiting chunks while the lane's buffer has room.
 
 5.3 Closing and packets
 -----------------------
@@ -219,10 +224,20 @@ closed when either:
 * the ring's flush timer expires: the oldest of them was written at least
   ``FLUSH_TIMER`` cycles ago. The timer is checked at least once every 64
   cycles, so closing happens between ``FLUSH_TIMER`` and
-  ``FLUSH_TIMER + 64`` cycles after that write. A ``FLUSH_TIMER`` of 0
-  turns the timer off. Under full load a ring receives a chunk only every
-  64 cycles, so a timer below 64 x ``THRESHOLD`` cycles closes short runs
-  and lowers the egress rate; the reset value suits ``THRESHOLD`` up to 16.
+  max(``FLUSH_TIMER``, 4) + 64 cycles after that write. A ``FLUSH_TIMER``
+  of 0 turns the timer off.
+
+A ``THRESHOLD`` written below a ring's number of unclosed chunks closes them
+all at once. A run that is already older than a newly written
+``FLUSH_TIMER`` closes within 68 cycles of the write, or within
+``FLUSH_TIMER`` + 68 cycles when its oldest chunk is more than 2^17 cycles
+old.
+
+Under full load a ring receives a chunk only every 64 cycles, so a timer
+below 64 x ``THRESHOLD`` cycles closes short runs and lowers the egress
+rate. The reset value of 1,024 cycles is at least 64 x ``THRESHOLD`` for
+every ``THRESHOLD`` up to 16. Four beats a cycle hold for ``THRESHOLD`` up
+to 8 (GOETHITE-A2A specification, section 8.1).
 
 A packet is a run of closed chunks of one ring, taken from its head. Its
 length is the number of closed chunks, capped at ``THRESHOLD``. The packet
@@ -245,10 +260,11 @@ egress grant registered at the spine                        11
 first beat on the egress pins (read latency 8 after grant)  19
 =========================================================== ==============
 
-An egress credit pulse in cycle c allows a grant at edge c + 2 at the
-earliest, so a packet that waits only for credits appears on the egress
-pins in cycle c + 10. The block meets the specification's bounds of 7
-write cycles and 9 read cycles.
+A run closed by the flush timer takes the same 11 cycles from its close to
+its first beat. An egress credit pulse in cycle c allows a grant at edge
+c + 2 at the earliest, so a packet that waits only for credits appears on
+the egress pins in cycle c + 10. The block meets the specification's bounds
+of 7 write cycles and 9 read cycles.
 
 6. Egress
 =========
@@ -264,14 +280,15 @@ goes to the lane of its destination too.
 
 Each slice offers at most one packet for each egress lane: a closed run of
 one of its rings, or a run of results from that lane's result queue
-(section 7.4). A slice offers a run
-that has reached ``THRESHOLD``, round robin among such runs and its result
-run, and offers a shorter run only when no ring of that lane holds a full
-one. Each egress lane carries one packet at a time, reserves credits for
-the whole packet at the grant, and never interleaves packets. A slice sends
-one packet at a time. A packet is granted only when its lane holds at least
-as many credits as the packet has beats, so ``THRESHOLD`` must not exceed
-the depth of the smallest egress receiver.
+(section 7.4). A slice offers a run that has reached ``THRESHOLD``, round
+robin among such runs and its result run, and offers a shorter run only
+when no ring of that lane holds a full one. An offer stands until it is
+granted, even when a full run for that lane forms after a shorter run was
+offered. Each egress lane carries one packet at a time, reserves credits
+for the whole packet at the grant, and never interleaves packets. A slice
+sends one packet at a time. A packet is granted only when its lane holds at
+least as many credits as the packet has beats, so ``THRESHOLD`` must not
+exceed the depth of the smallest egress receiver.
 
 The scheduler grants in frames, which last as long as their longest packet
 and at least 32 cycles. At a frame's start it matches free lanes to slices
@@ -301,8 +318,10 @@ and give each beat's slot as ``{slice, slot index}`` in ``slot``.
 If ``eg<n>_ready`` falls while a packet is being sent or is granted and not
 yet started, the rest of that packet is discarded, the packet is counted in
 ``EGRESS_ABORTS``, and no further beat of it appears after ``ready`` rises
-again. A receiver must discard a packet that is open when ``eg<n>_up``
-falls, which happens when the core is reset.
+again. A beat can appear in the cycle in which ``ready`` falls and in the
+next, and a receiver in reset ignores them. A receiver must discard a
+packet that is open when ``eg<n>_up`` falls, which happens when the core is
+reset.
 
 7. Combine
 ==========
@@ -371,7 +390,8 @@ one lane leave in the order in which their slots completed, while results
 to different lanes (two uses of one slot among them) can leave in either
 order. A return is accepted only while the queue of its lane can take
 every result that the returns in flight to that lane could complete, and
-a return that waits holds back the returns behind it.
+a return that waits holds back the returns behind it. Returns of its lane
+to other slices pass it while the lane's 8-entry buffer has room.
 
 8. Registers
 ============
@@ -442,7 +462,8 @@ of acceptance and is held until ``s_axi_bready`` or ``s_axi_rready``.
 9.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low and for up to 16 cycles after it rises:
+From at most 14 cycles after ``rst_n`` falls until up to 16 cycles after it
+rises:
 
 * every ``ig<n>_ready`` and ``eg<n>_up`` is low, and ``eg<n>_valid`` is
   low;
@@ -458,10 +479,11 @@ The pass-through bus and the AXI handshake registers are not affected.
 9.2 AXI reset alone
 -------------------
 
-While ``axi_rst_n`` is low and for up to 8 ``axi_clk`` cycles after it
-rises, the AXI ready and valid outputs are low. A transaction accepted
-before that is performed exactly once, and its response is lost. Nothing
-else changes: data streams, results, registers and counters carry on.
+From at most 4 ``axi_clk`` cycles after ``axi_rst_n`` falls until up to 8
+``axi_clk`` cycles after it rises, the AXI ready and valid outputs are low.
+A transaction accepted before that is performed exactly once, and its
+response is lost. Nothing else changes: data streams, results, registers
+and counters carry on.
 
 9.3 After a reset
 -----------------

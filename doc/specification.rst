@@ -260,9 +260,20 @@ Combine             ``COMBINE_LANES`` / 8 returns  two-cycle dependent-add loop
 Egress              1 beat a cycle on each lane    frames granted back to back
 =================== ============================== ===========================================
 
-With uniform destinations the whole block dispatches four beats a cycle.
-The banks then run at half their access rate, and the write queues absorb
-the collisions between a write and a read on one bank.
+With uniform destinations the whole block dispatches four beats a cycle
+when ``THRESHOLD`` is at most 8, ``FLUSH_TIMER`` is at least
+64 x ``THRESHOLD`` cycles and ``DEST_MAP`` gives each egress lane 16
+destinations. The reset values meet these conditions. The banks then run at
+half their access rate, and the write queues absorb the collisions between
+a write and a read on one bank. The rates of the table hold with egress
+receivers of 64 entries that return each credit at once.
+
+A ring holds 16 chunks. In all-to-all order every ring of a slice reaches
+``THRESHOLD`` within the same 64 chunks, and a slice sends one packet at a
+time. Above ``THRESHOLD`` 8 a ring therefore cannot hold a closed run and
+the next, and dispatch falls below four beats a cycle whatever the
+scheduler does. It was measured at 3,330 milli-beats per cycle at
+``THRESHOLD`` 9 and 2,424 at 16.
 
 8.2 Bench figures
 -----------------
@@ -274,7 +285,8 @@ limits hold them as goals.
 FIGURE name                          Measured                                             Bound
 ==================================== ==================================================== =====================
 ``dispatch_milli_beats_per_cycle``   1000 x dispatch beats accepted per cycle, all        at least 4000
-                                     lanes, steady state, uniform destinations
+                                     lanes, steady state, uniform destinations,
+                                     under the conditions of section 8.1
 ``combine_lanes``                    ``COMBINE_LANES`` as built                           2 to 8
 ``combine_milli_beats_per_cycle``    1000 x returns accepted per cycle per slice,         at least 125 x lanes
                                      lowest slice, lower of two streams (all slots

@@ -101,7 +101,7 @@ which rests on the SRAMs' Liberty power.
 | Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.2086% / 0.1796% | 1.092% / 1.048% | met; sums 1.30% / 1.23%; the top within release 1.3's 1.5% |
 | Hold buffers (release 1.3's target) | at most half of release 1.2's: 3,133 a slice, 3,427 at the top | 2,800 | 3,949 | slice met; top open (listed) |
 | Power at the workload | recorded | 112.9 mW | 505.9 mW (54.3 + 4 x 112.9) | recorded |
-| Dispatch throughput | at least 4,000 milli-beats per cycle | | 4,000 (all-to-all order) | met |
+| Dispatch throughput | at least 4,000 milli-beats per cycle, for `THRESHOLD` up to 8 | | 4,000 (all-to-all order, `THRESHOLD` 8) | met |
 | Combine throughput | at least 125 x lanes per slice | | 1,000 at 8 lanes | met |
 | Write latency | at most 7 cycles to the farthest bank, spread 0 | | 7, spread 0, over all 16 banks | met |
 | Read latency | at most 9 cycles, spread 0 | | 8, spread 0 | met |
@@ -137,9 +137,11 @@ reference register for all three corners, so port paths read a few ps
 apart from sign-off in a plain session (integration notes, section 9.1).
 Weaknesses: the control mutant 109 of the slice and the top's survivors 3
 and 94 change nothing at the ports; with independent random destinations
-at full load, dispatch reaches 3,805 milli-beats per cycle (see the review
-table, IR-3). The top's output ports took 279 hold buffers against 78 in
-release 1.2; the cause was not traced.
+at full load and the reset `THRESHOLD` and `FLUSH_TIMER`, dispatch stays
+below 4,000 and reaches at least 3,750 milli-beats per cycle over 48,000
+cycles after 3,000 of warm-up on every seed (see the review table, IR-3).
+The top's output ports took 279 hold buffers against 78 in release 1.2;
+the cause was not traced.
 
 RTL freeze is declared at commit ac6e57b. The floorplan note gives the
 outline that 62% starting utilization gives for the slice
