@@ -17,6 +17,17 @@ create_clock -name axi_clk -period 1280 -waveform {0 640} [get_ports axi_clk]
 set_clock_uncertainty -setup 19 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The chip may bring axi_clk to its pin up to pin_phase_window ps before or
+# after the clk edge it is aligned with. Paths between the two clocks carry
+# that window on top of the common uncertainty, in both directions.
+set pin_phase_window 25
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -setup [expr {19 + $pin_phase_window}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -hold  [expr {8 + $pin_phase_window}]
+}
+
 # ============================================================================
 # Derates
 # ============================================================================
