@@ -93,10 +93,12 @@ module ingress_lane
   assign issue     = sender_up & ig_ready & (committed < 5'(INGRESS_DEPTH));
 
   // Credits issued and not yet seen are forgotten while the sender is down.
-  // Beats already held stay in the buffer.
+  // The pulse now on the pin is kept, because sender_up lags the pin and the
+  // sender counts that pulse if up is already high again. It is forgotten a
+  // cycle later if up stays low. Beats already held stay in the buffer.
   always_comb begin
     if (!sender_up) begin
-      outstanding_next = '0;
+      outstanding_next = 4'(ig_credit);
     end else begin
       outstanding_next = outstanding + 4'(issue) - 4'(accepted);
     end
