@@ -153,19 +153,28 @@ module egress_lane
     output_beat <= station_beat;
   end
 
-  assign eg_valid = output_valid;
+  // ready is registered, so the output register can still be loaded in a
+  // cycle in which ready is low. Its beat is held off the pins after that.
+  assign eg_valid = output_valid & receiver_ready;
   assign {eg_sop, eg_eop, eg_kind, eg_dest, eg_src, eg_slot, eg_data} = output_beat;
 
   // ---------------------------------------------------------------------------
   // Packets in flight
   // ---------------------------------------------------------------------------
 
-  // A packet counts from its grant until its last beat enters the output
-  // register. Every packet still counted when ready falls is cut.
+  // A packet counts from its grant until the cycle after its last beat is on
+  // the pins, because ready of that cycle is seen a cycle late. Every packet
+  // still counted when the registered ready is low is cut.
   logic [3:0] in_flight;
   logic       packet_sent;
 
-  assign packet_sent = output_load & station_beat[FIELDS_W-2];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_sent <= 1'b0;
+    end else begin
+      packet_sent <= eg_valid & eg_eop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
