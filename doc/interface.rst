@@ -175,7 +175,7 @@ Both lane directions use the same protocol. The sender drives ``up``,
    that is open at that moment is cut (section 6.4).
 
 The engine's ingress buffer holds 8 beats, so an ingress sender holds at
-most 8 credits. A beat that arrives on an ingress lane while the engine has
+most 8 credits, also after a low of ``up`` of a single cycle. A beat that arrives on an ingress lane while the engine has
 no credit outstanding on that lane is discarded and counted in
 ``OVERRUN_BEATS``.
 
@@ -315,13 +315,14 @@ and give each beat's slot as ``{slice, slot index}`` in ``slot``.
 6.4 Resets on an egress lane
 ----------------------------
 
-If ``eg<n>_ready`` falls while a packet is being sent or is granted and not
-yet started, the rest of that packet is discarded, the packet is counted in
-``EGRESS_ABORTS``, and no further beat of it appears after ``ready`` rises
-again. A beat can appear in the cycle in which ``ready`` falls and in the
-next, and a receiver in reset ignores them. A receiver must discard a
-packet that is open when ``eg<n>_up`` falls, which happens when the core is
-reset.
+A packet is cut when ``eg<n>_ready`` is low in any cycle from its grant
+to its last beat on the pins. The rest of a cut packet is discarded, the
+packet is counted once in ``EGRESS_ABORTS``, and no further beat of it
+appears after ``ready`` rises again. A beat can appear in the cycle in
+which ``ready`` falls, and a receiver in reset ignores it. ``eg<n>_valid``
+is low in the cycle after every cycle in which ``ready`` is low. A
+receiver must discard a packet that is open when ``eg<n>_up`` falls, which
+happens when the core is reset.
 
 7. Combine
 ==========
