@@ -82,14 +82,15 @@ Clock         Mode     Period       Source
 ``axi_clk``   shift    10,000 ps    scan shift at 100 MHz
 ============= ======== ============ =========================================
 
-``axi_clk`` is divided outside the block and its rising edges coincide with
-rising edges of ``clk``, so the divided clock is what the AXI ports see at
-the boundary. The two clocks are constrained as one synchronous family. A
-path between them is timed to the next capturing edge, one core cycle
-later, and the crossing needs neither a synchronizer nor a timing
-exception. Only
-the AXI4-Lite handshake runs on ``axi_clk``. Every register of the register
-file is in the ``clk`` domain.
+``axi_clk`` is divided outside the block, so the divided clock is what the
+AXI ports see at the boundary. At the block's pins each rising edge of
+``axi_clk`` must lie within 25 ps of a rising edge of ``clk``. The two
+clocks are constrained as one synchronous family. A path between them is
+timed to the next capturing edge, one core cycle later, with the 25 ps
+window added to the clock uncertainty in both directions, and the crossing
+needs neither a synchronizer nor a timing exception. Only the AXI4-Lite
+handshake runs on ``axi_clk``. Every register of the register file is in
+the ``clk`` domain.
 
 In func mode ``scan_en`` is held at 0 by case analysis. In shift mode it is
 held at 1, and both clocks shift at 100 MHz.
