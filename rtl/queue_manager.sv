@@ -158,7 +158,9 @@ module queue_manager (
       logic       pop_hit;
       logic       flush_hit;
       logic       close_threshold;
+      logic       split;
       logic [4:0] increment;
+      logic [4:0] closed_increment;
       logic [4:0] written_sum;
       logic [4:0] remaining;
       logic [4:0] tail_plus_one;
@@ -186,9 +188,14 @@ module queue_manager (
       flush_hit       = expire_valid && (expire_ring == 6'(d)) && !ring_closed[d];
       close[d]        = close_threshold || (flush_hit && (written_sum != 5'd0));
 
+      // When the first of two writes in one cycle reaches the threshold, only
+      // it closes, and the second starts the next run with a fresh stamp.
+      split            = hit0 && hit1 && (threshold_m1 != 4'd0) && (unclosed[d] == {1'b0, threshold_m1});
+      closed_increment = split ? 5'd1 : increment;
+
       written_total_next[d] = written_total[d] + increment;
-      unclosed_next[d]      = close[d] ? 5'd0 : written_sum;
-      closed_total_next[d]  = close[d] ? written_total_next[d] : closed_total[d];
+      unclosed_next[d]      = close[d] ? {4'b0000, split} : written_sum;
+      closed_total_next[d]  = close[d] ? (written_total[d] + closed_increment) : closed_total[d];
 
       // Pointers, with the late pop selecting between two outcomes
       tail_plus_one      = tail_total[d] + 5'd1;
@@ -219,7 +226,7 @@ module queue_manager (
       end
 
       // A stamp loaded for a ring that closes at once is never read
-      stamp_load[d] = (unclosed[d] == 5'd0) && (hit0 || hit1);
+      stamp_load[d] = ((unclosed[d] == 5'd0) && (hit0 || hit1)) || split;
     end
   end
 
