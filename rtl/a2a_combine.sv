@@ -184,8 +184,9 @@ module a2a_combine
     end
   end
 
-  // Configuration registers. Both inputs change only while no return is in
-  // flight, so their extra cycle is never seen.
+  // Configuration registers. A return taken in cycle t is decided in t + 2
+  // against the port values of t + 1, which hold every register write
+  // performed up to cycle t.
   logic               enable_q;
   logic [COUNT_W-1:0] last_count_q;
 
@@ -294,6 +295,9 @@ module a2a_combine
     end
   end
 
+  // The idle status is also low from the cycle after a return reaches the
+  // return register until its decision, because a register write performed
+  // in that cycle may no longer reach the decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_slots_q <= '0;
@@ -302,7 +306,7 @@ module a2a_combine
       sts_result   <= 1'b0;
     end else begin
       open_slots_q <= open_slots_next;
-      sts_idle     <= open_slots_next == '0;
+      sts_idle     <= open_slots_next == '0 && !ret_valid && !f1_first;
       sts_drop     <= f2_valid_q && !accept;
       sts_result   <= f2_valid_q && complete;
     end
