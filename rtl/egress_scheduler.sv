@@ -28,7 +28,25 @@ module egress_scheduler
 );
 
   localparam int CREDIT_W = 8;
-  localparam int FRAME_W  = 31;
+
+  // Frame length for a longest packet of each length, the least whole
+  // number of packets that covers FRAME_MIN
+  function automatic int frame_length(input int beats);
+    return beats * ((FRAME_MIN + beats - 1) / beats);
+  endfunction
+
+  function automatic int longest_frame();
+    int longest;
+    longest = 0;
+    for (int beats = 1; beats <= 16; beats++) begin
+      if (frame_length(beats) > longest) begin
+        longest = frame_length(beats);
+      end
+    end
+    return longest;
+  endfunction
+
+  localparam int FRAME_W = longest_frame() - 1;
 
   // ---------------------------------------------------------------------------
   // Offer registers
@@ -82,8 +100,8 @@ module egress_scheduler
   // frame_left[i] is set while more than i cycles of the frame remain after
   // this one. A lane and a slice that are both idle inside a frame take a
   // packet that ends no later than the frame, so the frame still ends at one
-  // edge for every lane. A frame lasts at least FRAME_MIN cycles, so that the
-  // idle tail of its shorter packets is spread over several packets per lane.
+  // edge for every lane. A frame lasts a whole number of its longest packet
+  // and at least FRAME_MIN cycles, so that packets of one length fill it.
   logic [SLICES-1:0][LANES-1:0] granted_tag;
   logic [LANES-1:0]             rotation;
   logic [LANES-1:0]             lane_idle;
@@ -148,17 +166,23 @@ module egress_scheduler
   // Frame state
   // ---------------------------------------------------------------------------
 
-  // Per-offer thermometer and one-beat flags are decoded from the offer
-  // registers beside the matching, so that only an AND-OR follows the match.
-  logic [SLICES-1:0][LANES-1:0][14:0] offer_therm;
-  logic [SLICES-1:0][LANES-1:0]       offer_single;
+  // Per-offer frame thermometer and one-beat flags are decoded from the
+  // offer registers beside the matching, so that only an AND-OR follows the
+  // match.
+  logic [SLICES-1:0][LANES-1:0][FRAME_W-1:0] offer_therm;
+  logic [SLICES-1:0][LANES-1:0]              offer_single;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
         offer_single[s][l] = (offer_length[s][l] == 4'd0);
-        for (int i = 0; i < 15; i++) begin
-          offer_therm[s][l][i] = (offer_length[s][l] > 4'(i));
+        offer_therm[s][l]  = '0;
+        for (int beats = 1; beats <= 16; beats++) begin
+          for (int i = 0; i < FRAME_W; i++) begin
+            if (offer_length[s][l] == 4'(beats - 1) && frame_length(beats) - 1 > i) begin
+              offer_therm[s][l][i] = 1'b1;
+            end
+          end
         end
       end
     end
@@ -173,12 +197,8 @@ module egress_scheduler
   logic [SLICES-1:0][3:0]           slice_length;
   logic [SLICES-1:0]                slice_single;
   logic [FRAME_W-1:0]               matched_therm;
-  logic [FRAME_W-1:0]               minimum_therm;
 
   always_comb begin
-    for (int i = 0; i < FRAME_W; i++) begin
-      minimum_therm[i] = (FRAME_MIN - 1 > i);
-    end
     matched_therm = '0;
     for (int l = 0; l < LANES; l++) begin
       lane_match[l]      = 1'b0;
@@ -190,7 +210,7 @@ module egress_scheduler
         matched_length[l]  = matched_length[l] | (offer_length[s][l] & {4{match[s][l]}});
         matched_single[l]  = matched_single[l] | (offer_single[s][l] & match[s][l]);
         matched_credits[l] = matched_credits[l] | (credits_after[s][l][CREDIT_W-1:0] & {CREDIT_W{match[s][l]}});
-        matched_therm      = matched_therm | (FRAME_W'(offer_therm[s][l]) & {FRAME_W{match[s][l]}}) | (minimum_therm & {FRAME_W{match[s][l]}});
+        matched_therm      = matched_therm | (offer_therm[s][l] & {FRAME_W{match[s][l]}});
       end
     end
     for (int s = 0; s < SLICES; s++) begin
