@@ -128,8 +128,10 @@ module result_fifo
 
   // The run behind the held offer is registered every cycle and replaces the
   // offer in the cycle of its grant, so that offer select can take it at
-  // once. It sees entries written up to the cycle before, which at worst
-  // leaves the newest result for the following offer.
+  // once. A result pushed into an empty queue is offered alone from the
+  // edge that writes it. Otherwise the run sees entries written up to the
+  // cycle before, which at worst leaves the newest result for the following
+  // offer.
   logic       eligible_q;
   logic [3:0] length_q;
   logic [5:0] dest_q;
@@ -158,7 +160,7 @@ module result_fifo
       offer_ptr  <= offer_ptr_next;
       unoffered  <= unoffered_next + FILL_W'(push);
       offered    <= offered_next;
-      eligible_q <= !offered_next && (unoffered_next != '0);
+      eligible_q <= !offered_next && (unoffered_next != '0 || push);
       if (taken) begin
         offered_size <= shown_size;
       end
@@ -171,10 +173,10 @@ module result_fifo
   always_ff @(posedge clk) begin
     shown_size      <= PTR_W'(offer_length);
     length_q        <= run_length(same_dest, offer_ptr_next, unoffered_next, threshold);
-    dest_q          <= dest[offer_ptr_next];
-    pending_after_q <= (unoffered_after != '0);
+    dest_q          <= (unoffered_next == '0) ? push_dest : dest[offer_ptr_next];
+    pending_after_q <= (unoffered_after != '0) || push;
     length_after_q  <= run_length(same_dest, start_after, unoffered_after, threshold);
-    dest_after_q    <= dest[start_after];
+    dest_after_q    <= (unoffered_after == '0) ? push_dest : dest[start_after];
   end
 
   assign eligible     = grant_hit ? pending_after_q : eligible_q;
