@@ -57,21 +57,26 @@ which the four-state simulator checks.
 ---------------
 
 Each ingress sender keeps a queue of beats. It counts a credit pulse seen in
-cycle c from cycle c + 1 on, restarts from zero while ``ready`` or its own
-``up`` is low, never holds more than 8 credits and, unless told to stall,
-sends a beat in every cycle in which it has a credit. It checks that the
-first credit comes at most 4 cycles after ``up`` and ``ready`` are both
-high.
+cycle c from cycle c + 1 on, whenever its own ``up`` is high in cycle c,
+also in the first cycle after ``up`` was low. It forgets its credits in the
+cycle in which ``up`` falls, restarts from zero while ``ready`` or ``up`` is
+low, never sends without a credit and, unless told to stall, sends a beat in
+every cycle in which it has a credit. It fails when it holds more than 8
+credits, and checks that the first credit comes at most 4 cycles after
+``up`` and ``ready`` are both high. A test can hold ``up`` low for a set
+number of cycles from a chosen cycle.
 
 Each egress receiver has a buffer of 64 entries (8 in the backpressure
 run), frees one entry a cycle and issues one credit a cycle for every free
 entry not yet credited, while ``eg<n>_up`` and its own ``ready`` are high.
-It forgets its credits when ``eg<n>_up`` falls or when it is reset. A beat
-that arrives with no credit outstanding fails the run (credits
-overdrawn). The receiver also checks the framing of every packet: ``sop``
+It forgets its credits when ``eg<n>_up`` falls or when it is reset, which a
+test can do for a set number of cycles from a chosen cycle. A beat that
+arrives with no credit outstanding, or in the cycle after ``ready`` was
+low, fails the run. The receiver also checks the framing of every packet: ``sop``
 on the first beat only, ``eop`` on the last, ``valid`` in consecutive
 cycles, ``dest``, ``src`` and ``kind`` constant, no more beats than
-``THRESHOLD``, ``slot`` 0 on dispatch beats, ``src`` equal to the slot's
+``THRESHOLD`` (exactly ``THRESHOLD`` on dispatch packets where a test asks
+for it), ``slot`` 0 on dispatch beats, ``src`` equal to the slot's
 slice on result beats, and the lane that ``DEST_MAP`` gives for ``dest``.
 
 1.3 Scoreboard
@@ -195,13 +200,17 @@ inorder        Destinations 0 to 63 in turn on every lane, at 4,000
                read just after its write. The all-lane pass is made four
                times, with destination d on egress lane (d + k) mod 4 in
                pass k, so every ring of every slice leaves on every lane
-               from a head in entries 0 to 7.
+               from a head in entries 0 to 7. Then runs that must close at
+               exactly ``THRESHOLD`` with the timer off, and the rotating
+               pattern at ``THRESHOLD`` 7 (section 4.5).
 combine        The model's vectors, bit-exact. Then the return rates of each
                slice at eight returns a slot: all slots different, two slots
                alternating and one slot back to back. Then returns from every
                lane spread over every slice, reporting the rate per slice.
-               Last, a lane that must pass its own returns to a busy slice
-               with its dispatch chunks (section 4.1).
+               Then a lane that must pass its own returns to a busy slice
+               with its dispatch chunks (section 4.1). Last, returns to
+               random slots with results on one, two or four egress lanes
+               (section 4.5).
 latency        Write and read latency at every bank of every slice, the write
                at four phases and beside a read of every other bank of its
                slice, and the pass-through delay over random data, across a
@@ -210,7 +219,8 @@ onebeat        A uniform backlog of one-beat dispatch packets, and then a
                backlog of one-beat results (expected count 1) spread over
                all four lanes, must each keep every egress lane busy in
                every cycle. One slice's results all on one lane are
-               measured for information.
+               measured for information. Last, uniform backlogs of runs of
+               3, 5, 6 and 7 chunks (section 4.5).
 backpressure   Egress receivers of 8 entries with ``THRESHOLD`` 8 that free
                an entry in 35% of cycles, senders that stall 20% of cycles,
                and a quarter of the beats returns. Everything must arrive.
@@ -230,6 +240,8 @@ lane_resets    A reset of ingress sender 1 alone, after which the lane must
                16-beat packet, with no beat of the cut packet afterwards
                and later traffic intact. ``EGRESS_ABORTS`` must count the
                open packet and at most the 8 that can be granted behind it.
+               Then short lows of ``ig<n>_up`` and ``eg<n>_ready``
+               (section 4.6).
 malformed      Type 10 beats on all four lanes in one cycle, once sampled on
                an ``axi_clk`` rising edge and once between, then five cycles
                of them. ``DROPPED_BEATS`` must read exactly 28. Then dropped
@@ -241,7 +253,8 @@ registers      Reset values, saturation of ``THRESHOLD`` and
                registers, SLVERR and data 0 at unmapped addresses, a write
                and a read presented together, a late ``rready``,
                ``EXPECTED_COUNT`` refused with SLVERR while a slot is open,
-               and counters cleared by a write.
+               counters cleared by a write, and ``EXPECTED_COUNT`` written
+               while a return is on its way (section 4.6).
 bankconflict   The flush timer window just after reset. Every write and read
                of every slice on bank 0 with ``THRESHOLD`` 1, with no data
                lost. A full ring with its egress lane starved, past which
@@ -436,6 +449,87 @@ remainder right after the grant. Each ring must leave as a packet of 4
 beats followed by one of exactly k beats. A packet that kept the length of
 the one before would carry entries past the ring's tail, which the
 scoreboard also reports as unexpected beats.
+
+4.5 Run length and lane use
+---------------------------
+
+With ``FLUSH_TIMER`` 0 every dispatch packet must hold exactly
+``THRESHOLD`` chunks, and the inorder run fails a packet of any other
+length. At ``THRESHOLD`` 4, 8 and 12, lane 0 sends ``THRESHOLD`` chunks to
+one ring, then idles six cycles and sends twice as many, on ring 21 and on
+rings whose next entry lies in each of the four banks. Then, at every
+``THRESHOLD`` from 2 to 15, every lane sends two runs to each of eight
+destinations in a random order. Every chunk must leave with the timer off.
+
+In the rotating pattern lane n sends destination (k + n) mod 64 in cycle k
+at ``THRESHOLD`` 7. Every ring closes a run of 7 every 448 cycles, all of
+them in the same 64 cycles, and each egress lane then has exactly one beat
+a cycle to send until the next such burst. The rings absorb a shortfall at
+egress for about 2,000 cycles before they stop the ingress lanes, so the
+ingress beats are counted over 1,000 cycles after 3,000 cycles of warm-up.
+The rate must be 4,000 milli-beats per cycle. The beats sent at egress in
+the window are printed with it.
+
+The onebeat run ends with uniform backlogs at ``THRESHOLD`` 3, 5, 6 and 7,
+lengths that do not divide a frame of 32 cycles. Receivers of 32 entries
+hold their credits while every lane sends two runs to each of the 64
+destinations in a random order, so that every ring of every slice holds two
+closed runs. Once the receivers return their credits, every egress lane
+must carry a beat in every cycle of a window of 48 x ``THRESHOLD`` cycles,
+which the backlog covers.
+
+The combine run ends with each lane sending returns to 16 slots of its own
+slice at random, never one slot twice in a row, at ``EXPECTED_COUNT`` 2, 4
+and 8. Each return's destination is drawn from those that ``DEST_MAP``
+sends to the lane's own egress lane, to it and the next one, or to all
+four. Receivers have 16 entries and return every credit at once. Every
+slice must accept at least 125 x ``COMBINE_LANES`` milli-returns per cycle
+over 300 cycles after 150 cycles of warm-up, that is one return a cycle
+with eight lanes and 250 with two.
+
+4.6 Short resets and the expected count
+---------------------------------------
+
+The lane_resets run ends with short lows of ``up`` and ``ready``, checked
+by the lane models of section 1.2 and by ``OVERRUN_BEATS`` and
+``EGRESS_ABORTS``. The phases are listed below.
+
+======================== ===================================================
+Phase                    Drive and judgement
+======================== ===================================================
+Short sender resets      Each sender sends 16 dropped beats at full rate, so
+                         that a credit returns in every cycle. ``ig<n>_up``
+                         is low for one cycle, from 3 cycles before the last
+                         beat to 3 cycles after it, and for two and three
+                         cycles from one before to one after. The sender
+                         must never hold more than 8 credits.
+Ninth credit             Behind an egress lane that holds its credits, one
+                         ring and its slice are filled (24 chunks) while the
+                         sender keeps its 8 credits. ``ig<n>_up`` is then
+                         low for one cycle, 0 to 7 cycles after the last of
+                         these chunks, with 9 more chunks to send. Every
+                         chunk must leave and ``OVERRUN_BEATS`` stays 0.
+Egress cuts              An 8-beat packet waits for the 8 credits of its
+                         receiver, and its first beat comes 17 cycles after
+                         the first credit (measured first). ``eg<n>_ready``
+                         is low for one cycle in each cycle from the one
+                         before the first beat to the last beat, for two and
+                         three cycles from three places, and for 2 to 6
+                         cycles from the seventh and the last beat. No beat
+                         of the cut packet may follow, no beat may come
+                         without a credit, and ``EGRESS_ABORTS`` must read 1
+                         after each cut.
+======================== ===================================================
+
+The registers run ends with ``EXPECTED_COUNT`` written to 1 from 2 and from
+3 while the first return to an idle slot is on its way on lane 0. The
+return leaves from 6 cycles before to 12 cycles after the write is
+presented, so that the write's handshake falls from 6 cycles before to 12
+cycles after the return's cycle, 4 and 5 among them. The bench then holds
+to the one order that the response names. Answered OKAY, the slot must
+complete on that return alone with its value, and a second return of the
+old generation is stale. Answered SLVERR, the slot completes on the returns
+that the old count needs, with their sum.
 
 5. Four-state reset check
 =========================

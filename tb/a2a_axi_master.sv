@@ -75,6 +75,8 @@ module a2a_axi_master (
       handshake_ar = arvalid && arready;
       handshake_b  = bready && bvalid;
       handshake_r  = rready && rvalid;
+      if (handshake_aw && handshake_w)
+        axi_write_handshake_cycle = cycle;
       if (!axi_rst_n) begin
         if (checks_on && (awready || wready || arready || bvalid || rvalid) && reset_cycles > 3)
           fail("AXI ready or valid output high during the AXI reset");

@@ -43,8 +43,9 @@ module a2a_egress_receiver #(
   end
 
   function automatic void check_beat();
+    // The engine sampled ready low at the edge that launched this beat
     if (!ready)
-      fail($sformatf("egress %0d: beat while ready is low", LANE));
+      fail($sformatf("egress %0d: beat in the cycle after ready was low, before any credit", LANE));
     if (outstanding == 0)
       fail($sformatf("egress %0d: beat without a credit (credits overdrawn)", LANE));
     else
@@ -85,6 +86,9 @@ module a2a_egress_receiver #(
     note_egress_beat(LANE, dest, src, kind, slot, data);
     receiver_beats[LANE]++;
     if (eop) begin
+      if (kind == 1'b0 && dispatch_length_required > 0 && packet_length != dispatch_length_required)
+        fail($sformatf("egress %0d: dispatch packet of %0d beats from src %0d dest %0d, every run must hold %0d",
+                       LANE, packet_length, src, dest, dispatch_length_required));
       if (packet_log_on)
         packet_length_log[LANE].push_back({5'(packet_length), packet_src, packet_dest});
       packet_open = 1'b0;
@@ -103,7 +107,8 @@ module a2a_egress_receiver #(
       receiver_open_length[LANE] = 0;
     end
 
-    if (receiver_in_reset[LANE]) begin
+    if (receiver_in_reset[LANE] ||
+        (cycle >= receiver_low_cycle[LANE] && cycle < receiver_low_cycle[LANE] + receiver_low_length[LANE])) begin
       if (checks_on && valid && ready)
         check_beat();
       ready <= 1'b0;

@@ -42,12 +42,15 @@ module a2a_ingress_sender #(
     logic up_next;
     logic pair_now;
     logic sent;
-    up_next = !sender_in_reset[LANE];
+    up_next = !sender_in_reset[LANE] && sender_up_low[LANE] == 0;
+    if (sender_up_low[LANE] > 0)
+      sender_up_low[LANE]--;
     sent = 1'b0;
     valid <= 1'b0;
 
-    // Credits restart from zero whenever either side is down
-    if (!ready || !up_previous)
+    // Credits restart from zero whenever either side is down, and are
+    // forgotten in the cycle in which up falls
+    if (!ready || !up_previous || !up_next)
       credits = 0;
 
     // First credit after the lane comes up
@@ -94,9 +97,12 @@ module a2a_ingress_sender #(
       tag <= {$urandom, $urandom};
     end
 
-    // A credit seen now can be spent from the next cycle
-    if (credit && ready && up_previous && up_next)
+    // A pulse counts whenever up is high in its cycle, also the first cycle
+    // after a low, and can be spent from the next cycle
+    if (credit && ready && up_next)
       credits++;
+    if (credits > sender_most_credits[LANE])
+      sender_most_credits[LANE] = credits;
     if (credits > 8 && checks_on)
       fail($sformatf("ingress %0d: %0d credits outstanding, the buffer holds 8", LANE, credits));
 

@@ -381,6 +381,8 @@ module a2a_tb;
   localparam int KIND_BANK_ZERO    = 6;
   localparam int KIND_ALL_TO_ALL   = 7;
   localparam int KIND_RET_CONTEND  = 8;
+  localparam int KIND_ROTATING     = 9;
+  localparam int KIND_RET_RANDOM   = 10;
 
   bit          traffic_on[4];
   int          traffic_kind[4];
@@ -394,6 +396,8 @@ module a2a_tb;
   bit          result_lanes_spread;
   int          destination_order[4][64];
   bit          shuffle_order = 1'b1;
+  int          result_lane_count = 1;
+  int          previous_slot[4];
 
   function automatic logic [127:0] chunk_data(int lane, int dest);
     chunk_serial++;
@@ -484,12 +488,25 @@ module a2a_tb;
   function automatic void enqueue_traffic(int lane);
     int step;
     int dest;
+    int pick;
     logic [1:0] slice;
     step = int'(traffic_step[lane]);
     traffic_step[lane]++;
     case (traffic_kind[lane])
       KIND_INORDER:
         enqueue_dispatch(lane, step % 64);
+      KIND_ROTATING:
+        enqueue_dispatch(lane, (step + lane) % 64);
+      // One of 16 slots of the lane's own slice, never the one before, with
+      // results on result_lane_count egress lanes from the lane's own
+      KIND_RET_RANDOM: begin
+        pick = $urandom_range(14);
+        if (pick >= previous_slot[lane])
+          pick++;
+        previous_slot[lane] = pick;
+        enqueue_return(lane, {2'(lane), 8'(pick)},
+                       dest_for_lane((lane + $urandom_range(result_lane_count - 1)) % 4));
+      end
       KIND_ALL_TO_ALL: begin
         if (step % 64 == 0 && shuffle_order)
           shuffle_destinations(lane);
@@ -805,6 +822,82 @@ module a2a_tb;
     for (int word = 0; word < 4; word++)
       set_dest_map(word, ROTATED_DEST_MAP[0]);
     check_counters("inorder threshold 1");
+
+    closing_runs();
+    check_counters("inorder closing");
+    rotating_rate();
+    check_counters("inorder rotating");
+  endtask
+
+  // With the timer off every packet holds exactly THRESHOLD chunks. Ring 21
+  // of slice 0 gets a burst of THRESHOLD chunks, six idle cycles and a burst
+  // of twice as many, so that two writes of the ring can be performed in one
+  // cycle. Every lane then sends two runs to each of eight destinations in a
+  // random order, at every THRESHOLD from 2 to 15.
+  task automatic closing_runs();
+    int bursts[3] = '{4, 8, 12};
+    int order[$];
+    int dest;
+    bit ok;
+    set_flush_timer(0);
+    foreach (bursts[index])
+      for (int bank = 0; bank < 4; bank++) begin
+        set_threshold(bursts[index]);
+        dispatch_length_required = bursts[index];
+        dest = 21;
+        for (int step = 0; step < destination_count && (ring_entries[0][dest] + dest) % 4 != bank; step++)
+          dest = (dest + 1) % destination_count;
+        repeat (bursts[index])
+          enqueue_dispatch(0, dest);
+        cycles(bursts[index] + 6);
+        repeat (2 * bursts[index])
+          enqueue_dispatch(0, dest);
+        wait_chunks_left(300, ok);
+        if (!ok)
+          fail($sformatf("closing: THRESHOLD %0d with the timer off holds back %0d chunks of ring %0d",
+                         bursts[index], chunks_pending, dest));
+      end
+
+    for (int run_length = 2; run_length <= 15; run_length++) begin
+      set_threshold(run_length);
+      dispatch_length_required = run_length;
+      for (int lane = 0; lane < 4; lane++) begin
+        order.delete();
+        for (int index = 0; index < 8; index++)
+          for (int chunk = 0; chunk < 2 * run_length; chunk++)
+            order.push_back((8 * lane + 17 * index + run_length) % destination_count);
+        order.shuffle();
+        foreach (order[index])
+          enqueue_dispatch(lane, order[index]);
+      end
+      wait_chunks_left(600, ok);
+      if (!ok)
+        fail($sformatf("closing: THRESHOLD %0d with the timer off holds back %0d chunks of mixed traffic",
+                       run_length, chunks_pending));
+    end
+    dispatch_length_required = 0;
+    set_threshold(8);
+    drain(2000);
+  endtask
+
+  // Lane n sends destination (k + n) mod 64 in cycle k. The rings absorb an
+  // egress shortfall for about 2,000 cycles before they stop the ingress
+  // lanes, so the window opens only after that.
+  task automatic rotating_rate();
+    localparam int WINDOW = 1000;
+    int unsigned rate;
+    set_threshold(7);
+    set_flush_timer(0);
+    traffic_all(KIND_ROTATING);
+    measure(3000, WINDOW);
+    rate = milli(window_sent[0] + window_sent[1] + window_sent[2] + window_sent[3], WINDOW);
+    $display("inorder: rotating destinations at THRESHOLD 7 take %0d and send %0d milli-beats per cycle",
+             rate, milli(window_egress[0] + window_egress[1] + window_egress[2] + window_egress[3],
+                         WINDOW));
+    if (rate < 4000)
+      fail($sformatf("rotating destinations at THRESHOLD 7 reach only %0d milli-beats per cycle", rate));
+    drain(3000);
+    set_threshold(8);
   endtask
 
   // ===========================================================================
@@ -971,6 +1064,50 @@ module a2a_tb;
                      milli(window_sent[0], WINDOW)));
     drain(6000);
     check_counters("combine contended port");
+    combine_result_lanes();
+  endtask
+
+  // Each lane sends returns to 16 slots of its own slice in random order,
+  // never one slot twice in a row, with results on one, two or four egress
+  // lanes. Receivers of 16 entries return every credit at once.
+  task automatic combine_result_lanes();
+    localparam int WINDOW = 300;
+    int spreads[3] = '{1, 2, 4};
+    int counts[3] = '{2, 4, 8};
+    int unsigned rate;
+    int unsigned lowest;
+    for (int lane = 0; lane < 4; lane++) begin
+      receiver_depth[lane] = 16;
+      receiver_in_reset[lane] = 1'b1;
+    end
+    cycles(8);
+    for (int lane = 0; lane < 4; lane++)
+      receiver_in_reset[lane] = 1'b0;
+
+    foreach (spreads[spread])
+      foreach (counts[count]) begin
+        set_expected_count(counts[count]);
+        result_lane_count = spreads[spread];
+        traffic_all(KIND_RET_RANDOM);
+        measure(150, WINDOW);
+        lowest = 1000;
+        for (int slice = 0; slice < 4; slice++) begin
+          rate = milli(window_slice[slice], WINDOW);
+          lowest = rate < lowest ? rate : lowest;
+        end
+        $display("combine: results on %0d lanes, EXPECTED_COUNT %0d: slices accept %0d %0d %0d %0d milli-returns per cycle",
+                 spreads[spread], counts[count], milli(window_slice[0], WINDOW),
+                 milli(window_slice[1], WINDOW), milli(window_slice[2], WINDOW),
+                 milli(window_slice[3], WINDOW));
+        if (lowest < 125 * a2a_pkg::COMBINE_LANES)
+          fail($sformatf("combine: a slice accepts %0d milli-returns per cycle with results on %0d lanes at EXPECTED_COUNT %0d, expected %0d",
+                         lowest, spreads[spread], counts[count], 125 * a2a_pkg::COMBINE_LANES));
+        drain(3000);
+      end
+    result_lane_count = 1;
+    for (int lane = 0; lane < 4; lane++)
+      receiver_depth[lane] = 64;
+    check_counters("combine result lanes");
   endtask
 
   // ===========================================================================
@@ -1267,6 +1404,51 @@ module a2a_tb;
                lane, result_dest_lane[lane], window_slice[lane], window_egress[lane]);
     drain(2000);
     check_counters("onebeat");
+    uniform_backlogs();
+  endtask
+
+  // Every ingress lane fills every ring of its slice with two closed runs,
+  // in random order, while receivers of 32 entries hold their credits. Once
+  // they return them, every egress lane must carry a beat in every cycle of
+  // a window of 48 x THRESHOLD cycles, which the backlog covers.
+  task automatic uniform_backlogs();
+    int lengths[4] = '{3, 5, 6, 7};
+    int order[$];
+    int window;
+    int idle;
+    for (int lane = 0; lane < 4; lane++)
+      receiver_depth[lane] = 32;
+    foreach (lengths[index]) begin
+      set_flush_timer(0);
+      set_threshold(lengths[index]);
+      hold_egress_credits();
+      for (int lane = 0; lane < 4; lane++) begin
+        order.delete();
+        for (int dest = 0; dest < destination_count; dest++)
+          for (int chunk = 0; chunk < 2 * lengths[index]; chunk++)
+            order.push_back(dest);
+        order.shuffle();
+        foreach (order[entry])
+          enqueue_dispatch(lane, order[entry]);
+      end
+      wait_senders_idle(3000);
+      cycles(40);
+      window = 48 * lengths[index];
+      release_egress_credits(window);
+      idle = 0;
+      for (int lane = 0; lane < 4; lane++)
+        idle += window - int'(window_egress[lane]);
+      $display("onebeat: runs of %0d leave %0d of %0d lane-cycles idle under a uniform backlog",
+               lengths[index], idle, 4 * window);
+      if (idle != 0)
+        fail($sformatf("egress lanes idle in %0d of %0d lane-cycles under a uniform backlog of runs of %0d",
+                       idle, 4 * window, lengths[index]));
+      drain(3000);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      receiver_depth[lane] = 64;
+    set_threshold(8);
+    check_counters("onebeat uniform backlogs");
   endtask
 
   // ===========================================================================
@@ -1450,6 +1632,149 @@ module a2a_tb;
       fail($sformatf("%0d beats lost to %0d aborted packets", chunks_lost + results_lost -
                      lost_before, aborts));
     check_counters("lane resets", aborts);
+    axi_write(ADDRESS_ABORTS, 32'h0);
+
+    short_sender_resets();
+    check_counters("lane resets short sender resets");
+    ninth_credit();
+    check_counters("lane resets ninth credit");
+    egress_cuts();
+  endtask
+
+  // Each sender sends dropped beats at full rate, so that a credit comes
+  // back in every cycle, and its up falls for one to three cycles around
+  // its last beat. The sender counts every pulse seen while up is high and
+  // fails when it holds more than 8 credits.
+  task automatic short_sender_resets();
+    int lows[3] = '{1, 2, 3};
+    int reach;
+    foreach (lows[index])
+      for (int lane = 0; lane < 4; lane++) begin
+        reach = lows[index] == 1 ? 3 : 1;
+        for (int offset = -reach; offset <= reach; offset++) begin
+          repeat (16)
+            enqueue_dropped(lane);
+          while (send_queue[lane].size() > (offset < 0 ? -offset : 0))
+            @(posedge clk);
+          if (offset > 0)
+            cycles(offset);
+          sender_up_low[lane] = lows[index];
+          cycles(lows[index] + 20);
+        end
+      end
+    $display("lane resets: after short sender resets the senders held at most %0d %0d %0d %0d credits",
+             sender_most_credits[0], sender_most_credits[1], sender_most_credits[2],
+             sender_most_credits[3]);
+  endtask
+
+  // A ring of each slice fills behind a stalled egress lane, and further
+  // chunks fill the slice's dispatch queue, while the ingress buffer stays
+  // empty and the sender keeps its 8 credits. A one-cycle low of up then
+  // comes with 9 chunks for that ring to send. None may be lost. The room
+  // behind the buffer is measured first, as the chunks that a lane takes
+  // beyond its 8 credits.
+  task automatic ninth_credit();
+    int lane;
+    int egress;
+    int dest;
+    int room;
+    int unsigned sent_before;
+    bit ok;
+    set_threshold(8);
+    set_flush_timer(64);
+    hold_egress_lane(1);
+    sent_before = sent_beats[0];
+    repeat (48)
+      enqueue_dispatch(0, 1);
+    cycles(150);
+    room = int'(sent_beats[0] - sent_before) - 8;
+    receiver_credit_hold[1] = 1'b0;
+    wait_chunks_left(600, ok);
+    $display("lane resets: a stalled ring and its slice hold %0d chunks", room);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      lane = offset % 4;
+      egress = (lane + 1) % 4;
+      dest = egress + 4 * (lane + 2);
+      hold_egress_lane(egress);
+      repeat (room)
+        enqueue_dispatch(lane, dest);
+      wait_senders_idle(200);
+      cycles(offset);
+      sender_up_low[lane] = 1;
+      repeat (9)
+        enqueue_dispatch(lane, dest);
+      cycles(60);
+      receiver_credit_hold[egress] = 1'b0;
+      wait_chunks_left(600, ok);
+      if (!ok)
+        fail($sformatf("lane resets: %0d of %0d chunks from lane %0d never left after a one-cycle low of up %0d cycles after the last",
+                       chunks_pending, room + 9, lane, offset));
+    end
+  endtask
+
+  // One 8-beat packet waits for the credits of its receiver, which then
+  // holds ready low for some cycles from a chosen beat on. Every cut counts
+  // once in EGRESS_ABORTS, and no beat of the cut packet may follow.
+  int cut_first_delay[4];
+
+  task automatic egress_cut(int egress, int position, int length);
+    int slice;
+    int dest;
+    int unsigned release_cycle;
+    slice = (egress + 2) % 4;
+    dest = egress + 4 * (4 + slice);
+    hold_egress_lane(egress);
+    axi_write(ADDRESS_ABORTS, 32'h0);
+    repeat (8)
+      enqueue_dispatch(slice, dest);
+    cycles(40);
+    if (length > 0)
+      egress_abort_window(egress);
+
+    @(posedge clk);
+    release_cycle = cycle;
+    receiver_credit_release[egress] = 8;
+    if (cut_first_delay[egress] > 0) begin
+      receiver_low_cycle[egress] = release_cycle + cut_first_delay[egress] + position;
+      receiver_low_length[egress] = length;
+    end
+    cycles(40);
+    if (cut_first_delay[egress] == 0)
+      cut_first_delay[egress] = int'(receiver_first_sop_cycle[egress] - release_cycle);
+
+    // Beats of the cut packet that never left may not leave later
+    settle_leftovers();
+    receiver_low_length[egress] = 0;
+    receiver_credit_hold[egress] = 1'b0;
+    cycles(40);
+    axi_expect(ADDRESS_ABORTS, length > 0 ? 32'h1 : 32'h0,
+               $sformatf("egress %0d ready low for %0d cycles from cycle %0d of an 8-beat packet: EGRESS_ABORTS",
+                         egress, length, position));
+  endtask
+
+  // Ready low for one cycle anywhere from the cycle before the first beat to
+  // the last beat, for two and three cycles at a few of those places, and
+  // from the last two beats for two to six cycles
+  task automatic egress_cuts();
+    int positions[3] = '{-1, 3, 7};
+    set_threshold(8);
+    set_flush_timer(0);
+    for (int egress = 0; egress < 4; egress++)
+      egress_cut(egress, 0, 0);
+    $display("lane resets: first beat %0d %0d %0d %0d cycles after the first of 8 credits",
+             cut_first_delay[0], cut_first_delay[1], cut_first_delay[2], cut_first_delay[3]);
+    for (int position = -1; position < 8; position++)
+      egress_cut((position + 4) % 4, position, 1);
+    foreach (positions[index])
+      for (int length = 2; length <= 3; length++)
+        egress_cut(length, positions[index], length);
+    for (int position = 6; position < 8; position++)
+      for (int length = 2; length <= 6; length++)
+        egress_cut(length % 4, position, length);
+    drain(2000);
+    axi_write(ADDRESS_ABORTS, 32'h0);
+    check_counters("lane resets egress cuts");
   endtask
 
   // ===========================================================================
@@ -1640,6 +1965,81 @@ module a2a_tb;
     expect_results = 0;
     sync_plan();
     check_counters("registers cleared");
+    expected_count_race();
+  endtask
+
+  // EXPECTED_COUNT is written to 1 while the first return to an idle slot
+  // is on its way, from 2 and from 3. The return leaves lane 0 at offsets
+  // around the write, so that the write's handshake sweeps the core cycles
+  // before and after the return's. Taken with OKAY, the write must apply to
+  // that return, which completes the slot alone. Refused with SLVERR, the
+  // slot completes on the returns that the old count needs.
+  task automatic expected_count_race();
+    int starts[2] = '{2, 3};
+    int unsigned push_cycle;
+    int offset;
+    int trial;
+    logic [9:0] slot;
+    logic [5:0] dest;
+    ingress_beat_t beat;
+    bit covered[int];
+    string responses;
+    trial = 0;
+    set_control(1'b1);
+    foreach (starts[index]) begin
+      responses = "";
+      for (int delay = -6; delay <= 12; delay++) begin
+        set_expected_count(starts[index]);
+        sync_plan();
+        slot = {2'(trial % 4), 8'(160 + trial)};
+        dest = 6'(dest_for_lane(trial % 4));
+        trial++;
+
+        // Return and write, the later one delay cycles after the earlier
+        @(posedge clk);
+        if (delay < 0) begin
+          enqueue_return(0, slot, dest);
+          cycles(-delay);
+        end
+        axi_push(1'b1, 1'b0, ADDRESS_EXPECTED_COUNT, 12'h0, 32'd1, 4'hF, OKAY, OKAY, 1'b0, 32'h0,
+                 "EXPECTED_COUNT written beside a return", 1'b0, 1'b1);
+        if (delay >= 0) begin
+          cycles(delay);
+          enqueue_return(0, slot, dest);
+        end
+        axi_sync();
+        wait_senders_idle(100);
+        offset = int'(axi_write_handshake_cycle) - int'(last_sent_cycle[0]);
+        covered[offset] = 1'b1;
+        responses = {responses, $sformatf(" %0d:", offset)};
+        if (axi_last_write_response == OKAY)
+          responses = {responses, "OKAY"};
+        else
+          responses = {responses, "SLVERR"};
+
+        // The one order of events that the response names
+        if (axi_last_write_response == OKAY) begin
+          expected_count = 1;
+          if (slot_count[slot] != 0)
+            complete_slot(slot, dest);
+        end
+        sync_plan();
+        beat.tag = make_tag(TYPE_GEN0, dest, slot, random_weight());
+        beat.data = random_elements();
+        send_queue[0].push_back(beat);
+        wait_senders_idle(100);
+        sync_plan();
+        complete_open_slots();
+        barrier($sformatf("EXPECTED_COUNT %0d to 1, handshake %0d cycles after the return",
+                          starts[index], offset));
+      end
+      $display("registers: EXPECTED_COUNT %0d to 1, handshake cycles after the return and response:%s",
+               starts[index], responses);
+    end
+    if (!covered.exists(4) || !covered.exists(5))
+      fail("registers: the EXPECTED_COUNT sweep missed handshakes 4 and 5 cycles after the return");
+    set_expected_count(2);
+    check_counters("registers EXPECTED_COUNT beside a return");
   endtask
 
   // ===========================================================================

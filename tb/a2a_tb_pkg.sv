@@ -51,6 +51,8 @@ package a2a_tb_pkg;
   ingress_beat_t send_queue[4][$];
   ingress_beat_t overrun_queue[4][$];
   bit            sender_in_reset[4];
+  int            sender_up_low[4];
+  int            sender_most_credits[4];
   int            sender_stall_percent[4];
   int unsigned   sent_beats[4];
   int unsigned   sent_returns_to_slice[4];
@@ -58,6 +60,8 @@ package a2a_tb_pkg;
   int unsigned   last_sent_cycle[4];
 
   bit            receiver_in_reset[4];
+  int unsigned   receiver_low_cycle[4];
+  int            receiver_low_length[4];
   int            receiver_depth[4]         = '{64, 64, 64, 64};
   int            receiver_drain_percent[4] = '{100, 100, 100, 100};
   bit            receiver_credit_hold[4];
@@ -66,6 +70,9 @@ package a2a_tb_pkg;
   int unsigned   receiver_last_credit_cycle[4];
   int unsigned   receiver_first_sop_cycle[4];
   int            receiver_open_length[4];
+
+  // Every dispatch packet must have this length while it is above 0
+  int            dispatch_length_required;
 
   // Source and destination of every packet while logging is on, and its
   // length, source and destination once it ends
@@ -89,6 +96,7 @@ package a2a_tb_pkg;
     bit           check_value;
     logic [31:0]  value_expected;
     bit           lost_expected;
+    bit           either_response;
     string        what;
   } axi_op_t;
 
@@ -99,13 +107,14 @@ package a2a_tb_pkg;
   logic [1:0]  axi_last_read_response;
   logic [31:0] axi_last_read_data;
   bit          axi_last_lost;
+  int unsigned axi_write_handshake_cycle;
 
   function automatic void axi_push(bit write, bit read, logic [11:0] address,
                                    logic [11:0] read_address, logic [31:0] data,
                                    logic [3:0] strobe, logic [1:0] write_expected,
                                    logic [1:0] read_expected, bit check_value,
                                    logic [31:0] value_expected, string what,
-                                   bit lost_expected = 1'b0);
+                                   bit lost_expected = 1'b0, bit either_response = 1'b0);
     axi_op_t op;
     op.write = write;
     op.read = read;
@@ -118,6 +127,7 @@ package a2a_tb_pkg;
     op.check_value = check_value;
     op.value_expected = value_expected;
     op.lost_expected = lost_expected;
+    op.either_response = either_response;
     op.what = what;
     axi_ops.push_back(op);
   endfunction
@@ -135,7 +145,10 @@ package a2a_tb_pkg;
     end
     if (lost)
       return;
-    if (op.write && write_response != op.write_expected)
+    if (op.write && op.either_response && write_response != 2'b00 && write_response != 2'b10)
+      fail($sformatf("%s: AXI write to %03h answered %02b, expected OKAY or SLVERR", op.what,
+                     op.address, write_response));
+    else if (op.write && !op.either_response && write_response != op.write_expected)
       fail($sformatf("%s: AXI write to %03h answered %02b, expected %02b", op.what, op.address,
                      write_response, op.write_expected));
     if (op.read && read_response != op.read_expected)
@@ -273,7 +286,6 @@ package a2a_tb_pkg;
   function automatic void track_return(logic [43:0] tag, logic [127:0] data);
     logic [9:0] slot;
     bit generation;
-    expected_result_t result;
     slot = tag[25:16];
     generation = tag[43];
     if (!combine_enable || generation != slot_generation[slot]) begin
@@ -289,11 +301,13 @@ package a2a_tb_pkg;
     for (int k = 0; k < 8; k++)
       slot_sum[slot][k] += bf16_to_int(data[16*k +: 16]) * bf16_to_int(tag[15:0]);
     slot_count[slot]++;
-    if (slot_count[slot] < expected_count)
-      return;
+    if (slot_count[slot] >= expected_count)
+      complete_slot(slot, tag[41:36]);
+  endfunction
 
-    // Completion
-    result.dest = tag[41:36];
+  function automatic void complete_slot(logic [9:0] slot, logic [5:0] dest);
+    expected_result_t result;
+    result.dest = dest;
     result.check_data = 1;
     result.state = STATE_REQUIRED;
     if (file_mode) begin
