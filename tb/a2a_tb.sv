@@ -829,11 +829,11 @@ module a2a_tb;
     check_counters("inorder rotating");
   endtask
 
-  // With the timer off every packet holds exactly THRESHOLD chunks. Ring 21
+  // With the timer off every packet holds exactly THRESHOLD chunks. A ring
   // of slice 0 gets a burst of THRESHOLD chunks, six idle cycles and a burst
-  // of twice as many, so that two writes of the ring can be performed in one
-  // cycle. Every lane then sends two runs to each of eight destinations in a
-  // random order, at every THRESHOLD from 2 to 15.
+  // of twice as many, while the first run is read, starting at ring 21 and
+  // at a head in each bank. Every lane then sends two runs to each of eight
+  // destinations in a random order, at every THRESHOLD from 2 to 15.
   task automatic closing_runs();
     int bursts[3] = '{4, 8, 12};
     int order[$];
