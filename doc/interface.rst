@@ -227,8 +227,11 @@ closed when either:
   max(``FLUSH_TIMER``, 4) + 64 cycles after that write. A ``FLUSH_TIMER``
   of 0 turns the timer off.
 
-A ``THRESHOLD`` written below a ring's number of unclosed chunks closes them
-all at once. A run that is already older than a newly written
+When two chunks of one ring are written in the same cycle and the first
+brings the unclosed chunks to ``THRESHOLD``, only the first closes with
+them. The second starts the next run, and its flush timer starts with its
+own write. A ``THRESHOLD`` written below a ring's number of unclosed chunks
+closes them all at once. A run that is already older than a newly written
 ``FLUSH_TIMER`` closes within 68 cycles of the write, or within
 ``FLUSH_TIMER`` + 68 cycles when its oldest chunk is more than 2^17 cycles
 old.
@@ -290,8 +293,9 @@ sends one packet at a time. A packet is granted only when its lane holds at
 least as many credits as the packet has beats, so ``THRESHOLD`` must not
 exceed the depth of the smallest egress receiver.
 
-The scheduler grants in frames, which last as long as their longest packet
-and at least 32 cycles. At a frame's start it matches free lanes to slices
+The scheduler grants in frames. A frame lasts the least whole number of
+its longest packet that reaches 32 cycles, so packets of one length fill
+it. At a frame's start it matches free lanes to slices
 that offer them a packet, in a rotating order. Within the frame, a lane and
 a slice whose packets have both ended are matched again with an offer that
 ends no later than the frame, so every lane's last packet of the frame ends
@@ -337,7 +341,11 @@ a generation bit. After a core reset every sum is undefined, every count is
 7.2 Accepting a return
 ----------------------
 
-A return is accumulated only when ``COMBINE_ENABLE`` is 1 and its type's
+A return is judged against the ``COMBINE_ENABLE`` and ``EXPECTED_COUNT``
+of every register write performed up to the cycle in which the combine unit
+of its slice takes it. A return on the ingress pins in cycle c that does
+not wait is taken in cycle c + 5. A return is accumulated only when
+``COMBINE_ENABLE`` is 1 and its type's
 generation (0 for type 01, 1 for type 11) equals the slot's generation
 bit. Otherwise it is dropped and counted in ``STALE_RETURNS``. While
 ``COMBINE_ENABLE`` is 0, every return is dropped and counted; software sets
@@ -414,6 +422,7 @@ Address Name            Type Reset        Fields
 0x010   EXPECTED_COUNT  RW   0x00000002   [3:0] returns that complete a slot,
                                           1 to 8
 0x014   STATUS          RO   0x00000001   [0] SLOTS_IDLE: no slot is open
+                                          and no return is being decided
 0x020   DEST_MAP0       RW   0xE4E4E4E4   lanes of destinations 0 to 15
 0x024   DEST_MAP1       RW   0xE4E4E4E4   lanes of destinations 16 to 31
 0x028   DEST_MAP2       RW   0xE4E4E4E4   lanes of destinations 32 to 47
@@ -435,8 +444,15 @@ so the reset map sends destination d to lane d mod 4. Unused bits read as
 * Byte strobes apply to RW registers. A ``THRESHOLD`` field written as 0
   is stored as 1, and one above 16 as 16. An ``EXPECTED_COUNT`` of 0 is
   stored as 1, and one above 8 as 8.
-* ``EXPECTED_COUNT`` can change only while ``SLOTS_IDLE`` is 1. A write at
-  any other time is ignored and answered with SLVERR.
+* A register write is performed in the core cycle that begins one ``clk``
+  edge after the ``axi_clk`` edge at which its handshake completes.
+* ``SLOTS_IDLE`` is 0 while any slot is open, and from the cycle after a
+  return reaches the combine unit of its slice until its decision.
+  ``EXPECTED_COUNT`` can change only while ``SLOTS_IDLE`` is 1. A write at
+  any other time is ignored and answered with SLVERR. For a return on the
+  ingress pins in cycle c that does not wait, a write whose handshake
+  completes at edge c + 5 or later is refused until that return is
+  decided.
 * A write of any value to an RC counter clears it. Counters wrap at 2^32.
   Events of the cycle in which the clear is performed are counted after
   the clear.
