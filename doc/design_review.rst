@@ -251,7 +251,9 @@ by a reviewer who had only the requirements and that section.
      - None in this design. It is a critically loaded queue with finite
        rings. The specified figure is measured with the uniform all-to-all
        pattern, and the random rate is recorded as information.
-     - test=workload (second figure)
+     - test=workload prints the rate over one 3,000-cycle window; the
+       48,000-cycle bound is not run by the testbench, whose runs must
+       stay under 40 seconds together
      - open, listed
    * - IR-4
      - A slice offers one packet per lane at a time, and a new offer takes a
