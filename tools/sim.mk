@@ -126,3 +126,24 @@ $(BUILD)/$(1)/ir/activity.saif: $(BUILD)/$(1)/final.odb $(BUILD)/a2a_slice/final
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call activity_rules,$(level))))
+
+# ============================================================================
+# Return rate with results on few lanes
+# ============================================================================
+
+# A run of the main testbench outside the sign-off's twelve, whose miss is
+# listed in signoff/pending. The simulator exits 0 after BENCH FAIL, so the
+# last line decides.
+RESULT_LANES_DIR   = $(BUILD)/result_lanes
+RESULT_LANES_FILES = $(XCHECK_RTL) $(sort $(wildcard models/*.sv)) $(XCHECK_CELLS) \
+                     tb/a2a_tb_pkg.sv tb/a2a_axi_master.sv tb/a2a_egress_receiver.sv \
+                     tb/a2a_ingress_sender.sv tb/a2a_passthrough_checker.sv tb/a2a_tb.sv
+
+.PHONY: result-lanes
+result-lanes:
+	mkdir -p $(RESULT_LANES_DIR)
+	poppy sim --top a2a_tb --seed 1 --build-threads 4 --cache $(RESULT_LANES_DIR)/cache \
+	  $(RESULT_LANES_FILES) +test=result_lanes +max_errors=100 > $(RESULT_LANES_DIR)/sim.log 2>&1
+	@grep "^combine: results on" $(RESULT_LANES_DIR)/sim.log || true
+	@tail -n 1 $(RESULT_LANES_DIR)/sim.log
+	@tail -n 1 $(RESULT_LANES_DIR)/sim.log | grep -q "^BENCH PASS"
