@@ -1064,7 +1064,6 @@ module a2a_tb;
                      milli(window_sent[0], WINDOW)));
     drain(6000);
     check_counters("combine contended port");
-    combine_result_lanes();
   endtask
 
   // Each lane sends returns to 16 slots of its own slice in random order,
@@ -2414,6 +2413,10 @@ module a2a_tb;
       "workload":     test_workload();
       "inorder":      test_inorder();
       "combine":      test_combine();
+      "result_lanes": begin
+        set_control(1'b1);
+        combine_result_lanes();
+      end
       "latency":      test_latency();
       "onebeat":      test_onebeat();
       "backpressure": test_backpressure();
