@@ -45,7 +45,7 @@ level_files.pdn       := pdn.tcl bumps.tcl repeaters.tcl
 # Shared scripts that a stage sources besides setup.tcl
 stage_files.cts       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
                          flow/common/restitch.tcl
-stage_files.eco       := flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
+stage_files.eco       := flow/common/hold_trim.tcl flow/common/arrival.tcl flow/common/port_leaves.tcl flow/common/block_clocks.tcl \
                          flow/common/signoff_rc.tcl flow/common/extract_rc.tcl
 stage_files.pdn       := flow/common/macro_vias.tcl
 stage_files.final     := flow/common/signoff_rc.tcl flow/common/extract_rc.tcl

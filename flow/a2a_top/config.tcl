@@ -148,6 +148,11 @@ set setup_margin            10
 # timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the
 # margin that flat timing needs over each level alone.
 set hold_margin             10
+# Each ECO round steps hold cells on paths short of the setup margin down
+# this ladder while their endpoints keep the hold margin (west station
+# inputs: 40 ps of hold at FF beside -38.8 ps of setup at SS).
+set hold_trim_ladder        {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                             HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 # Each ECO round buffers the long scan links out of the margins for slew
 # again and routes them anew. Four rounds strung 14 buffers on one link
 # and lost 32 ps there (run 22). With two, the last round's routing left

@@ -8,6 +8,7 @@ source flow/common/arrival.tcl
 source flow/common/port_leaves.tcl
 source flow/common/block_clocks.tcl
 source flow/common/signoff_rc.tcl
+source flow/common/hold_trim.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -74,6 +75,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # Hold buffers on port inputs can take back setup that the first pass gave.
     repair_timing -setup -setup_margin $setup_margin
+    if {[info exists hold_trim_ladder]} {
+        trim_hold_cells $report_dir/eco_hold_trim_$round.rpt
+    }
 
     # Placement of changed cells
 
