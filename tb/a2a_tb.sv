@@ -830,10 +830,12 @@ module a2a_tb;
   endtask
 
   // With the timer off every packet holds exactly THRESHOLD chunks. A ring
-  // of slice 0 gets a burst of THRESHOLD chunks, six idle cycles and a burst
-  // of twice as many, while the first run is read, starting at ring 21 and
-  // at a head in each bank. Every lane then sends two runs to each of eight
-  // destinations in a random order, at every THRESHOLD from 2 to 15.
+  // of slice 0 gets a burst of THRESHOLD chunks, 2 to 9 idle cycles and a
+  // burst of twice as many, while the first run is read, starting at ring
+  // 21 and at a head in each bank. Every lane then sends two runs to each of
+  // eight destinations in a random order, at every THRESHOLD from 2 to 15.
+  // Each step drains before THRESHOLD changes, because a run keeps the
+  // length it closed with.
   task automatic closing_runs();
     int bursts[3] = '{4, 8, 12};
     int order[$];
@@ -841,22 +843,24 @@ module a2a_tb;
     bit ok;
     set_flush_timer(0);
     foreach (bursts[index])
-      for (int bank = 0; bank < 4; bank++) begin
-        set_threshold(bursts[index]);
-        dispatch_length_required = bursts[index];
-        dest = 21;
-        for (int step = 0; step < destination_count && (ring_entries[0][dest] + dest) % 4 != bank; step++)
-          dest = (dest + 1) % destination_count;
-        repeat (bursts[index])
-          enqueue_dispatch(0, dest);
-        cycles(bursts[index] + 6);
-        repeat (2 * bursts[index])
-          enqueue_dispatch(0, dest);
-        wait_chunks_left(300, ok);
-        if (!ok)
-          fail($sformatf("closing: THRESHOLD %0d with the timer off holds back %0d chunks of ring %0d",
-                         bursts[index], chunks_pending, dest));
-      end
+      for (int bank = 0; bank < 4; bank++)
+        for (int gap = 2; gap <= 9; gap++) begin
+          set_threshold(bursts[index]);
+          dispatch_length_required = bursts[index];
+          dest = 21;
+          for (int step = 0; step < destination_count && (ring_entries[0][dest] + dest) % 4 != bank; step++)
+            dest = (dest + 1) % destination_count;
+          repeat (bursts[index])
+            enqueue_dispatch(0, dest);
+          cycles(bursts[index] + gap);
+          repeat (2 * bursts[index])
+            enqueue_dispatch(0, dest);
+          wait_senders_idle(1000);
+          wait_chunks_left(300, ok);
+          if (!ok)
+            fail($sformatf("closing: THRESHOLD %0d with the timer off holds back %0d chunks of ring %0d",
+                           bursts[index], chunks_pending, dest));
+        end
 
     for (int run_length = 2; run_length <= 15; run_length++) begin
       set_threshold(run_length);
@@ -870,6 +874,7 @@ module a2a_tb;
         foreach (order[index])
           enqueue_dispatch(lane, order[index]);
       end
+      wait_senders_idle(2000);
       wait_chunks_left(600, ok);
       if (!ok)
         fail($sformatf("closing: THRESHOLD %0d with the timer off holds back %0d chunks of mixed traffic",
