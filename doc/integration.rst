@@ -18,7 +18,7 @@ The chip places ``a2a_top`` as it is, and reads the slice's views only to
 time or check inside it.
 
 Every figure below is taken from the constraints of this commit or from
-the layout of release 1.0 (run 23). A timing figure that rests on the SRAMs'
+the layout of release 1.0 (run 23), unless a section names a later run. A timing figure that rests on the SRAMs'
 typical-only views, or on the slice's Liberty views at the top, is an
 estimate.
 
@@ -38,34 +38,42 @@ Port        Period, func   Period, shift Source
                                          block
 =========== ============== ============= ===================================
 
-``axi_clk`` must be generated from ``clk`` outside the block, with each of
-its rising edges on a rising edge of ``clk``. The block times both clocks
-as one synchronous family from their ports, with no synchronizer and no
-exception between them, so any skew between the two pins at the chip
-level comes off the crossing paths. Both clocks must run while a reset is
-asserted.
+``axi_clk`` must be generated from ``clk`` outside the block. At the
+block's pins each rising edge of ``axi_clk`` must lie within 25 ps of a
+rising edge of ``clk``, early or late. The block times both clocks as one
+synchronous family from their ports, with no synchronizer and no exception
+between them. Every path between the two clocks carries the 25 ps window
+on top of the common uncertainty, in both directions, in the block's own
+constraints and in the hand-off SDC (44 ps at setup and 33 ps at hold in
+func mode). Both clocks must run while a reset is asserted.
 
 2.2 Clock latency
 -----------------
 
-The port budgets of section 4 count from the mean clock arrival at the
-block's own registers, not from its clock pins. The chip's tree must
-therefore reach the block's clock pins earlier than the registers on the
-other side of each port, by the block's mean insertion delay. That delay
-is listed below from the final report of run 23.
+The port budgets of section 4 count from each clock's mean arrival at the
+block's own registers, which is the arrival at its pin plus the mean
+insertion delay listed below. The chip brings both pins early by the
+``clk`` delay, which keeps them in phase as section 2.1 requires, so that
+the registers on the other side of the lane and pass-through ports switch
+at the block's mean ``clk`` arrival. The AXI4-Lite budgets count from the
+mean ``axi_clk`` arrival, which lies the difference in the last row after
+the mean ``clk`` arrival (before it where negative). The chip's AXI master
+must switch at that arrival, or take the difference off its own setup or
+hold margin. The delays are those of release 1.4 (run 32), from its final
+report.
 
-=========== ========= ========= =========
-Clock       SS        TT        FF
-=========== ========= ========= =========
-``clk``     444.2 ps  351.9 ps  303.1 ps
-``axi_clk`` 463.0 ps  320.2 ps  237.6 ps
-=========== ========= ========= =========
+=============================== ========= ========= =========
+Clock                           SS        TT        FF
+=============================== ========= ========= =========
+``clk``                         454.4 ps  360.3 ps  310.1 ps
+``axi_clk``                     442.3 ps  306.1 ps  227.5 ps
+``axi_clk`` less ``clk``        -12.1 ps  -54.2 ps  -82.6 ps
+=============================== ========= ========= =========
 
-Every register on a port path lies within 23.3 ps of that mean at SS and
-29.3 ps at TT. At FF, 18 registers of the pass-through's west station
-beside the channel are up to 33.0 ps late, against 32 ps (section 10). The slice's own mean insertion delay, from its clock pin, is
-written with its Liberty views (section 8) and is balanced inside the
-block.
+Every register on a port path lies within 21.4 ps of its clock's mean at
+SS, 22.3 ps at TT and 28.0 ps at FF, against 32 ps. The slice's own mean
+insertion delay, from its clock pin, is written with its Liberty views
+(section 8) and is balanced inside the block.
 
 3. Resets
 =========

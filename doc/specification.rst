@@ -608,8 +608,11 @@ at its pins then stays small, and the macros' 50 ps of hold on every input
 is met by delay cells on those inputs.
 
 The ``axi_clk`` tree runs from its south-edge pin to the AXI handshake
-registers only. It is balanced with ``clk`` at those registers, because the
-two clocks are timed as one family. Clock-pin slew at every register must
+registers only. Its mean arrival is balanced with that of ``clk`` at SS,
+because the two clocks are timed as one family. At TT and FF it arrives
+earlier, by the amounts that the GOETHITE-A2A integration notes list in
+section 2.2, and the crossing and the AXI ports are timed at each corner
+with those arrivals. Clock-pin slew at every register must
 stay within 60 ps at the typical corner.
 
 12. Scan and clock gating
