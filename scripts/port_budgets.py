@@ -89,6 +89,7 @@ class Recorder:
         self.bit_port = {bit: name for name, (_, bits) in self.ports.items() for bit in bits}
         self.clocks = {}
         self.uncertainty = {}
+        self.between = {}
         self.case = {}
         self.drivers = []
         self.loads = []
@@ -214,12 +215,21 @@ class Recorder:
         return ""
 
     def command_set_clock_uncertainty(self, *args):
-        found, positional = self.options(args, bare=("-setup", "-hold"))
+        found, positional = self.options(args, valued=("-from", "-to"), bare=("-setup", "-hold"))
+        checks = [check[1:] for check in ("-setup", "-hold")
+                  if check in found or not ({"-setup", "-hold"} & set(found))]
+        if "-from" in found or "-to" in found:
+            if not ("-from" in found and "-to" in found) or len(positional) != 1:
+                raise BudgetError("set_clock_uncertainty between clocks needs -from, -to and one value")
+            for launch in self.objects([found["-from"]]):
+                for capture in self.objects([found["-to"]]):
+                    for check in checks:
+                        self.between[(launch, capture, check)] = float(positional[0])
+            return ""
         value, clocks = float(positional[0]), self.objects(positional[1:])
         for clock in clocks:
-            for check in ("-setup", "-hold"):
-                if check in found or not ({"-setup", "-hold"} & set(found)):
-                    self.uncertainty[(clock, check[1:])] = value
+            for check in checks:
+                self.uncertainty[(clock, check)] = value
         return ""
 
     def command_set_case_analysis(self, value, objects):
@@ -325,6 +335,9 @@ def write_budgets(level, mode, out):
                      f"{port_list(recorder, clock['ports'])}")
     for (name, check), value in recorder.uncertainty.items():
         lines.append(f"set_clock_uncertainty -{check} {number(value)} [get_clocks {name}]")
+    for (launch, capture, check), value in recorder.between.items():
+        lines.append(f"set_clock_uncertainty -from [get_clocks {launch}] -to [get_clocks {capture}] "
+                     f"-{check} {number(value)}")
     for bit, value in recorder.case.items():
         lines.append(f"set_case_analysis {value} {port_list(recorder, [bit])}")
     lines.append("")
