@@ -148,6 +148,11 @@ set setup_margin            10
 # timing left 14.6 ps of hold at FF with 15 ps here, so 10 ps keeps the
 # margin that flat timing needs over each level alone.
 set hold_margin             10
+# Flat timing read a station input's hold at FF 1.2 ps below the top's own
+# extracted figure (run 33: -0.7 ps flat, +0.5 ps here, where the rounds
+# had stopped at any hold above 0), so the ECO rounds go on until hold
+# holds 5 ps.
+set eco_hold_target         5
 # Each ECO round steps hold cells on paths short of the setup margin down
 # this ladder while their endpoints keep the hold margin (west station
 # inputs: 40 ps of hold at FF beside -38.8 ps of setup at SS).

@@ -37,7 +37,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set slew_misses [sta::max_slew_violation_count]
     }
     lappend round_figures [list $round slew_violations $slew_misses]
-    if {$round > 1 && [lindex $before 0] >= 0 && [lindex $before 2] >= 0 && $slew_misses == 0} {
+    # A level may ask for hold above 0 before the rounds stop
+    # (eco_hold_target, ps), where timing across the levels reads hold
+    # worse than the level alone.
+    set hold_target [expr {[info exists eco_hold_target] ? $eco_hold_target : 0.0}]
+    if {$round > 1 && [lindex $before 0] >= 0 && [lindex $before 2] >= $hold_target && $slew_misses == 0} {
         break
     }
 
