@@ -59,19 +59,19 @@ at the block's mean ``clk`` arrival. The AXI4-Lite budgets count from the
 mean ``axi_clk`` arrival, which lies the difference in the last row after
 the mean ``clk`` arrival (before it where negative). The chip's AXI master
 must switch at that arrival, or take the difference off its own setup or
-hold margin. The delays are those of release 1.4 (run 32), from its final
+hold margin. The delays are those of release 1.4 (run 33), from its final
 report.
 
 =============================== ========= ========= =========
 Clock                           SS        TT        FF
 =============================== ========= ========= =========
-``clk``                         454.4 ps  360.3 ps  310.1 ps
+``clk``                         454.5 ps  360.3 ps  310.2 ps
 ``axi_clk``                     442.3 ps  306.1 ps  227.5 ps
-``axi_clk`` less ``clk``        -12.1 ps  -54.2 ps  -82.6 ps
+``axi_clk`` less ``clk``        -12.2 ps  -54.2 ps  -82.7 ps
 =============================== ========= ========= =========
 
-Every register on a port path lies within 21.4 ps of its clock's mean at
-SS, 22.3 ps at TT and 28.0 ps at FF, against 32 ps. The slice's own mean
+Every register on a port path lies within 19.7 ps of its clock's mean at
+SS, 20.1 ps at TT and 28.0 ps at FF, against 32 ps. The slice's own mean
 insertion delay, from its clock pin, is written with its Liberty views
 (section 8) and is balanced inside the block.
 
@@ -350,7 +350,9 @@ by the distance of the two reference registers from each other:
   worst hold at FF 9.9 ps against 8.7 ps. In release 1.3 (run 31) the
   slice reads setup 8.6 ps at SS and hold 10.8 ps at FF against sign-off's
   7.7 ps and 10.6 ps, and the top reads 1.7 ps and 11.8 ps, equal to
-  sign-off's.
+  sign-off's. In release 1.4 (run 33) the slice reads 14.3 ps and 11.7 ps
+  against sign-off's 14.6 ps and 11.9 ps, and the top 3.4 ps and 1.3 ps
+  against 4.9 ps and 2.7 ps.
 * The top's session reads the slices through their Liberty views, as
   sign-off does, so the slices' internal paths do not appear in it; flat
   timing (``make flat-check``) covers them.

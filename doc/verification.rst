@@ -657,7 +657,11 @@ The bench has the following known limits.
   (section 6.1). They are a dispatch FIFO's ``store`` stuck at 1 in the key
   taken with the head (``rtl/write_port_fifo.sv``, line 142) and a queue
   manager's reset clear of ``offer_lane`` removed
-  (``rtl/queue_manager.sv``, line 260).
+  (``rtl/queue_manager.sv``, line 267).
+* The slice's sign-off mutant draw of release 1.4 leaves a survivor in the
+  closing of two writes of one ring in one cycle: the 1 that such a close
+  adds to the ring's closed count made 3 (``rtl/queue_manager.sv``, line
+  194). The inorder run passes with it. No test for it was written.
 
 6.1 Mutant survivors
 --------------------
@@ -709,6 +713,12 @@ the top's 29 of 30 (96.7%; control 19 of 20), with survivors 3 and 94,
 the two equivalent faults below. Coverage was 99.0% of lines and 98.6%
 of branches at the slice and 99.1% and 98.6% at the top.
 Release 1.3's whole runs (run 31) gave the same figures at both levels.
+In release 1.4's whole runs (run 33) the slice's check caught 29 of 30
+(survivor 29, above; control 19 of 20, survivor 110, the clock-gate
+enable) and the top's 29 of 30 (control 19 of 20, survivors 3 and 95, the
+two equivalent faults below). Coverage was 99.0% of lines and 98.6% of
+branches at the slice and 99.1% and 98.7% at the top, and the twelve runs
+took 20.3 s.
 
 The two faults that survive are equivalent. The dispatch FIFO's fault
 changes the head key register only when the last stored entry is taken with

@@ -14,8 +14,10 @@ The record of each run is in the file named in the last column.
 
 The RTL is frozen at commit ac6e57b, the last RTL change (port registers
 on the slice's threshold, flush timer and destination map inputs, which
-run 12 called for). Runs from 12 on use that RTL. After the freeze an RTL
-change needs a reason from a report, a review or a failing test.
+run 12 called for). Runs 12 to 31 use that RTL. After the freeze an RTL
+change needs a reason from a report, a review or a failing test; the
+repairs of run 32 each answer a failing test, and runs 32 and 33 use
+them.
 
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
 Commit  Level    Stage    WNS         TNS            Hold     Overflow   DRC   Area     Record
@@ -94,4 +96,15 @@ d788b5e slice    signoff  n/a         n/a            n/a      n/a        0     1
 156d71b slice    signoff  +7.7        0              +10.6    n/a        0     12,775   31_release
 156d71b top      signoff  +1.7        0              +11.8    n/a        0     8,190    31_release
 156d71b flat     STA      +6.8        n/a            +4.7     n/a        n/a   n/a      31_release
+4091f51 top      final    -38.8       -0.108         +1.4     n/a        0     7,832    33_release
+4091f51 top      final    +7.9        0              -2.7     n/a        0     7,830    33_release
+2d6c5b5 slice    final    +14.2       0              +11.7    n/a        0     12,948   33_release
+2d6c5b5 top      final    +6.5        0              +0.5     n/a        0     7,933    33_release
+2d6c5b5 slice    signoff  +14.6       0              +11.9    n/a        0     12,948   33_release
+2d6c5b5 top      signoff  +7.6        0              +1.8     n/a        0     7,933    33_release
+2d6c5b5 flat     STA      +8.8        n/a            -0.7     n/a        n/a   n/a      33_release
+f48a009 top      final    +3.4        0              +1.3     n/a        0     7,940    33_release
+f48a009 slice    signoff  +14.6       0              +11.9    n/a        0     12,948   33_release
+f48a009 top      signoff  +4.9        0              +2.7     n/a        0     7,940    33_release
+f48a009 flat     STA      +5.0        n/a            +0.6     n/a        n/a   n/a      33_release
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
