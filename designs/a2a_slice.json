@@ -17,7 +17,6 @@
     "rtl/offer_select.sv",
     "rtl/queue_manager.sv",
     "rtl/read_path.sv",
-    "rtl/result_fifo.sv",
     "rtl/result_queue.sv",
     "rtl/return_register.sv",
     "rtl/slice_reset_pipeline.sv",

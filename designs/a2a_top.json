@@ -28,7 +28,6 @@
     "rtl/read_path.sv",
     "rtl/register_file.sv",
     "rtl/reset_synchronizer.sv",
-    "rtl/result_fifo.sv",
     "rtl/result_queue.sv",
     "rtl/return_register.sv",
     "rtl/round_robin_arbiter.sv",

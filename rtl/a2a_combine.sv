@@ -15,7 +15,7 @@ module a2a_combine
   input  logic [3:0]   cfg_expected,
   input  logic         cfg_combine_enable,
   input  logic [127:0] cfg_dest_map,
-  input  logic [LANES-1:0][2:0] res_credit,
+  input  logic [2:0]   res_credit,
   output logic         res_push,
   output logic [1:0]   res_lane,
   output logic [127:0] res_data,
@@ -28,8 +28,7 @@ module a2a_combine
 
   localparam int PHASES  = ELEMENTS / COMBINE_LANES;
   localparam int PHASE_W = PHASES > 1 ? $clog2(PHASES) : 1;
-  localparam int LANE_DEPTH = RESULT_DEPTH / LANES;
-  localparam int CREDIT_W = 3;
+  localparam int CREDIT_W = $clog2(RESULT_DEPTH + 1);
 
   // ==========================================================================
   // Acceptance
@@ -45,7 +44,7 @@ module a2a_combine
   logic [DATA_W-1:0]   f1_data_q;
   logic [15:0]         f1_lookup_high_q;
   logic [15:0]         f1_lookup_low_q;
-  logic [LANES-1:0][CREDIT_W-1:0] credits_q;
+  logic [CREDIT_W-1:0] credits_q;
   logic                beat_ready;
   logic                same_slot;
 
@@ -57,11 +56,11 @@ module a2a_combine
     assign same_slot = 1'b0;
   end
 
-  // A return takes a credit of the result queue of its destination's lane,
-  // and its result goes to that queue even if the map changes meanwhile.
-  // Credits freed in this cycle are spent at once.
+  // A return takes a credit of the result store, and its result goes to the
+  // lane of its destination even if the map changes meanwhile. Credits
+  // freed in this cycle are spent at once.
   logic [1:0]       ret_lane;
-  logic [LANES-1:0] credit_ready;
+  logic             credit_ready;
   logic             release_credit;
   logic [1:0]       f2_lane_q;
 
@@ -75,13 +74,9 @@ module a2a_combine
 
   assign ret_lane = dest_map_q[2*ret_tag[TAG_DEST_LO +: DEST_W] +: 2];
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      credit_ready[l] = credits_q[l] != '0 || res_credit[l] != '0 || (release_credit && f2_lane_q == 2'(l));
-    end
-  end
+  assign credit_ready = credits_q != '0 || res_credit != '0 || release_credit;
 
-  assign ret_pop = ret_valid && rst_n && credit_ready[ret_lane] && beat_ready && !same_slot;
+  assign ret_pop = ret_valid && rst_n && credit_ready && beat_ready && !same_slot;
 
   // ==========================================================================
   // Beat register and phase sequencing
@@ -259,12 +254,10 @@ module a2a_combine
   assign release_credit = f2_valid_q && !complete;
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (!rst_n) begin
-        credits_q[l] <= CREDIT_W'(LANE_DEPTH);
-      end else begin
-        credits_q[l] <= credits_q[l] - CREDIT_W'(ret_pop && ret_lane == 2'(l)) + CREDIT_W'(release_credit && f2_lane_q == 2'(l)) + res_credit[l];
-      end
+    if (!rst_n) begin
+      credits_q <= CREDIT_W'(RESULT_DEPTH);
+    end else begin
+      credits_q <= credits_q - CREDIT_W'(ret_pop) + CREDIT_W'(release_credit) + CREDIT_W'(res_credit);
     end
   end
 
@@ -280,9 +273,7 @@ module a2a_combine
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      for (int l = 0; l < LANES; l++) begin
-        assert (credits_q[l] <= CREDIT_W'(LANE_DEPTH));
-      end
+      assert (credits_q <= CREDIT_W'(RESULT_DEPTH));
     end
   end
 

@@ -54,6 +54,9 @@ package a2a_pkg;
   parameter int COUNT_W       = 4;
   parameter int RESULT_DEPTH  = 16;
 
+  // Packet offers queued for one egress lane
+  parameter int OFFER_DEPTH   = 4;
+
   // Slice write ports
   parameter int WR_FIFO_DEPTH = 8;
 

@@ -161,7 +161,7 @@ module a2a_slice (
   // Combine unit
   // ---------------------------------------------------------------------------
 
-  logic [3:0][2:0] result_credit;
+  logic [2:0]   result_credit;
   logic         result_push;
   logic [1:0]   result_push_lane;
   logic [127:0] result_push_data;
@@ -356,9 +356,10 @@ module a2a_slice (
   // Result queue
   // ---------------------------------------------------------------------------
 
-  logic [3:0]         result_pop;
-  logic [3:0][127:0]  result_data;
-  logic [3:0][7:0]    result_slot;
+  logic               result_pop;
+  logic [1:0]         result_lane;
+  logic [127:0]       result_data;
+  logic [7:0]         result_slot;
   logic [3:0]         result_eligible;
   logic [3:0][3:0]    result_length;
   logic [3:0][5:0]    result_dest;
@@ -374,12 +375,10 @@ module a2a_slice (
     .push_slot    (result_push_slot),
     .push_dest    (result_push_dest),
     .pop          (result_pop),
+    .pop_lane     (result_lane),
     .head_data    (result_data),
     .head_slot    (result_slot),
-    .credit       (result_credit),
     .taken        (result_taken),
-    .grant_valid  (grant_valid),
-    .grant_lane   (grant_lane),
     .eligible     (result_eligible),
     .offer_length (result_length),
     .offer_dest   (result_dest)
@@ -416,6 +415,20 @@ module a2a_slice (
     .result_taken_lane (result_taken)
   );
 
+  // A granted result run frees its entries to the combine unit a cycle
+  // after the slice registers the grant. A return taken with such a credit
+  // pushes its result no earlier than seven edges later, when the run's last
+  // beat (read six edges after the grant register) has freed its entry.
+  always_ff @(posedge clk) begin
+    if (!reset_n[6]) begin
+      result_credit <= '0;
+    end else if (grant_valid && offer_result[grant_lane]) begin
+      result_credit <= 3'(offer_length[grant_lane]) + 3'd1;
+    end else begin
+      result_credit <= '0;
+    end
+  end
+
   read_path u_read_path (
     .clk            (clk),
     .rst_n          (reset_n[7]),
@@ -432,6 +445,7 @@ module a2a_slice (
     .read_address   (read_address),
     .bank_data      (bank_data),
     .result_pop     (result_pop),
+    .result_lane    (result_lane),
     .result_data    (result_data),
     .result_slot    (result_slot),
     .rd_valid       (rd_valid),

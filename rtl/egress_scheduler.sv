@@ -49,22 +49,67 @@ module egress_scheduler
   localparam int FRAME_W = longest_frame() - 1;
 
   // ---------------------------------------------------------------------------
-  // Offer registers
+  // Offer queues
   // ---------------------------------------------------------------------------
 
-  logic [SLICES-1:0][LANES-1:0]      offer_valid;
-  logic [SLICES-1:0][LANES-1:0]      offer_tag;
-  logic [SLICES-1:0][LANES-1:0][3:0] offer_length;
+  // A slice toggles an offer's tag once for each new offer, and can make a
+  // new offer for a lane in every cycle while earlier ones wait for their
+  // grants. Each pair therefore queues the lengths of its offers in order,
+  // up to the slice's own limit of OFFER_DEPTH. An offer enters straight
+  // from the pins, so that a grant can follow in the next cycle as with a
+  // single offer register.
+  logic [SLICES-1:0][LANES-1:0]                        seen_tag;
+  logic [SLICES-1:0][LANES-1:0]                        arriving;
+  logic [SLICES-1:0][LANES-1:0][OFFER_DEPTH-1:0]       queued;
+  logic [SLICES-1:0][LANES-1:0][OFFER_DEPTH-1:0][3:0]  queued_length;
+  logic [SLICES-1:0][LANES-1:0][OFFER_DEPTH-1:0]       stays;
+  logic [SLICES-1:0][LANES-1:0][OFFER_DEPTH-1:0]       enters;
+  logic [SLICES-1:0][LANES-1:0]                        offer_valid;
+  logic [SLICES-1:0][LANES-1:0][3:0]                   offer_length;
+  logic [SLICES-1:0][LANES-1:0]                        match;
+
+  assign arriving = rd_offer_valid & (rd_offer_tag ^ seen_tag);
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        offer_valid[s][l]  = queued[s][l][0];
+        offer_length[s][l] = queued_length[s][l][0];
+        for (int i = 0; i < OFFER_DEPTH; i++) begin
+          if (match[s][l]) begin
+            stays[s][l][i] = (i + 1 < OFFER_DEPTH) && queued[s][l][(i + 1) % OFFER_DEPTH];
+          end else begin
+            stays[s][l][i] = queued[s][l][i];
+          end
+        end
+        for (int i = 0; i < OFFER_DEPTH; i++) begin
+          enters[s][l][i] = arriving[s][l] && !stays[s][l][i] && (i == 0 || stays[s][l][(i + OFFER_DEPTH - 1) % OFFER_DEPTH]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_valid  <= '0;
-      offer_tag    <= '0;
-      offer_length <= '0;
+      seen_tag <= '1;
+      queued   <= '0;
     end else begin
-      offer_valid  <= rd_offer_valid;
-      offer_tag    <= rd_offer_tag;
-      offer_length <= rd_offer_len;
+      seen_tag <= seen_tag ^ arriving;
+      queued   <= stays | enters;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < OFFER_DEPTH; i++) begin
+          if (stays[s][l][i] && match[s][l]) begin
+            queued_length[s][l][i] <= queued_length[s][l][(i + 1) % OFFER_DEPTH];
+          end else if (enters[s][l][i]) begin
+            queued_length[s][l][i] <= rd_offer_len[s][l];
+          end
+        end
+      end
     end
   end
 
@@ -102,7 +147,6 @@ module egress_scheduler
   // packet that ends no later than the frame, so the frame still ends at one
   // edge for every lane. A frame lasts a whole number of its longest packet
   // and at least FRAME_MIN cycles, so that packets of one length fill it.
-  logic [SLICES-1:0][LANES-1:0] granted_tag;
   logic [LANES-1:0]             rotation;
   logic [LANES-1:0]             lane_idle;
   logic [SLICES-1:0]            slice_idle;
@@ -119,7 +163,7 @@ module egress_scheduler
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < LANES; l++) begin
         offer_fits[s][l] = fit_mask[offer_length[s][l]];
-        request[s][l]    = lane_idle[l] & slice_idle[s] & offer_fits[s][l] & receiver_ready[l] & offer_valid[s][l] & (offer_tag[s][l] != granted_tag[s][l]) & credits_enough[s][l];
+        request[s][l]    = lane_idle[l] & slice_idle[s] & offer_fits[s][l] & receiver_ready[l] & offer_valid[s][l] & credits_enough[s][l];
       end
     end
   end
@@ -133,7 +177,6 @@ module egress_scheduler
   // taken in an earlier pass j by slice (s + k - j) mod 4, whatever f is.
   logic [LANES-1:0][SLICES-1:0] diagonal;
   logic [LANES-1:0][SLICES-1:0] pass_grant;
-  logic [SLICES-1:0][LANES-1:0] match;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -241,7 +284,6 @@ module egress_scheduler
       slice_idle      <= '1;
       frame_left      <= '0;
       rotation        <= LANES'(1);
-      granted_tag     <= '1;
       packet_granted  <= '0;
       rd_grant_valid  <= '0;
       rd_grant_lane   <= '0;
@@ -282,13 +324,6 @@ module egress_scheduler
       end
       if (|lane_match) begin
         rotation <= {rotation[LANES-2:0], rotation[LANES-1]};
-      end
-      for (int s = 0; s < SLICES; s++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (match[s][l]) begin
-            granted_tag[s][l] <= offer_tag[s][l];
-          end
-        end
       end
       packet_granted <= lane_match;
       rd_grant_valid <= slice_match;

@@ -2,7 +2,9 @@
 // offer_select.sv : round-robin packet offers for each egress lane
 // ============================================================================
 
-module offer_select (
+module offer_select
+  import a2a_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
 
@@ -34,6 +36,21 @@ module offer_select (
 
   // Offers taken in the last cycle, masked until their rings show as offered
   logic [63:0] ring_taken;
+
+  // Offers of each lane in order, the oldest first. A ring's offer is made
+  // only into an empty queue and stands alone until its grant, while result
+  // runs can queue up to OFFER_DEPTH deep, so that a slice can keep a lane
+  // busy with one-beat result packets across the grant loop.
+  logic [3:0][OFFER_DEPTH-1:0]       queued;
+  logic [3:0][OFFER_DEPTH-1:0]       queued_result;
+  logic [3:0][OFFER_DEPTH-1:0][5:0]  queued_dest;
+  logic [3:0][OFFER_DEPTH-1:0][4:0]  queued_head;
+  logic [3:0][OFFER_DEPTH-1:0][3:0]  queued_length;
+  logic [3:0]                        granted;
+  logic [3:0]                        empty_after;
+  logic [3:0]                        room_after;
+  logic [3:0]                        ring_held;
+  logic [3:0]                        ring_request;
 
   // Lowest set bit of a request vector
   function automatic logic [7:0] first_of_eight(input logic [7:0] request);
@@ -84,8 +101,15 @@ module offer_select (
       logic [8:0]  group_request;
       logic [8:0]  group_masked;
 
-      lane_free[l] = !offer_valid[l] || (grant_valid && (grant_lane == 2'(l)));
-      request      = ring_eligible[l] & ~ring_taken;
+      granted[l]      = grant_valid && (grant_lane == 2'(l));
+      empty_after[l]  = granted[l] ? !queued[l][1] : !queued[l][0];
+      room_after[l]   = granted[l] || !queued[l][OFFER_DEPTH-1];
+      ring_held[l]    = queued[l][0] && !queued_result[l][0];
+      request         = ring_eligible[l] & ~ring_taken;
+      ring_request[l] = |request;
+
+      // Results queue behind results only while no ring of the lane waits
+      lane_free[l] = empty_after[l] || (room_after[l] && !ring_held[l] && !ring_request[l]);
 
       for (int g = 0; g < 8; g++) begin
         logic [7:0] members;
@@ -100,7 +124,7 @@ module offer_select (
           member_pick[l][g] = first_of_eight(members);
         end
       end
-      group_request[RESULT] = result_eligible[l] && !result_taken_lane[l];
+      group_request[RESULT] = result_eligible[l];
 
       group_masked = group_request & group_mask[l];
       if (|group_masked) begin
@@ -147,7 +171,61 @@ module offer_select (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      offer_head[l] = offer_head_total[l][3:0];
+      offer_result[l]     = queued_result[l][0];
+      offer_dest[l]       = queued_dest[l][0];
+      offer_head_total[l] = queued_head[l][0];
+      offer_head[l]       = queued_head[l][0][3:0];
+      offer_length[l]     = queued_length[l][0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offer queues
+  // ---------------------------------------------------------------------------
+
+  // The oldest offer leaves with its grant, and a new one takes the first
+  // free place behind the offers that stay.
+  logic [3:0][OFFER_DEPTH-1:0] stays;
+  logic [3:0][OFFER_DEPTH-1:0] enters;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < OFFER_DEPTH; i++) begin
+        if (granted[l]) begin
+          stays[l][i] = (i + 1 < OFFER_DEPTH) && queued[l][(i + 1) % OFFER_DEPTH];
+        end else begin
+          stays[l][i] = queued[l][i];
+        end
+      end
+      for (int i = 0; i < OFFER_DEPTH; i++) begin
+        enters[l][i] = pick[l] && !stays[l][i] && (i == 0 || stays[l][(i + OFFER_DEPTH - 1) % OFFER_DEPTH]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+    end else begin
+      queued <= stays | enters;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < OFFER_DEPTH; i++) begin
+        if (stays[l][i] && granted[l]) begin
+          queued_result[l][i] <= queued_result[l][(i + 1) % OFFER_DEPTH];
+          queued_dest[l][i]   <= queued_dest[l][(i + 1) % OFFER_DEPTH];
+          queued_head[l][i]   <= queued_head[l][(i + 1) % OFFER_DEPTH];
+          queued_length[l][i] <= queued_length[l][(i + 1) % OFFER_DEPTH];
+        end else if (enters[l][i]) begin
+          queued_result[l][i] <= group_pick[l][RESULT];
+          queued_dest[l][i]   <= pick_ring[l];
+          queued_head[l][i]   <= pick_head[l];
+          queued_length[l][i] <= pick_length[l];
+        end
+      end
     end
   end
 
@@ -162,11 +240,7 @@ module offer_select (
     if (!rst_n) begin
       offer_valid  <= '0;
       offer_tag    <= '1;
-      offer_length <= '0;
       offer_length_out <= '0;
-      offer_result <= '0;
-      offer_dest   <= '0;
-      offer_head_total <= '0;
       group_mask   <= '0;
       member_mask  <= '0;
       ring_taken        <= '0;
@@ -177,11 +251,7 @@ module offer_select (
         if (pick[l]) begin
           offer_valid[l]  <= 1'b1;
           offer_tag[l]    <= !offer_tag[l];
-          offer_length[l] <= pick_length[l];
           offer_length_out[4*l +: 4] <= pick_length[l];
-          offer_result[l] <= group_pick[l][RESULT];
-          offer_dest[l]   <= pick_ring[l];
-          offer_head_total[l] <= pick_head[l];
           // Next search starts after the winner
           for (int g = 0; g < GROUPS; g++) begin
             group_mask[l][g] <= |(group_pick[l] & ((9'd1 << g) - 9'd1));
@@ -193,7 +263,7 @@ module offer_select (
               end
             end
           end
-        end else if (lane_free[l]) begin
+        end else if (empty_after[l]) begin
           offer_valid[l] <= 1'b0;
         end
       end

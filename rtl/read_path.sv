@@ -22,9 +22,10 @@ module read_path (
   output logic [3:0][7:0]      read_address,
   input  logic [3:0][127:0]    bank_data,
 
-  output logic [3:0]           result_pop,
-  input  logic [3:0][127:0]    result_data,
-  input  logic [3:0][7:0]      result_slot,
+  output logic                 result_pop,
+  output logic [1:0]           result_lane,
+  input  logic [127:0]         result_data,
+  input  logic [7:0]           result_slot,
 
   output logic                 rd_valid,
   output logic                 rd_sop,
@@ -165,16 +166,12 @@ module read_path (
     stage_bank   <= {stage_bank[1:0], beat_bank};
   end
 
-  // Results leave the queue of the lane that was granted
+  // Results leave in the order of the lane that was granted
   logic result_read;
 
   assign result_read = stage_valid[2] && stage_result[2];
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      result_pop[l] = result_read && (stage_lane[2] == 2'(l));
-    end
-  end
+  assign result_pop  = result_read;
+  assign result_lane = stage_lane[2];
 
   // ---------------------------------------------------------------------------
   // Slice output register
@@ -194,7 +191,7 @@ module read_path (
       rd_eop   <= stage_valid[2] && stage_last[2];
       rd_kind  <= stage_valid[2] && stage_result[2];
       rd_dest  <= stage_valid[2] ? stage_dest[2] : 6'd0;
-      rd_slot  <= result_read ? result_slot[stage_lane[2]] : 8'd0;
+      rd_slot  <= result_read ? result_slot : 8'd0;
     end
   end
 
@@ -208,7 +205,7 @@ module read_path (
   );
 
   always_ff @(posedge data_clk) begin
-    rd_data <= stage_result[2] ? result_data[stage_lane[2]] : bank_data[stage_bank[2]];
+    rd_data <= stage_result[2] ? result_data : bank_data[stage_bank[2]];
   end
 
 endmodule
