@@ -20,7 +20,13 @@ in the power figures, the top's DRC and the hand-off's constraints. RR-07
 to RR-10 are the findings that opened the work toward release 1.3, and
 SB-1 to SB-6 come from a review of the changed station boxes (the
 floorplan note, section 6, with 25% boxes and half-size launch repeaters)
-by a reviewer who had only the requirements and that section.
+by a reviewer who had only the requirements and that section. RO-1 to RO-5
+come from a review of the shared result store and the queued result offers
+(the specification's block and rate tables, the interface specification,
+sections 6.1, 6.2, 7.2 and 7.4, and the slice boundary, sections 1 and 3)
+by a reviewer who had only the requirements, the original plan and those
+sections. The same review listed unclear sentences of those sections,
+which were rewritten.
 
 .. list-table::
    :header-rows: 1
@@ -523,4 +529,61 @@ by a reviewer who had only the requirements and that section.
        the kit's scan flops, which have QN only; the inverter costs
        0.044 um2 and one cell delay on hops with 100 ps of slack or more.
      - none
+     - closed
+   * - RO-1
+     - The store's entries read as free one cycle after the slice
+       registers a grant, while the packet's beats are read up to six
+       edges later, so a result completing meanwhile could take an entry
+       that is still to be read.
+     - high
+     - None needed in the design: an entry returns to the free list only
+       when its beat is read. What returns early is the combine unit's
+       credit, and a return taken with it writes its result seven edges
+       later, after the run's last beat. The store asserts that every
+       push finds a free entry. Interface specification, section 7.4, now
+       says this.
+     - result_lanes run and every bench run (store assertion)
+     - closed
+   * - RO-2
+     - With ``THRESHOLD`` 4 and a 4-entry receiver, a ring that closes a
+       second run while the lane's offers wait would be offered as 8 beats
+       and never granted, which stalls the lane's offers for good.
+     - high
+     - None needed: a ring's packet is capped at ``THRESHOLD`` (interface
+       specification, section 5.3), so the offer is never longer than the
+       smallest receiver allows.
+     - inorder and onebeat runs
+     - closed
+   * - RO-3
+     - The loop from an offer to its grant and back had no stated edges.
+       At five cycles, four queued offers give 800 one-beat packets a
+       thousand cycles, and dispatch at ``THRESHOLD`` 1 would give 3,200
+       milli-beats per cycle.
+     - medium
+     - The slice boundary, section 3, now gives the edges: an offer
+       registered at edge e can be granted from edge e + 2, and a result
+       run can follow at the next edge. The loop is four cycles, as
+       before the change.
+     - onebeat run (every lane full at ``THRESHOLD`` 1, and 300 results in
+       300 cycles from one slice on one lane)
+     - closed
+   * - RO-4
+     - The combine rate was claimed for any result traffic, while four
+       slices whose results all go to one lane can only share that lane's
+       one beat a cycle.
+     - medium
+     - Interface specification, section 7.2, now limits the rate to
+       traffic that asks no lane for more than one beat a cycle, with
+       receivers that return credits at once.
+     - result_lanes run (one, two and four lanes)
+     - closed
+   * - RO-5
+     - A ``DEST_MAP`` write while a ring's run is offered on one lane would
+       let the ring's next run leave first on another lane.
+     - medium
+     - None needed: a ring holds one offer at a time over all lanes, as
+       before the change, so its next run is offered only after the grant.
+       Results of one slot on two lanes may leave in either order, as
+       section 7.4 allows.
+     - none: no run writes ``DEST_MAP`` while a run is offered
      - closed

@@ -101,7 +101,7 @@ interface specification, section 9).
   cycles after it rises, every ``ig<n>_ready``, ``eg<n>_up`` and
   ``eg<n>_valid`` is low and the AXI ready signals are low. An egress
   packet that is open is cut, and the receiver must discard it when
-  ``eg<n>_up`` falls. Rings, result queues, slots, counters and registers
+  ``eg<n>_up`` falls. Rings, the result store, slots, counters and registers
   return to their reset values, and beats in the ingress buffers are lost.
 * ``axi_rst_n`` alone: from at most 4 ``axi_clk`` cycles after it falls
   until up to 8 ``axi_clk`` cycles after it rises, the AXI ready and valid

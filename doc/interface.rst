@@ -281,13 +281,18 @@ goes to the lane of its destination too.
 6.2 Scheduling
 --------------
 
-Each slice offers at most one packet for each egress lane: a closed run of
-one of its rings, or a run of results from that lane's result queue
-(section 7.4). A slice offers a run that has reached ``THRESHOLD``, round
-robin among such runs and its result run, and offers a shorter run only
-when no ring of that lane holds a full one. An offer stands until it is
-granted, even when a full run for that lane forms after a shorter run was
-offered. Each egress lane carries one packet at a time, reserves credits
+Each slice offers packets to each egress lane in order: a closed run of
+one of its rings, or runs of the results queued for that lane (section
+7.4). A slice offers a run that has reached ``THRESHOLD``, round robin
+among such runs and its result runs, and offers a shorter run only when no
+ring of that lane holds a full one. A ring's run is offered only when no
+other offer to that lane waits for its grant. Result runs can wait four
+deep, one behind the other, and a further one is queued only while no ring
+has a run for that lane that could be offered, so rings are never held
+back by a stream of results. An offer stands until it is granted, even when a
+full run for that lane forms after a shorter run was offered, and a lane
+grants one slice's offers in the order in which they were made. Each
+egress lane carries one packet at a time, reserves credits
 for the whole packet at the grant, and never interleaves packets. A slice
 sends one packet at a time. A packet is granted only when its lane holds at
 least as many credits as the packet has beats, so ``THRESHOLD`` must not
@@ -364,7 +369,9 @@ them. A return to the same slot as the return before it in that slice is
 accepted one cycle later than otherwise; every other pattern, including two
 slots in alternation, is accepted at one return per cycle for each slice
 (with ``COMBINE_LANES`` of 8; at fewer lanes a return takes
-8 / ``COMBINE_LANES`` cycles).
+8 / ``COMBINE_LANES`` cycles). This holds for any spread of the results
+over the egress lanes, as long as no egress lane is asked to carry more
+than one beat a cycle and its receiver returns every credit at once.
 
 7.3 Arithmetic
 --------------
@@ -388,19 +395,22 @@ nearest even:
 7.4 Results
 -----------
 
-A completed slot's result is queued with its slot and the destination of
-the return that completed it. Each slice has four result queues of 4
-entries (16 in all), one for each egress lane, and a result enters the
-queue of the lane that ``DEST_MAP`` gave its destination when the
-completing return was accepted. Each queue offers its oldest results that
-share one destination to its own lane, as a packet of at most
-``THRESHOLD`` and at most 4 beats, as soon as they are queued. Results to
-one lane leave in the order in which their slots completed, while results
-to different lanes (two uses of one slot among them) can leave in either
-order. A return is accepted only while the queue of its lane can take
-every result that the returns in flight to that lane could complete, and
-a return that waits holds back the returns behind it. Returns of its lane
-to other slices pass it while the lane's 8-entry buffer has room.
+A completed slot's result is stored with its slot and the destination of
+the return that completed it. Each slice has a result store of 16
+entries, shared by the four egress lanes, and a result is queued for the
+lane that ``DEST_MAP`` gave its destination when the completing return was
+accepted. A lane's oldest queued results, as far as they follow each other with
+one destination, are offered to that lane as a packet of at most ``THRESHOLD`` and at most 4
+beats, as soon as they are queued, and the lane's next run can be offered
+in the following cycle (section 6.2). Results to one lane leave in the
+order in which their slots completed, while results to different lanes
+(two uses of one slot among them) can leave in either order. The entries
+of a granted packet count as free from the second edge after the grant
+leaves the spine, and a return taken on them writes its result after the
+packet's last beat has been read. A return is accepted only while the
+store can take a result for it and for every return in flight, and a return that waits holds back the
+returns behind it. Returns of its lane to other slices pass it while the
+lane's 8-entry buffer has room.
 
 8. Registers
 ============
@@ -487,7 +497,7 @@ rises:
 * the AXI ready signals are low, and a transaction accepted before the
   core reset took effect completes with OKAY or SLVERR (read data is then
   the register's value or 0; the write's effect is cleared by the reset);
-* every ring, the result queues, every slot, every counter and every
+* every ring, the result store, every slot, every counter and every
   register return to their reset values, and beats in the ingress buffers
   are lost.
 

@@ -67,18 +67,27 @@ edge 4 and, without contention, written to its bank at edge 7.
 ====================
 
 An offer for lane l is a packet that the slice has fixed: the ring (or the
-result run), its first entry and its length. ``rd_offer_valid[l]``,
-``rd_offer_tag[l]`` and ``rd_offer_len`` of lane l stay unchanged until the
-offer is granted. The first offer after reset has tag 0, and each later
-offer for the same lane has the opposite tag of the one before. The spine
-takes an offer as new only when its tag differs from the tag of the last
-offer that it granted on that pair (reset value 1), so it never grants an
-offer twice.
+result run), its first entry and its length. The slice registers each new
+offer for lane l with ``rd_offer_tag[l]`` toggled, its length on lane l's
+field of ``rd_offer_len`` and ``rd_offer_valid[l]`` high. The tag's reset value
+is 1, so the first offer after reset has tag 0. ``rd_offer_valid[l]`` stays high, and the tag and
+length stay unchanged, until the slice has registered the grants of all of
+lane l's offers or makes a new one. The spine takes an offer as new in
+every cycle in which ``rd_offer_valid[l]`` is high and the tag differs from
+the last tag that it took on that pair (reset value 1). It queues the
+offers of each pair and grants them in order.
 
-A chunk written at edge w closes at edge w + 1 (at ``THRESHOLD`` 1), and its
-offer is registered on the slice's outputs at edge w + 2. After a grant of
-lane l, a new offer for lane l is registered at most 2 edges after the slice
-registered the grant.
+A slice has at most ``OFFER_DEPTH`` (4) offers for one lane whose grants it
+has not yet registered, and the spine's queue for each pair holds 4. An
+offer of a ring's run is made only when no other offer for that lane
+waits, and result runs queue behind result runs only. A chunk written at
+edge w closes at edge w + 1 (at ``THRESHOLD`` 1), and its offer is
+registered on the slice's outputs at edge w + 2. After a grant of lane l
+that leaves no offer for the lane, a new offer for lane l is registered at
+most 2 edges after the slice registered the grant. Result runs for one
+lane can be offered at consecutive edges. The spine can grant an offer
+registered on the slice's outputs at edge e from edge e + 2, so with four
+offers queued a pair can be granted a one-beat packet at every edge.
 
 The spine drives ``rd_grant_valid`` and ``rd_grant_lane`` from its grant
 register, loaded at edge G. The slice registers the grant at edge G + 1, and

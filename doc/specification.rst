@@ -137,7 +137,8 @@ Allocator            Two-iteration separable allocator, a round-robin input
 Crossbar             4x8, with its output registers at the die center and a
                      credit counter of 8 for each slice write port.
 Egress scheduler     Frame-based matching of the slices' offers to the egress
-                     lanes, with per-packet credit reservation. Its grant
+                     lanes, with a queue of four offers for each slice and
+                     lane, and per-packet credit reservation. Its grant
                      register sits at the die center.
 Egress lanes         Egress mux register, one station and the egress output
                      register at the north edge, for each of four lanes.
@@ -176,8 +177,10 @@ Combine unit         A 4-bit count and a generation bit for each of 256 slots,
                      that closes the dependent-add loop in two cycles, and the
                      BF16 rounding.
 Slot macros          Eight ``sram_slot``.
-Result queue         16 entries, each a rounded result with its slot and
-                     destination.
+Result queue         A store of 16 entries shared by the egress lanes, each a
+                     rounded result with its slot and destination, with each
+                     lane's entries listed in completion order, and a queue
+                     of four offers for each lane.
 ==================== ==========================================================
 
 6. Memories
@@ -256,8 +259,8 @@ Path                Rate                           Held by
 Ingress             1 beat a cycle on each lane    8-entry buffer covers the credit round trip
 Dispatch            1 write a cycle into slice n   lane n alone feeds that dispatch port
 Banks               4 accesses a cycle per slice   full-rate dispatch uses 1 write and 1 read
-Combine             ``COMBINE_LANES`` / 8 returns  two-cycle dependent-add loop
-                    a cycle per slice
+Combine             ``COMBINE_LANES`` / 8 returns  two-cycle dependent-add loop, shared
+                    a cycle per slice              result store, four result offers per lane
 Egress              1 beat a cycle on each lane    frames granted back to back
 =================== ============================== ===========================================
 

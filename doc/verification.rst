@@ -413,9 +413,7 @@ before the result backlog, which makes the design forget their credits. In
 both parts every lane must carry a beat in every cycle of the window.
 
 The run then sends every result of slice n to egress lane n and prints the
-returns taken and the results sent in 300 cycles, without a bound. A slice
-offers one packet per lane at a time and a new offer needs a few cycles, so
-one slice's one-beat results cannot fill a lane on their own.
+returns taken and the results sent in 300 cycles, without a bound.
 
 4.4 Flush timer and run length
 ------------------------------
@@ -484,11 +482,8 @@ sends to the lane's own egress lane, to it and the next one, or to all
 four. Receivers have 16 entries and return every credit at once. Every
 slice must accept at least 125 x ``COMBINE_LANES`` milli-returns per cycle
 over 300 cycles after 150 cycles of warm-up, that is one return a cycle
-with eight lanes and 250 with two. The design misses it with results on
-one or two lanes (about 480 milli-returns per cycle with one lane at
-``EXPECTED_COUNT`` 2), so the run fails. ``make result-lanes`` runs it in
-the simulator, and the continuous integration lists the failure as
-``result-lanes`` in ``signoff/pending``.
+with eight lanes and 250 with two. ``make result-lanes`` runs it in the
+simulator, and the continuous integration runs it as a step of its own.
 
 4.6 Short resets and the expected count
 ---------------------------------------
