@@ -131,9 +131,8 @@ $(foreach level,$(LEVELS),$(eval $(call activity_rules,$(level))))
 # Return rate with results on few lanes
 # ============================================================================
 
-# A run of the main testbench outside the sign-off's twelve, whose miss is
-# listed in signoff/pending. The simulator exits 0 after BENCH FAIL, so the
-# last line decides.
+# A run of the main testbench outside the sign-off's twelve. The simulator
+# exits 0 after BENCH FAIL, so the last line decides.
 RESULT_LANES_DIR   = $(BUILD)/result_lanes
 RESULT_LANES_FILES = $(XCHECK_RTL) $(sort $(wildcard models/*.sv)) $(XCHECK_CELLS) \
                      tb/a2a_tb_pkg.sv tb/a2a_axi_master.sv tb/a2a_egress_receiver.sv \
