@@ -51,7 +51,7 @@ listed_step() {
 step "reference model tests"          make model-test
 step "sign-off lock, design, bench, mutants, coverage" make signoff-bench
 step "four-state reset check"         make xcheck
-listed_step "result-lanes" "return rate with results on few lanes" make result-lanes
+step "return rate with results on few lanes" make result-lanes
 step "port budgets against the documents" make budget-check
 
 for level in a2a_slice a2a_top; do
