@@ -55,6 +55,58 @@ set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 clock_tree_synthesis -repair_clock_nets
 
+# A tree buffer can stand far off the way from its parent to one of its
+# child buffers. Such a child is driven from the parent's net instead, and
+# a buffer left without loads is removed. The leaves that become early are
+# delayed with the other port leaves below.
+if {[info exists cts_detour_limit]} {
+    set channel [open $report_dir/cts_detours.rpt w]
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        set input [$inst findITerm A]
+        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || $input eq "NULL"} {
+            continue
+        }
+        set parent ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
+            continue
+        }
+        lassign [$parent getLocation] parent_x parent_y
+        lassign [$inst getLocation] node_x node_y
+        set to_node [expr {abs($node_x - $parent_x) + abs($node_y - $parent_y)}]
+        foreach iterm [[$output getNet] getITerms] {
+            set child [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match clkbuf_* [$child getName]]} {
+                continue
+            }
+            lassign [$child getLocation] child_x child_y
+            set direct [expr {abs($child_x - $parent_x) + abs($child_y - $parent_y)}]
+            set through [expr {$to_node + abs($child_x - $node_x) + abs($child_y - $node_y)}]
+            set detour [expr {($through - $direct) / double($dbu)}]
+            if {$detour > $cts_detour_limit} {
+                $iterm disconnect
+                $iterm connect [$input getNet]
+                puts $channel [format "%-28s from %-24s to %-24s detour %6.1f um" [$child getName] [$inst getName] [$parent getName] $detour]
+            }
+        }
+        if {[llength [[$output getNet] getITerms]] == 1} {
+            set name [$inst getName]
+            set net [$output getNet]
+            $input disconnect
+            $output disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            puts $channel [format "%-28s removed" $name]
+        }
+    }
+    close $channel
+}
+
 # A clock of a few registers can be left without a tree, with its
 # registers on the port's net, which sign-off refuses. Such a clock gets
 # one buffer at its port.
