@@ -217,8 +217,10 @@ onebeat        A uniform backlog of one-beat dispatch packets, and then a
                backlog of one-beat results (expected count 1) spread over
                all four lanes, must each keep every egress lane busy in
                every cycle. One slice's results all on one lane are
-               measured for information. Last, uniform backlogs of runs of
-               3, 5, 6 and 7 chunks (section 4.5).
+               measured for information. Then uniform backlogs of runs of
+               3, 5, 6 and 7 chunks (section 4.5). Last, queued result
+               runs of mixed lengths, which must leave as packets of the
+               specified lengths in completion order (section 4.3).
 backpressure   Egress receivers of 8 entries with ``THRESHOLD`` 8 that free
                an entry in 35% of cycles, senders that stall 20% of cycles,
                and a quarter of the beats returns. Everything must arrive.
@@ -415,6 +417,51 @@ both parts every lane must carry a beat in every cycle of the window.
 The run then sends every result of slice n to egress lane n and prints the
 returns taken and the results sent in 300 cycles, without a bound.
 
+The run ends with results queued in runs for one egress lane. Each slice
+keeps its results for a lane in completion order and offers the oldest of
+them that have one destination as a packet of at most ``THRESHOLD`` and at
+most 4 beats. ``EXPECTED_COUNT`` and ``COMBINE_ENABLE`` are 1, and every
+return goes to a slot of its own. While the receivers hold their credits,
+ingress lane n sends 16 returns to slice n, all to destinations that
+``DEST_MAP`` gives to egress lane n, which fills the slice's store. The
+returns form runs of one destination, and neighbouring runs always have
+different destinations. Lanes 0 and 2 alternate between two destinations
+and lanes 1 and 3 rotate over three.
+
+The first four runs hold one result each. They take the four result
+offers that can wait for a grant, because a slice offers a result as soon
+as it is queued. The longer runs that follow are therefore complete in the
+store before they are offered, and their packets do not depend on the
+timing of the returns. Once the receivers return their credits, a run of k
+results must leave as packets of min(``THRESHOLD``, 4) beats followed by a
+shorter remainder. The packets of each lane must come in the order of the
+runs, with the run's destination, and the beats must carry the slots in the
+order in which they completed. The scoreboard checks each result's data and
+destination as in every run, and the receivers check framing and credits.
+
+The case is repeated at four thresholds. Lane n takes the runs after the
+four single results from the list below, starting at its entry n and going
+round. The expected packets on egress lane 0 are shown.
+
+========= ====================== ===========================
+THRESHOLD Runs after the singles Packets on egress 0 (beats)
+========= ====================== ===========================
+4         3 1 2 4 2              1 1 1 1 3 1 2 4 2
+3         2 4 1 3 2              1 1 1 1 2 3 1 1 3 2
+2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
+8         5 1 2 4                1 1 1 1 4 1 1 2 4
+========= ====================== ===========================
+
+The bench prints the packet lengths of every lane for each case. The check
+was seen to fail on two copies of the design, while every earlier part of
+the run passed on both. In one, every queued offer of the egress scheduler
+took the length of the newest offer. Packets of 5 and 6 beats then left at
+``THRESHOLD`` 4 and results were lost. In the other, the result queue
+inverted the write condition of the flag that marks a result with the same
+destination as the one before. The runs then left as packets of 4 beats at
+``THRESHOLD`` 4 (1 1 1 1 4 4 4 on every lane), with results under the
+wrong destination.
+
 4.4 Flush timer and run length
 ------------------------------
 
@@ -466,8 +513,9 @@ ingress beats are counted over 1,000 cycles after 3,000 cycles of warm-up.
 The rate must be 4,000 milli-beats per cycle. The beats sent at egress in
 the window are printed with it.
 
-The onebeat run ends with uniform backlogs at ``THRESHOLD`` 3, 5, 6 and 7,
-lengths that do not divide a frame of 32 cycles. Receivers of 32 entries
+After its one-beat backlogs the onebeat run has uniform backlogs at
+``THRESHOLD`` 3, 5, 6 and 7, lengths that do not divide a frame of 32
+cycles. Receivers of 32 entries
 hold their credits while every lane sends two runs to each of the 64
 destinations in a random order, so that every ring of every slice holds two
 closed runs. Once the receivers return their credits, every egress lane

@@ -83,6 +83,8 @@ module a2a_egress_receiver #(
     if (kind == 1'b1 && src != slot[9:8])
       fail($sformatf("egress %0d: result of slot %03h from src %0d", LANE, slot, src));
 
+    if (packet_log_on && kind == 1'b1)
+      result_slot_log[LANE].push_back(slot);
     note_egress_beat(LANE, dest, src, kind, slot, data);
     receiver_beats[LANE]++;
     if (eop) begin

@@ -1409,6 +1409,7 @@ module a2a_tb;
     drain(2000);
     check_counters("onebeat");
     uniform_backlogs();
+    result_runs();
   endtask
 
   // Every ingress lane fills every ring of its slice with two closed runs,
@@ -1453,6 +1454,123 @@ module a2a_tb;
       receiver_depth[lane] = 64;
     set_threshold(8);
     check_counters("onebeat uniform backlogs");
+  endtask
+
+  // Every slice queues 16 results for its own egress lane while the lane
+  // holds its credits, in runs of one destination, each run to a different
+  // destination from the one before. The first four runs are single
+  // results, so they fill the four offers that can wait for a grant before
+  // any longer run is complete. Every later offer is built from the full
+  // store after the credits return, and each run must leave as packets of
+  // min(THRESHOLD, 4) beats and a remainder, in completion order.
+  task automatic result_runs();
+    int thresholds[4] = '{4, 3, 2, 8};
+    int later_runs[4][5] = '{'{3, 1, 2, 4, 2}, '{2, 4, 1, 3, 2}, '{3, 1, 2, 4, 2},
+                             '{5, 1, 2, 4, 0}};
+    int runs[$];
+    int lane_dests[$];
+    int expected_lengths[4][$];
+    int expected_dests[4][$];
+    logic [9:0] expected_slots[4][$];
+    int cap;
+    int dest;
+    int serial;
+    int waited;
+    string seen[4];
+    string expected;
+    string line;
+
+    set_control(1'b1);
+    set_expected_count(1);
+    foreach (thresholds[index]) begin
+      set_threshold(thresholds[index]);
+      threshold_cap = thresholds[index];
+      cap = thresholds[index] < 4 ? thresholds[index] : 4;
+      hold_egress_credits();
+
+      // Returns and expected packets
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_dests.delete();
+        for (int candidate = 0; candidate < destination_count; candidate++)
+          if (lane_of(6'(candidate)) == lane && lane_dests.size() < 2 + lane % 2)
+            lane_dests.push_back(candidate);
+        runs = '{1, 1, 1, 1};
+        for (int position = 0; position < 5; position++)
+          if (later_runs[index][(position + lane) % 5] != 0)
+            runs.push_back(later_runs[index][(position + lane) % 5]);
+        expected_lengths[lane].delete();
+        expected_dests[lane].delete();
+        expected_slots[lane].delete();
+        serial = 0;
+        foreach (runs[run]) begin
+          dest = lane_dests[run % lane_dests.size()];
+          for (int result = 0; result < runs[run]; result++) begin
+            expected_slots[lane].push_back({2'(lane), 8'(128 + 16 * index + serial)});
+            enqueue_return(lane, {2'(lane), 8'(128 + 16 * index + serial)}, dest);
+            serial++;
+          end
+          for (int left = runs[run]; left > 0; left -= cap) begin
+            expected_lengths[lane].push_back(left < cap ? left : cap);
+            expected_dests[lane].push_back(dest);
+          end
+        end
+      end
+      wait_senders_idle(500);
+      cycles(40);
+
+      // Release and log
+      for (int lane = 0; lane < 4; lane++) begin
+        packet_length_log[lane].delete();
+        result_slot_log[lane].delete();
+      end
+      packet_log_on = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        receiver_credit_hold[lane] = 1'b0;
+      waited = 0;
+      while (results_pending != 0 && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(4);
+      packet_log_on = 1'b0;
+      if (results_pending != 0)
+        report_leftovers(4);
+
+      // Packets and slot order on each lane
+      for (int lane = 0; lane < 4; lane++) begin
+        seen[lane] = "";
+        line = "";
+        for (int packet = 0; packet < packet_length_log[lane].size(); packet++) begin
+          seen[lane] = $sformatf("%s %0d", seen[lane], packet_length_log[lane][packet][12:8]);
+          line = $sformatf("%s %0d/%0d", line, packet_length_log[lane][packet][12:8],
+                           packet_length_log[lane][packet][5:0]);
+          if (packet_length_log[lane][packet][7:6] != 2'(lane))
+            fail($sformatf("result runs at THRESHOLD %0d: egress %0d got a packet from slice %0d",
+                           thresholds[index], lane, packet_length_log[lane][packet][7:6]));
+        end
+        expected = "";
+        for (int packet = 0; packet < expected_lengths[lane].size(); packet++)
+          expected = $sformatf("%s %0d/%0d", expected, expected_lengths[lane][packet],
+                               expected_dests[lane][packet]);
+        if (line != expected)
+          fail($sformatf("result runs at THRESHOLD %0d: egress %0d sent packets (beats/dest)%s, expected%s",
+                         thresholds[index], lane, line, expected));
+        for (int position = 0; position < expected_slots[lane].size(); position++)
+          if (position >= result_slot_log[lane].size() ||
+              result_slot_log[lane][position] != expected_slots[lane][position]) begin
+            fail($sformatf("result runs at THRESHOLD %0d: result %0d on egress %0d is not slot %03h, the next to complete",
+                           thresholds[index], position, lane, expected_slots[lane][position]));
+            break;
+          end
+      end
+      $display("onebeat: result runs at THRESHOLD %0d leave in packets of%s |%s |%s |%s beats on egress 0 to 3",
+               thresholds[index], seen[0], seen[1], seen[2], seen[3]);
+      if (results_pending != 0)
+        break;
+    end
+    set_threshold(8);
+    drain(1000);
+    check_counters("onebeat result runs");
   endtask
 
   // ===========================================================================

@@ -74,11 +74,13 @@ package a2a_tb_pkg;
   // Every dispatch packet must have this length while it is above 0
   int            dispatch_length_required;
 
-  // Source and destination of every packet while logging is on, and its
-  // length, source and destination once it ends
+  // Source and destination of every packet while logging is on, its
+  // length, source and destination once it ends, and the slot of every
+  // result beat
   bit            packet_log_on;
   logic [7:0]    packet_log[4][$];
   logic [12:0]   packet_length_log[4][$];
+  logic [9:0]    result_slot_log[4][$];
 
   // ===========================================================================
   // AXI operations, served in order by the AXI master
