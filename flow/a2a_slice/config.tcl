@@ -12,6 +12,12 @@ set start_utilization 0.62
 set aspect_ratio      1.5
 set width_step        1.728
 set height_step       8.64
+# The outline stays at the one that the frozen RTL gave (floorplan note,
+# section 11), which the top's floorplan assumes. The shared result store
+# of run 34 raised the synthesized cell area from 10,697 to 11,232 um2,
+# which at the starting utilization would ask for one width step more.
+set outline_width     141.696
+set outline_height    216.000
 
 set bank_master     fakeram_256x128
 set slot_master     fakeregfile_128x64

@@ -37,6 +37,10 @@ foreach inst [$block getInsts] {
 set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set width  [snap_up [expr {sqrt($core_target / $aspect_ratio)}] $width_step]
 set height [snap_up [expr {$width * $aspect_ratio}] $height_step]
+if {[info exists outline_width]} {
+    set width  $outline_width
+    set height $outline_height
+}
 
 # ============================================================================
 # Macro columns
