@@ -110,10 +110,11 @@ set cts_root_buffer         BUFx12f_ASAP7_75t_SL
 set cts_cluster_size        20
 set cts_cluster_diameter    40
 set cts_delay_buffer        BUFx2_ASAP7_75t_R
-# A child buffer reached over more than this detour is driven from its
-# grandparent (cts.tcl). With the queued offers of run 34 the tree put the
-# south ingress registers' branch point at the east edge, 300 um off their
-# way, and their leaves 35 to 43 ps after the mean.
+# A buffer reached over more than this detour is driven from a nearer
+# ancestor (cts.tcl). The tree builder placed some branch points up to
+# 300 um off the way to their leaves (run 34), once that of the south
+# ingress registers at the east edge, whose leaves then came 35 to 43 ps
+# after the mean.
 set cts_detour_limit        250
 set clock_balance_tolerance 10
 set clock_balance_buffers   60

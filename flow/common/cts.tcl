@@ -55,55 +55,84 @@ set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 clock_tree_synthesis -repair_clock_nets
 
-# A tree buffer can stand far off the way from its parent to one of its
-# child buffers. Such a child is driven from the parent's net instead, and
-# a buffer left without loads is removed. The leaves that become early are
-# delayed with the other port leaves below.
-if {[info exists cts_detour_limit]} {
-    set channel [open $report_dir/cts_detours.rpt w]
-    foreach inst [$block getInsts] {
-        set output [$inst findITerm Y]
-        set input [$inst findITerm A]
-        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL" || $input eq "NULL"} {
-            continue
+# Loads of a net, as instances
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
         }
-        set parent ""
-        foreach iterm [[$input getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set parent [$iterm getInst]
-            }
-        }
-        if {$parent eq "" || ![string match clkbuf_* [$parent getName]]} {
-            continue
-        }
-        lassign [$parent getLocation] parent_x parent_y
-        lassign [$inst getLocation] node_x node_y
-        set to_node [expr {abs($node_x - $parent_x) + abs($node_y - $parent_y)}]
-        foreach iterm [[$output getNet] getITerms] {
-            set child [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match clkbuf_* [$child getName]]} {
+    }
+    return $loads
+}
+
+# Tree buffers left without loads are removed, up to the root.
+proc remove_empty_buffers {channel} {
+    global block
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match clkbuf_* $name]} {
                 continue
             }
-            lassign [$child getLocation] child_x child_y
-            set direct [expr {abs($child_x - $parent_x) + abs($child_y - $parent_y)}]
-            set through [expr {$to_node + abs($child_x - $node_x) + abs($child_y - $node_y)}]
-            set detour [expr {($through - $direct) / double($dbu)}]
-            if {$detour > $cts_detour_limit} {
-                $iterm disconnect
-                $iterm connect [$input getNet]
-                puts $channel [format "%-28s from %-24s to %-24s detour %6.1f um" [$child getName] [$inst getName] [$parent getName] $detour]
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
             }
-        }
-        if {[llength [[$output getNet] getITerms]] == 1} {
-            set name [$inst getName]
             set net [$output getNet]
-            $input disconnect
+            if {[llength [net_loads $net]]} {
+                continue
+            }
+            [$inst findITerm A] disconnect
             $output disconnect
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             puts $channel [format "%-28s removed" $name]
+            set removed 1
         }
     }
+}
+
+# A tree buffer can stand far off the way from an ancestor one or two
+# levels above its parent. Such a buffer is driven from the nearest of
+# those ancestors whose way through the tree is longer than the direct one
+# by more than cts_detour_limit, and buffers left without loads are
+# removed. The leaves that become early are delayed with the other port
+# leaves below.
+if {[info exists cts_detour_limit]} {
+    set channel [open $report_dir/cts_detours.rpt w]
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+            continue
+        }
+        set input [$inst findITerm A]
+        lassign [$inst getLocation] x y
+        set path 0
+        set node $inst
+        for {set up 1} {$up <= 3} {incr up} {
+            set net [[$node findITerm A] getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+                break
+            }
+            set ancestor [$driver getInst]
+            lassign [$node getLocation] node_x node_y
+            lassign [$ancestor getLocation] ancestor_x ancestor_y
+            set path [expr {$path + abs($node_x - $ancestor_x) + abs($node_y - $ancestor_y)}]
+            set direct [expr {abs($x - $ancestor_x) + abs($y - $ancestor_y)}]
+            set detour [expr {($path - $direct) / double($dbu)}]
+            if {$up > 1 && $detour > $cts_detour_limit} {
+                $input disconnect
+                $input connect [[$ancestor findITerm Y] getNet]
+                puts $channel [format "%-28s to %-24s %d levels up, detour %6.1f um" [$inst getName] [$ancestor getName] $up $detour]
+                break
+            }
+            set node $ancestor
+        }
+    }
+    remove_empty_buffers $channel
     close $channel
 }
 
