@@ -590,7 +590,10 @@ synthesis gives 10,574 um2 of standard cells, which with the 7,865 um2 of
 macros at 62% starting utilization and an aspect of 1.5 ask for about
 29,740 um2. The macro columns and the logic band (GOETHITE-A2A specification,
 section 9.3) fit in that area, so the outline is set by the
-utilization alone, rounded up to the grid steps.
+utilization alone, rounded up to the grid steps. Later RTL changes keep
+this outline. With the shared result store the slice synthesizes to
+11,232 um2 of cells, 62.4% of the outline with the macros, where 62% would
+ask for one width step more.
 
 =============================== ==========================================
 Item                            Value
