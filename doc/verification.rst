@@ -219,8 +219,9 @@ onebeat        A uniform backlog of one-beat dispatch packets, and then a
                every cycle. One slice's results all on one lane are
                measured for information. Then uniform backlogs of runs of
                3, 5, 6 and 7 chunks (section 4.5). Last, queued result
-               runs of mixed lengths, which must leave as packets of the
-               specified lengths in completion order (section 4.3).
+               runs of mixed lengths from every slice to every egress
+               lane, which must leave as packets of the specified lengths
+               in completion order (section 4.3).
 backpressure   Egress receivers of 8 entries with ``THRESHOLD`` 8 that free
                an entry in 35% of cycles, senders that stall 20% of cycles,
                and a quarter of the beats returns. Everything must arrive.
@@ -423,10 +424,12 @@ them that have one destination as a packet of at most ``THRESHOLD`` and at
 most 4 beats. ``EXPECTED_COUNT`` and ``COMBINE_ENABLE`` are 1, and every
 return goes to a slot of its own. While the receivers hold their credits,
 ingress lane n sends 16 returns to slice n, all to destinations that
-``DEST_MAP`` gives to egress lane n, which fills the slice's store. The
-returns form runs of one destination, and neighbouring runs always have
-different destinations. Lanes 0 and 2 alternate between two destinations
-and lanes 1 and 3 rotate over three.
+``DEST_MAP`` gives to egress lane (n + r) mod 4 in rotation r, which fills
+the slice's store. Each egress lane therefore takes results from one slice
+at a time. The returns form runs of one destination, and neighbouring runs
+always have different destinations. The runs for egress lanes 0 and 2
+alternate between two destinations and those for lanes 1 and 3 rotate over
+three.
 
 The first four runs hold one result each. They take the four result
 offers that can wait for a grant, because a slice offers a result as soon
@@ -439,18 +442,26 @@ runs, with the run's destination, and the beats must carry the slots in the
 order in which they completed. The scoreboard checks each result's data and
 destination as in every run, and the receivers check framing and credits.
 
-The case is repeated at four thresholds. Lane n takes the runs after the
-four single results from the list below, starting at its entry n and going
-round. The expected packets on egress lane 0 are shown.
+Each of the four rotations has two cases, one at ``THRESHOLD`` 2 and one
+at 3 or more. Every pair of a slice and an egress lane therefore sees runs
+that leave as packets of more than one length at both settings, with at
+least two offers waiting. Egress lane n takes the runs after the four
+single results from the list below, starting at its entry n and going
+round. The cases run in the order of the table, which also shows the
+expected packets on egress lane 0.
 
-========= ====================== ===========================
-THRESHOLD Runs after the singles Packets on egress 0 (beats)
-========= ====================== ===========================
-4         3 1 2 4 2              1 1 1 1 3 1 2 4 2
-3         2 4 1 3 2              1 1 1 1 2 3 1 1 3 2
-2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
-8         5 1 2 4                1 1 1 1 4 1 1 2 4
-========= ====================== ===========================
+======== ========= ====================== ===========================
+Rotation THRESHOLD Runs after the singles Packets on egress 0 (beats)
+======== ========= ====================== ===========================
+0        4         3 1 2 4 2              1 1 1 1 3 1 2 4 2
+0        2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
+1        3         2 4 1 3 2              1 1 1 1 2 3 1 1 3 2
+1        2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
+2        8         5 1 2 4                1 1 1 1 4 1 1 2 4
+2        2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
+3        3         2 4 1 3 2              1 1 1 1 2 3 1 1 3 2
+3        2         3 1 2 4 2              1 1 1 1 2 1 1 2 2 2 2
+======== ========= ====================== ===========================
 
 The bench prints the packet lengths of every lane for each case. The check
 was seen to fail on two copies of the design, while every earlier part of
@@ -461,6 +472,17 @@ inverted the write condition of the flag that marks a result with the same
 destination as the one before. The runs then left as packets of 4 beats at
 ``THRESHOLD`` 4 (1 1 1 1 4 4 4 on every lane), with results under the
 wrong destination.
+
+While slice n sent to egress lane n alone, the top's sign-off mutant check
+left two faults alive on pairs that the phase never used. One loads the
+length of slice 2's offer at queue position 1 of egress lane 3 in every
+cycle (``rtl/egress_scheduler.sv``, line 109), and the other inverts the
+write condition of slice 3's same-destination flag for a lane other than
+lane 3 (``rtl/result_queue.sv``, line 96). The onebeat run catches both
+with the rotations. The check then reads 96.7% of its draw and 95% of its
+control draw (was 85%), and its only survivors are the two equivalent
+faults of section 6.1. The rotations add 448 cycles to the run, which now
+takes 9,023.
 
 4.4 Flush timer and run length
 ------------------------------

@@ -1456,26 +1456,32 @@ module a2a_tb;
     check_counters("onebeat uniform backlogs");
   endtask
 
-  // Every slice queues 16 results for its own egress lane while the lane
-  // holds its credits, in runs of one destination, each run to a different
+  // Every slice queues 16 results for one egress lane while the lane holds
+  // its credits, in runs of one destination, each run to a different
   // destination from the one before. The first four runs are single
   // results, so they fill the four offers that can wait for a grant before
   // any longer run is complete. Every later offer is built from the full
   // store after the credits return, and each run must leave as packets of
-  // min(THRESHOLD, 4) beats and a remainder, in completion order.
+  // min(THRESHOLD, 4) beats and a remainder, in completion order. Slice n
+  // sends to egress lane (n + r) mod 4 in rotation r, at THRESHOLD 2 and at
+  // one larger THRESHOLD, so that every slice and lane pair sees both.
   task automatic result_runs();
-    int thresholds[4] = '{4, 3, 2, 8};
-    int later_runs[4][5] = '{'{3, 1, 2, 4, 2}, '{2, 4, 1, 3, 2}, '{3, 1, 2, 4, 2},
-                             '{5, 1, 2, 4, 0}};
+    int thresholds[8] = '{4, 2, 3, 2, 8, 2, 3, 2};
+    int later_runs[8][5] = '{'{3, 1, 2, 4, 2}, '{3, 1, 2, 4, 2}, '{2, 4, 1, 3, 2},
+                             '{3, 1, 2, 4, 2}, '{5, 1, 2, 4, 0}, '{3, 1, 2, 4, 2},
+                             '{2, 4, 1, 3, 2}, '{3, 1, 2, 4, 2}};
     int runs[$];
     int lane_dests[$];
     int expected_lengths[4][$];
     int expected_dests[4][$];
     logic [9:0] expected_slots[4][$];
+    int rotation;
+    int slice;
     int cap;
     int dest;
     int serial;
     int waited;
+    string what;
     string seen[4];
     string expected;
     string line;
@@ -1483,6 +1489,9 @@ module a2a_tb;
     set_control(1'b1);
     set_expected_count(1);
     foreach (thresholds[index]) begin
+      rotation = index / 2;
+      what = $sformatf("result runs at THRESHOLD %0d from slice n to egress (n + %0d) mod 4",
+                       thresholds[index], rotation);
       set_threshold(thresholds[index]);
       threshold_cap = thresholds[index];
       cap = thresholds[index] < 4 ? thresholds[index] : 4;
@@ -1490,6 +1499,7 @@ module a2a_tb;
 
       // Returns and expected packets
       for (int lane = 0; lane < 4; lane++) begin
+        slice = (lane + 4 - rotation) % 4;
         lane_dests.delete();
         for (int candidate = 0; candidate < destination_count; candidate++)
           if (lane_of(6'(candidate)) == lane && lane_dests.size() < 2 + lane % 2)
@@ -1505,8 +1515,8 @@ module a2a_tb;
         foreach (runs[run]) begin
           dest = lane_dests[run % lane_dests.size()];
           for (int result = 0; result < runs[run]; result++) begin
-            expected_slots[lane].push_back({2'(lane), 8'(128 + 16 * index + serial)});
-            enqueue_return(lane, {2'(lane), 8'(128 + 16 * index + serial)}, dest);
+            expected_slots[lane].push_back({2'(slice), 8'(128 + 16 * index + serial)});
+            enqueue_return(slice, {2'(slice), 8'(128 + 16 * index + serial)}, dest);
             serial++;
           end
           for (int left = runs[run]; left > 0; left -= cap) begin
@@ -1538,33 +1548,34 @@ module a2a_tb;
 
       // Packets and slot order on each lane
       for (int lane = 0; lane < 4; lane++) begin
+        slice = (lane + 4 - rotation) % 4;
         seen[lane] = "";
         line = "";
         for (int packet = 0; packet < packet_length_log[lane].size(); packet++) begin
           seen[lane] = $sformatf("%s %0d", seen[lane], packet_length_log[lane][packet][12:8]);
           line = $sformatf("%s %0d/%0d", line, packet_length_log[lane][packet][12:8],
                            packet_length_log[lane][packet][5:0]);
-          if (packet_length_log[lane][packet][7:6] != 2'(lane))
-            fail($sformatf("result runs at THRESHOLD %0d: egress %0d got a packet from slice %0d",
-                           thresholds[index], lane, packet_length_log[lane][packet][7:6]));
+          if (packet_length_log[lane][packet][7:6] != 2'(slice))
+            fail($sformatf("%s: egress %0d got a packet from slice %0d", what, lane,
+                           packet_length_log[lane][packet][7:6]));
         end
         expected = "";
         for (int packet = 0; packet < expected_lengths[lane].size(); packet++)
           expected = $sformatf("%s %0d/%0d", expected, expected_lengths[lane][packet],
                                expected_dests[lane][packet]);
         if (line != expected)
-          fail($sformatf("result runs at THRESHOLD %0d: egress %0d sent packets (beats/dest)%s, expected%s",
-                         thresholds[index], lane, line, expected));
+          fail($sformatf("%s: egress %0d sent packets (beats/dest)%s, expected%s", what, lane, line,
+                         expected));
         for (int position = 0; position < expected_slots[lane].size(); position++)
           if (position >= result_slot_log[lane].size() ||
               result_slot_log[lane][position] != expected_slots[lane][position]) begin
-            fail($sformatf("result runs at THRESHOLD %0d: result %0d on egress %0d is not slot %03h, the next to complete",
-                           thresholds[index], position, lane, expected_slots[lane][position]));
+            fail($sformatf("%s: result %0d on egress %0d is not slot %03h, the next to complete",
+                           what, position, lane, expected_slots[lane][position]));
             break;
           end
       end
-      $display("onebeat: result runs at THRESHOLD %0d leave in packets of%s |%s |%s |%s beats on egress 0 to 3",
-               thresholds[index], seen[0], seen[1], seen[2], seen[3]);
+      $display("onebeat: %s leave in packets of%s |%s |%s |%s beats on egress 0 to 3", what,
+               seen[0], seen[1], seen[2], seen[3]);
       if (results_pending != 0)
         break;
     end
