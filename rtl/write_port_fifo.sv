@@ -89,12 +89,21 @@ module write_port_fifo #(
   end
 
   // The stall and credit rules keep the storage from overflowing
-  // Random power-up state is not judged: the checks start with the first
-  // reset. Synthesis drops this flag with the assertions.
-  logic reset_seen = 1'b0;
+  // Random power-up state is not judged. The checks start once the reset
+  // has been low for eight cycles in a row, longer than any reset pipeline,
+  // because a random start can leave single copies of a reset low for a
+  // cycle or two while the logic around this module keeps random state.
+  // Synthesis drops this count with the assertions.
+  logic [3:0] reset_cycles = '0;
+  logic       reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
