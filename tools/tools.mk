@@ -51,7 +51,7 @@ define run_check
 	$(VIEWER) -exit -no_splash scripts/check_layout.tcl \
 	  > $(BUILD)/$(1)/logs/check_$(2).log 2>&1 \
 	  || { grep -E "FAIL|passed|rror" $(BUILD)/$(1)/logs/check_$(2).log; exit 1; }
-	@grep -E "passed" $(BUILD)/$(1)/logs/check_$(2).log
+	@grep -E "LISTED|passed" $(BUILD)/$(1)/logs/check_$(2).log
 endef
 
 # Flat timing across both levels
