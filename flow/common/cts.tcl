@@ -157,6 +157,122 @@ foreach clock [all_clocks] {
 }
 
 # ============================================================================
+# This level's registers against its blocks
+# ============================================================================
+
+# Kinds of sinks below a clock net: hardened blocks, registers
+proc clock_subtree_kinds {net} {
+    set blocks 0
+    set registers 0
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock]} {
+                    set blocks 1
+                } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
+                    set output [[$iterm getInst] findITerm Y]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                } elseif {[$master isSequential]} {
+                    set registers 1
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [list $blocks $registers]
+}
+
+# Inputs below a clock net that lead to this level's registers alone
+proc register_branches {net} {
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
+            lappend branches $iterm
+            continue
+        }
+        set output [[$iterm getInst] findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lassign [clock_subtree_kinds [$output getNet]] blocks registers
+        if {!$blocks} {
+            lappend branches $iterm
+        } elseif {$registers} {
+            lappend branches {*}[register_branches [$output getNet]]
+        }
+    }
+    return $branches
+}
+
+# A block's clock pin is reached no sooner than its wire from the trunk
+# allows. Where the blocks' registers, most of the design's, come later
+# than this level's own by more than block_balance_tolerance, every branch
+# that leads to this level's registers alone gets delay cells at its input
+# until this level's mean is within that tolerance of the latest block.
+# Port budgets and flat timing count from the mean over both levels, which
+# the blocks' registers set. The earlier blocks are delayed below.
+set channel [open $report_dir/cts_register_delay.rpt w]
+foreach clock_name [lsort -unique [concat {*}[lmap block_master $::env(LEVEL_BLOCKS) {
+        dict keys [read_block_insertion $block_master $setup_corner]}]]] {
+    estimate_parasitics -placement
+    set latest ""
+    foreach block_master $::env(LEVEL_BLOCKS) {
+        set insertion [read_block_insertion $block_master $setup_corner]
+        if {![dict exists $insertion $clock_name]} {
+            continue
+        }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $block_master} {
+                continue
+            }
+            set arrival [expr {[pin_arrival [get_pins [$inst getName]/$clock_name] $clock_name $setup_corner] \
+                                   + [dict get $insertion $clock_name]}]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    set root [$block findNet [get_full_name [get_nets -of_objects [lindex [get_property [get_clocks $clock_name] sources] 0]]]]
+    set branches [register_branches $root]
+    set level_mean [mean_arrival [get_clocks $clock_name] $setup_corner]
+    set start $level_mean
+    set inserted 0
+    while {$latest ne "" && $latest - $level_mean > $block_balance_tolerance && $inserted < $block_balance_buffers} {
+        set index 0
+        foreach branch $branches {
+            set pin [get_pins [[$branch getInst] getName]/[[$branch getMTerm] getName]]
+            set name ${clock_name}_registers_delay_${inserted}_$index
+            lassign [[$branch getInst] getLocation] x y
+            insert_buffer -buffer_cell $cts_delay_buffer -load_pins $pin \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name $name
+            incr index
+        }
+        estimate_parasitics -placement
+        set level_mean [mean_arrival [get_clocks $clock_name] $setup_corner]
+        incr inserted
+    }
+    puts $channel [format "%-8s %d branches  %2d delay cells each  mean %7.1f -> %7.1f ps  latest block %7.1f ps" \
+                       $clock_name [llength $branches] $inserted $start $level_mean [expr {$latest eq "" ? 0 : $latest}]]
+}
+close $channel
+
+# ============================================================================
 # Clock families
 # ============================================================================
 
