@@ -599,7 +599,12 @@ four slices' clock pins and the spine's registers. Each slice's tree starts
 at its clock pin. Each slice's clock pin is clocked so that its registers,
 at the pin's arrival plus the slice's mean insertion delay, see the same
 mean arrival as the spine's registers. The four slices share one view and
-have equal insertion delays. The tree buffers are SLVT at both levels.
+have equal insertion delays. A slice's clock pin is reached no sooner than
+its wire from the spine's trunk allows, and the slices hold most of the
+design's registers. Where their registers come later than the spine's, the
+branch that leads to the spine's registers alone is delayed until the two
+means agree, and the earlier slices' pins are delayed to the same mean. The
+tree buffers are SLVT at both levels.
 Port budgets count from the mean arrival, and a path that counts from it
 carries 5% OCV on most of the latency, so the latency is kept low (about
 400 ps at SS over both levels).
