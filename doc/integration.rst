@@ -59,19 +59,19 @@ at the block's mean ``clk`` arrival. The AXI4-Lite budgets count from the
 mean ``axi_clk`` arrival, which lies the difference in the last row after
 the mean ``clk`` arrival (before it where negative). The chip's AXI master
 must switch at that arrival, or take the difference off its own setup or
-hold margin. The delays are those of release 1.4 (run 33), from its final
+hold margin. The delays are those of release 1.5 (run 34), from its final
 report.
 
 =============================== ========= ========= =========
 Clock                           SS        TT        FF
 =============================== ========= ========= =========
-``clk``                         454.5 ps  360.3 ps  310.2 ps
-``axi_clk``                     442.3 ps  306.1 ps  227.5 ps
-``axi_clk`` less ``clk``        -12.2 ps  -54.2 ps  -82.7 ps
+``clk``                         391.6 ps  298.9 ps  249.4 ps
+``axi_clk``                     390.6 ps  270.9 ps  201.9 ps
+``axi_clk`` less ``clk``        -1.0 ps   -28.0 ps  -47.5 ps
 =============================== ========= ========= =========
 
-Every register on a port path lies within 19.7 ps of its clock's mean at
-SS, 20.1 ps at TT and 28.0 ps at FF, against 32 ps. The slice's own mean
+Every register on a port path lies within 15.1 ps of its clock's mean at
+SS, 19.5 ps at TT and 25.2 ps at FF, against 32 ps. The slice's own mean
 insertion delay, from its clock pin, is written with its Liberty views
 (section 8) and is balanced inside the block.
 
@@ -352,7 +352,9 @@ by the distance of the two reference registers from each other:
   7.7 ps and 10.6 ps, and the top reads 1.7 ps and 11.8 ps, equal to
   sign-off's. In release 1.4 (run 33) the slice reads 14.3 ps and 11.7 ps
   against sign-off's 14.6 ps and 11.9 ps, and the top 3.4 ps and 1.3 ps
-  against 4.9 ps and 2.7 ps.
+  against 4.9 ps and 2.7 ps. In release 1.5 (run 34) the slice reads
+  13.9 ps and 10.0 ps against 13.9 ps and 10.1 ps, and the top 7.3 ps and
+  6.8 ps against 7.3 ps and 5.8 ps.
 * The top's session reads the slices through their Liberty views, as
   sign-off does, so the slices' internal paths do not appear in it; flat
   timing (``make flat-check``) covers them.
@@ -365,6 +367,7 @@ session's port paths as the spread of one reference over three corners.
 10. Open items
 ==============
 
-The block is not signed off. The open misses, with their figures and
-causes, are listed in the README's status section and in
-``signoff/pending``, and the run records give the runs behind them.
+Both levels of release 1.5 end SIGNOFF PASS (run 34). One target of the
+project's own layout checks is open, the slice's starting utilization of
+62.6% against 62%, listed with its cause in ``signoff/pending`` and in the
+README's status section. The run records give the runs behind it.

@@ -317,7 +317,7 @@ value is set at trial synthesis and recorded in the run records.
 
 The plan estimated 58,000 cells a slice, 38,000 at the top and about
 270,000 over the design as placed. At ``COMBINE_LANES`` 8 the layouts of
-release 1.3 hold the counts below, in sign-off's count of placed cells
+release 1.5 hold the counts below, in sign-off's count of placed cells
 (every cell but fill, decap, taps and macros), by the classes of
 ``scripts/cell_classes.py``. Synthesized is the netlist before layout; the
 top's pass-through repeaters are placed with the floorplan.
@@ -325,32 +325,33 @@ top's pass-through repeaters are placed with the floorplan.
 ==================== ============ ============ =========== ============
 Class                Slice        Top          Design      Estimate
 ==================== ============ ============ =========== ============
-Synthesized          67,023       31,017       299,109
-Logic                47,106       18,563       206,987
-Registers            18,684       12,399       87,135
+Synthesized          72,582       32,197       322,525
+Logic                52,117       19,496       227,964
+Registers            19,228       12,640       89,552
 Clock gates          421          52           1,736
-Clock tree buffers   1,435        863          6,603
-Repair buffers       5,610        8,104        30,544
-Hold buffers         2,800        3,949        15,149
-Pass-through         0            2,111        2,111
+Clock tree buffers   1,401        896          6,500
+Repair buffers       6,566        8,085        34,349
+Hold buffers         2,764        3,033        14,089
+Pass-through         0            2,112        2,112
 repeaters
-Placed               76,056       46,041       350,265     270,000
+Placed               82,497       46,314       376,302     270,000
                                                            (58,000 a
                                                            slice, 38,000
                                                            top)
 ==================== ============ ============ =========== ============
 
-The design is 30% above the estimate. The slice's synthesized netlist is
-already 16% above its 58,000, with 18,684 registers (all of them scan
-flops after layout). Layout adds 9,000 cells a slice and 15,000 at the
-top, 51,200 over the design: repair and port buffers 30,500, hold buffers
-15,100 and the clock trees 6,600. The hold buffers fell from 58,321
-(run 14) to 31,923 (release 1.2) with the chains ordered by clock leaf,
-and to 15,149 (release 1.3) with the hold repair's delay cells, port
-leaves held at FF as at SS, chains walked by branch of the tree and a
-hold margin of 10 ps (runs 28 to 31). The top's 31,017 synthesized cells
-are below its 38,000, and its pass-through repeaters add 2,111. The
-function was neither padded nor cut.
+The design is 39% above the estimate. The slice's synthesized netlist is
+already 25% above its 58,000, with 19,228 registers (all of them scan
+flops after layout), of which the shared result store and the queued
+offers of release 1.5 added about 4,200 cells. Layout adds 9,900 cells a
+slice and 14,100 at the top, 53,800 over the design: repair and port
+buffers 34,300, hold buffers 14,100 and the clock trees 6,500. The hold
+buffers fell from 58,321 (run 14) to 31,923 (release 1.2) with the chains
+ordered by clock leaf, and to about 15,000 (release 1.3) with the hold
+repair's delay cells, port leaves held at FF as at SS, chains walked by
+branch of the tree and a hold margin of 10 ps (runs 28 to 31). The top's
+32,197 synthesized cells are below its 38,000, and its pass-through
+repeaters add 2,112. The function was neither padded nor cut.
 
 9. Floorplan
 ============

@@ -720,13 +720,14 @@ The bench has the following known limits.
 * The top's sign-off mutant check leaves two survivors that no test can
   kill, because neither changes the ports under any legal traffic
   (section 6.1). They are a dispatch FIFO's ``store`` stuck at 1 in the key
-  taken with the head (``rtl/write_port_fifo.sv``, line 142) and a queue
+  taken with the head (``rtl/write_port_fifo.sv``, line 151) and a queue
   manager's reset clear of ``offer_lane`` removed
   (``rtl/queue_manager.sv``, line 267).
-* The slice's sign-off mutant draw of release 1.4 leaves a survivor in the
-  closing of two writes of one ring in one cycle: the 1 that such a close
-  adds to the ring's closed count made 3 (``rtl/queue_manager.sv``, line
-  194). The inorder run passes with it. No test for it was written.
+* The slice's sign-off mutant draws of releases 1.4 and 1.5 leave a
+  survivor in the closing of two writes of one ring in one cycle: the 1
+  that such a close adds to the ring's closed count made 3
+  (``rtl/queue_manager.sv``, line 194). The inorder run passes with it. No
+  test for it was written.
 
 6.1 Mutant survivors
 --------------------
@@ -744,7 +745,7 @@ Fault in the copy                           Result
 =========================================== ==================================
 ``beat_bank[1]`` stuck at 1 in bank 3's     latency fails in its second trial:
 read of ``u_slice0.u_read_path``            slice 0's write to bank 3 beside a
-(``rtl/read_path.sv``, line 134)            read of bank 1 takes 20 cycles end
+(``rtl/read_path.sv``, line 144)            read of bank 1 takes 20 cycles end
                                             to end, 19 alone
 ``behind_request[1]`` stuck at 1 at         combine fails: lane 0 takes 805
 position 0 of ``u_allocator``               to 813 milli-beats per cycle
@@ -752,10 +753,10 @@ position 0 of ``u_allocator``               to 813 milli-beats per cycle
 (``rtl/round_robin_arbiter.sv``, line 27)
 ``store`` stuck at 1 in ``key_if_take`` of  every run passes
 ``u_slice0.u_dispatch_fifo``
-(``rtl/write_port_fifo.sv``, line 142)
+(``rtl/write_port_fifo.sv``, line 151)
 reset clear of ``offer_lane`` removed in    every run passes
 ``u_slice1.u_queue_manager``
-(``rtl/queue_manager.sv``, line 260)
+(``rtl/queue_manager.sv``, line 267)
 =========================================== ==================================
 
 The first fault reads bank 3 whenever bank 1 is read, which delays a write
@@ -783,7 +784,12 @@ In release 1.4's whole runs (run 33) the slice's check caught 29 of 30
 enable) and the top's 29 of 30 (control 19 of 20, survivors 3 and 95, the
 two equivalent faults below). Coverage was 99.0% of lines and 98.6% of
 branches at the slice and 99.1% and 98.7% at the top, and the twelve runs
-took 20.3 s.
+took 20.3 s. In release 1.5's whole runs (run 34) the slice's check caught
+29 of 30 (survivor 28, the closing above; control 19 of 20, survivor 108,
+the clock-gate enable) and the top's 29 of 30 (control 19 of 20,
+survivors 3 and 97, the two equivalent faults below). Coverage was 99.1%
+of lines and 98.7% of branches at the slice and 99.2% and 98.8% at the
+top.
 
 The two faults that survive are equivalent. The dispatch FIFO's fault
 changes the head key register only when the last stored entry is taken with

@@ -17,7 +17,8 @@ on the slice's threshold, flush timer and destination map inputs, which
 run 12 called for). Runs 12 to 31 use that RTL. After the freeze an RTL
 change needs a reason from a report, a review or a failing test; the
 repairs of run 32 each answer a failing test, and runs 32 and 33 use
-them.
+them. The shared result store of run 34 answers the failing return-rate
+run.
 
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
 Commit  Level    Stage    WNS         TNS            Hold     Overflow   DRC   Area     Record
@@ -107,4 +108,14 @@ f48a009 top      final    +3.4        0              +1.3     n/a        0     7
 f48a009 slice    signoff  +14.6       0              +11.9    n/a        0     12,948   33_release
 f48a009 top      signoff  +4.9        0              +2.7     n/a        0     7,940    33_release
 f48a009 flat     STA      +5.0        n/a            +0.6     n/a        n/a   n/a      33_release
+3780f08 slice    final    +2.1        0              +10.6    n/a        0     13,505   34_result_store
+3780f08 top      final    -5.5        -0.006         +1.3     n/a        0     8,139    34_result_store
+511637b top      final    +2.3        0              +3.7     n/a        8     8,078    34_result_store
+b2bb6a1 top      final    +8.8        0              +10.3    n/a        0     8,206    34_result_store
+81e3bca top      final    +8.0        0              +12.2    n/a        0     n/a      34_result_store
+81e3bca flat     STA      -23.6       n/a            +2.4     n/a        n/a   n/a      34_result_store
+f08bdb5 top      final    +7.1        0              +6.8     n/a        0     7,988    34_result_store
+f08bdb5 slice    signoff  +13.9       0              +10.1    n/a        0     13,544   34_result_store
+f08bdb5 top      signoff  +7.3        0              +5.8     n/a        0     7,988    34_result_store
+f08bdb5 flat     STA      +7.1        n/a            +6.6     n/a        n/a   n/a      34_result_store
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
