@@ -222,6 +222,7 @@ top at 7.3 ps and 6.8 ps. The mean clock arrivals of the top are 391.6,
 298.9 and 249.4 ps for ``clk`` and 390.6, 270.9 and 201.9 ps for
 ``axi_clk`` at SS, TT and FF.
 
-Not run: the ``COMBINE_LANES`` 2 build, and the continuous integration's
-steps outside the release run (model tests, the sign-off bench, the
-four-state reset check and ``make result-lanes`` were run one by one).
+The continuous integration was rehearsed once on a clean checkout of the
+records commit (5595131) with an empty home folder: 22 steps passed and
+none failed in 35 minutes, ``make result-lanes`` among them. Not run: the
+``COMBINE_LANES`` 2 build.
