@@ -262,14 +262,15 @@ which were rewritten.
        stay under 40 seconds together
      - open, listed
    * - IR-4
-     - A slice offers one packet per lane at a time, and a new offer takes a
-       few cycles after a grant, so one-beat packets from one slice to one
-       lane leave at about one in four cycles.
+     - A slice offers one ring packet per lane at a time, and a new offer
+       takes a few cycles after a grant, so one-beat dispatch packets from
+       one slice to one lane leave at about one in four cycles. Result runs
+       queue four deep and are not limited (RO-3).
      - low
      - None. With traffic spread over the lanes, the scheduler's rotation
        hides the refresh, and every lane is busy every cycle.
      - test=onebeat (information line)
-     - open, listed
+     - open for ring packets, listed
    * - LR-01
      - With both stations at the spine's edges and no cell in the channel or
        margins, each port hop was about 145 um of wire inside 333 ps. The

@@ -276,8 +276,7 @@ A ring holds 16 chunks. In all-to-all order every ring of a slice reaches
 ``THRESHOLD`` within the same 64 chunks, and a slice sends one packet at a
 time. Above ``THRESHOLD`` 8 a ring therefore cannot hold a closed run and
 the next, and dispatch falls below four beats a cycle whatever the
-scheduler does. It was measured at 3,330 milli-beats per cycle at
-``THRESHOLD`` 9 and 2,424 at 16.
+scheduler does.
 
 8.2 Bench figures
 -----------------
