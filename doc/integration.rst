@@ -368,6 +368,7 @@ session's port paths as the spread of one reference over three corners.
 ==============
 
 Both levels of release 1.5 end SIGNOFF PASS (run 34). One target of the
-project's own layout checks is open, the slice's starting utilization of
+project's own layout checks is missed, the slice's starting utilization of
 62.6% against 62%, listed with its cause in ``signoff/pending`` and in the
-README's status section. The run records give the runs behind it.
+README's status section, so release 1.5 is not signed off. The run
+records give the runs behind it (runs 34 and 35).

@@ -18,7 +18,8 @@ run 12 called for). Runs 12 to 31 use that RTL. After the freeze an RTL
 change needs a reason from a report, a review or a failing test; the
 repairs of run 32 each answer a failing test, and runs 32 and 33 use
 them. The shared result store of run 34 answers the failing return-rate
-run.
+run. Run 35 keeps that RTL and ran on the branch ``area-synthesis``,
+which is not merged.
 
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================
 Commit  Level    Stage    WNS         TNS            Hold     Overflow   DRC   Area     Record
@@ -118,4 +119,7 @@ f08bdb5 top      final    +7.1        0              +6.8     n/a        0     7
 f08bdb5 slice    signoff  +13.9       0              +10.1    n/a        0     13,544   34_result_store
 f08bdb5 top      signoff  +7.3        0              +5.8     n/a        0     7,988    34_result_store
 f08bdb5 flat     STA      +7.1        n/a            +6.6     n/a        n/a   n/a      34_result_store
+b943f9d slice    final    -0.3        -0.0003        +12.1    n/a        0     13,334   35_area_synthesis
+5e4bbb7 slice    final    +6.6        0              +10.1    n/a        0     13,317   35_area_synthesis
+5e4bbb7 top      final    +7.8        0              +5.7     n/a        0     8,117    35_area_synthesis
 ======= ======== ======== =========== ============== ======== ========== ===== ======== ==================

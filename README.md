@@ -25,10 +25,14 @@ Release 1.5 is commit f08bdb5. Its record is `runs/34_result_store.rst`
 checkout of that commit, with `build/` a plain folder, every level built
 to GDS, the sign-off command run whole on each level and the own checks
 after them (19 steps passed, none failed, 78 min), then `make handoff`.
-**Both levels end SIGNOFF PASS** (slice 28 checks, top 29), flat timing
-passes at SS and FF in both modes, and every own check passes. The slice's
-layout target check lists one target, the starting utilization of 62.6%
-against 62% (see Status).
+Both levels end SIGNOFF PASS (slice 28 checks, top 29) and flat timing
+passes at SS and FF in both modes, but **release 1.5 is not signed off**:
+the slice starts at 62.6% utilization against the 62% that the
+GOETHITE-A2A requirements set (item 6, Floorplan), a miss that its layout
+target check counts only because `signoff/pending` lists it. The cause is
+the shared result store, which added 535 um2 of cells after the RTL
+freeze, while the slice keeps the freeze's outline (141.696 x 216.000 um),
+which the locked limits hold through its die area (see Status).
 
 Release 1.5 meets the combine rate with a slice's results on one or two
 egress lanes, the last fault that simulation had shown at the pins. The
@@ -98,7 +102,7 @@ which rests on the SRAMs' Liberty power.
 | Uncertainty | 19 ps setup, 8 ps hold; 25 ps more between `clk` and `axi_clk` | in the SDC | in the SDC | met (sdc check) |
 | Port budgets | ig 256, eg 320, pt 288, AXI 640 ps | slice budgets derived | sdc check passes | met (also `make budget-check`) |
 | Port registers near the mean | within 32 ps | 10.8 ps | 25.2 ps at sign-off | met |
-| Starting utilization | 62%, slice about 1.5 tall to 1 wide | 62.6% over the outline of the RTL freeze (141.696 x 216.000 um) | | open (listed) |
+| Starting utilization | 62%, slice about 1.5 tall to 1 wide | 62.6% over the outline of the RTL freeze (141.696 x 216.000 um) | | **missed** (listed); release 1.5 is not signed off |
 | SLVT share | at most 35% of cells | 17.2% | 13.3% | met (final stage's report) |
 | Static IR drop | 2% per rail over both levels; 0.3% slice, 1.7% top | 0.227% / 0.248% | 1.196% / 0.852% | met; sums 1.42% / 1.10% |
 | Hold buffers (release 1.3's target) | at most half of release 1.2's: 3,133 a slice, 3,427 at the top | 2,764 | 3,033 | met |
@@ -115,11 +119,13 @@ which rests on the SRAMs' Liberty power.
 
 ## Status
 
-Both levels are **signed off**: the whole run of the sign-off command ends
-SIGNOFF PASS at the slice and at the top (run 34), and flat timing across
-both levels passes at SS and FF in both modes. Release 1.5's figures come
-from commit f08bdb5; later commits change only records, documents, the
-layout picture and `runs/signoff.csv`.
+The design is **not signed off**. The whole run of the sign-off command
+ends SIGNOFF PASS at the slice and at the top (run 34), and flat timing
+across both levels passes at SS and FF in both modes, but one target of
+the project's layout checks is missed and listed: the slice's starting
+utilization of 62.6% against 62%. Release 1.5's figures come from commit
+f08bdb5; later commits change only records, documents, the layout picture
+and `runs/signoff.csv`.
 
 Open, in `signoff/pending`:
 
@@ -129,7 +135,12 @@ Open, in `signoff/pending`:
   first synthesis settled (60.2% then), and the shared result store added
   535 um2 of cells. At 62% the slice is one width step wider, and on the
   wider slices the top's tree clocked the stations' registers up to 49 ps
-  from the mean (run 34).
+  from the mean (run 34). Synthesis of the slice at high effort for area
+  gives 11,042 um2 of cells, 61.9%; with its configuration registers kept
+  at their pins and its scan outputs timed at the registered share, that
+  slice closes (+6.6 ps setup in the flow), but the top on it met setup
+  and hold with 56 west station registers up to 38.3 ps from the mean
+  against 30 ps (run 35, branch `area-synthesis`, not merged).
 
 Noted, not open: the flow's own drop analysis joins no SRAM's supply pins
 to the grid, so it reports the SRAMs' nodes apart and leaves their current
