@@ -109,3 +109,16 @@ as recorded in run 34, with the slice's starting utilization of 62.6%
 listed, and is not signed off. A further try would start from commit
 5e4bbb7 and mend the west station's late leaves in the tree stage, where
 lifts are allowed and timed.
+
+5. Continuous integration
+=========================
+
+The continuous integration was run on a clean checkout of commit b1f232e
+(release 1.5's design and flow, with this record) on a new machine, with
+an empty home folder: 22 steps passed and none failed in 68 minutes. It
+rebuilt both levels, and its layout target check printed the listed miss:
+
+::
+
+    LISTED: starting utilization 0.626 lies in 0.55 to 0.62 (open as start-utilization-a2a_slice in signoff/pending)
+    22 passed, 0 failed
